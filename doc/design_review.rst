@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in
+it and who worked concrete cases through it. Each finding below has its
+failing case, its severity, the change made and the test or run that covers
+it. Rows R1 to R14 come from the first review of the plan, and rows S1 to S4
+from a second reading of the plan and requirements. The run names are those of
+the cluster testbench (``+test=NAME``) and of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An idle engine closes its root gate after reset, and a table write or
+       the first header reaches port registers behind the closed gate, so
+       the write hangs and the sequence number never returns.
+     - serious
+     - A free-running ring holds the ``hdr_valid``, ``tbl_valid`` and
+       ``rst_n`` port registers and the gate's enable. Every gate enable
+       includes the reset. Ready falls a cycle before the gate closes, and
+       the wake-up latency is specified (Engine ports).
+     - ``wake``, ``tables`` (load from idle), ``core_reset`` (backpressure)
+   * - R2
+     - A registered ``phv_ready`` inside the engine lets the reorder buffer
+       take one PHV twice, and a later packet leaves in place of another.
+     - serious
+     - ``phv_ready`` comes from a cluster register and enables the engine's
+       output registers directly.
+     - ``random`` (one engine returning, random ``phv_ready``)
+   * - R3
+     - Refilling the window in 32-byte lines leaves 48 bytes too short for
+       the Ethernet and IPv4 case (extract 14 to 33, next key 34 to 37).
+     - serious
+     - Circular window refilled in aligned 16-byte pieces, reach of
+       ``WINDOW_BYTES`` less 15, reach rule in the specification, window
+       not below 48 bytes.
+     - ``graphs`` (IPv4), ``errors`` (at the reach and one past)
+   * - R4
+     - A one-cycle pulse between ``aclk`` and ``clk`` is missed or doubled,
+       so a table write repeats for ever or counters lose events.
+     - serious
+     - Toggle request and acknowledge. Counters count in ``clk`` and are
+       read as held register values.
+     - ``tables`` (commands on both ``clk`` phases, counters)
+   * - R5
+     - A 1% and 2% IR-drop split leaves the cluster short at the spine's
+       power density.
+     - serious
+     - 0.6% in the engine and 2.4% in the cluster, M8 and M9 sized for the
+       spine.
+     - ir check at both levels (not run yet)
+   * - R6
+     - ``phv_status[7:0]`` cannot carry an 8-bit state and a code.
+     - minor
+     - ``phv_status[11:0]`` at both levels.
+     - ``errors``
+   * - R7
+     - Eight 64x64 files hold exactly 512 bits, leaving no room for framing
+       or status.
+     - minor
+     - Flop arrays beside the FIFO and reorder buffer macros.
+     - ``framing``
+   * - R8
+     - Two extractions into one bank lose a write silently, and bytes past
+       the header end read stale data.
+     - minor
+     - BANK_CONFLICT and OUTSIDE_WINDOW codes, zero past the header end.
+     - ``errors``
+   * - R9
+     - The reorder buffer clears two cycles before the engines and accepts
+       a pre-reset PHV.
+     - minor
+     - One pipelined reset tree of equal depth to every unit.
+     - ``core_reset``
+   * - R10
+     - With a reset synchronizer, ``bvalid`` and ``rvalid`` stay high for
+       three edges after ``aresetn`` falls.
+     - minor
+     - Both resets are synchronous at the pins, and the AXI outputs take
+       ``aresetn`` at the first edge.
+     - ``axi_reset``
+   * - R11
+     - Refills take the header-buffer port while a four-beat header
+       arrives, and a beat is overwritten.
+     - minor
+     - Two-beat skid buffer ahead of the header buffer.
+     - ``framing``, ``random``
+   * - R12
+     - The only delay cells are xp cells, so base hold padding would grow
+       after the kit update.
+     - minor
+     - Base hold repair uses x1 buffers and no HB cells.
+     - base cell report (not run yet)
+   * - R13
+     - M6 and M8 both run horizontally and the south engines are mirrored,
+       so cluster straps meet engine pins only by chance.
+     - minor
+     - Vertical M7 straps over each engine.
+     - grid and ir at the cluster (not run yet)
+   * - R14
+     - The window is sized from the synthesized count, which scan, the
+       tree and repair raise by 15 to 30%.
+     - minor
+     - ``WINDOW_BYTES`` is set from the placed count.
+     - placed-count record in runs/
+   * - S1
+     - After an odd number of table commands, an AXI reset alone returns
+       the request toggle to 0, the ``clk`` side sees a change and writes
+       reset data into every engine. A core reset alone repeats the last
+       write, and a command cut by a core reset can hang.
+     - serious
+     - Either reset initializes both ends of the handshake. The command is
+       copied into ``clk`` before it is issued, and one already copied
+       finishes after an AXI reset. A core reset ends it with
+       TBL_ABORTED, and answers are given in ``aclk`` alone.
+     - ``axi_reset`` (odd command count, tables read back through parsing),
+       ``both_resets``
+   * - S2
+     - An engine lowers ``hdr_ready`` as its gate closes, and a dispatcher
+       that registered the old ready sends a beat that only ``hdr_valid``
+       captures. The packet is lost and the reorder buffer stops.
+     - serious
+     - A transfer is valid and ready high at one edge on every interface.
+       Dispatch selects engines by its own free-slot count and holds each
+       beat until it transfers.
+     - ``wake`` (a header in each cycle round the gate closing)
+   * - S3
+     - The cluster's IR check could run with no load for the engines,
+       about a third of the real current.
+     - serious
+     - The engine is a hardened block whose power, by default, is its own
+       run's power from the cluster workload. The cluster's ir run must
+       show each engine's load.
+     - ir at the cluster (not run yet)
+   * - S4
+     - With FILLERxp5 in the base, about half of all gaps are odd, and the
+       kit update leaves them unfillable without moving frozen cells.
+     - serious
+     - FILLERxp5 is kept out of the base fill list. Gap parity in the base
+       placement is not controlled yet.
+     - open, listed as pending until the ECO stage
