@@ -226,7 +226,9 @@ Throughput
 Each engine finishes one parse state per cycle. A context that ends a packet
 starts the next queued one in the following cycle, so a seven-state header
 holds a context for 35 cycles and four engines deliver one packet every 1.75
-cycles (605.7 Mpps at 0.943 ns). This holds with ``phv_ready`` high, a new
+cycles (606.0 Mpps at 0.943 ns, and 605.7 Mpps at exactly 1.06 GHz). A
+single lost cycle per packet would bring it below the specification's 605.7.
+This holds with ``phv_ready`` high, a new
 header offered in every cycle that ``hdr_ready`` allows, and no table command.
 
 AXI4-Lite slave
