@@ -1,0 +1,153 @@
+// Input FIFO with header framing
+//
+// Beats that pass the framing rules are written into eight register files,
+// one 64-bit slice each, with the last-beat flag and the empty count in flops
+// beside them. A header is closed in the FIFO at its fourth beat, so later
+// beats up to the end of packet are dropped. The read side keeps one beat
+// waiting at the register file outputs, which hold their data while no read
+// is issued.
+module prs_cluster_fifo (
+  input  logic         clk,
+  input  logic         reset_n,
+  input  logic         scan_en,
+
+  input  logic         hdr_valid,
+  output logic         hdr_ready,
+  input  logic [511:0] hdr_data,
+  input  logic         hdr_sop,
+  input  logic         hdr_eop,
+  input  logic [5:0]   hdr_empty,
+
+  input  logic         delivered,
+  output logic         opened,
+  output logic         dropped,
+  output logic [6:0]   outstanding,
+
+  output logic         beat_valid,
+  input  logic         beat_ready,
+  output logic [511:0] beat_data,
+  output logic         beat_last,
+  output logic [5:0]   beat_empty
+);
+
+  localparam int DEPTH = 64;
+
+  logic             header_open_q;
+  logic             header_full_q;
+  logic [1:0]       beat_index_q;
+  logic             accept;
+  logic             write;
+  logic             write_last;
+  logic [5:0]       write_empty;
+
+  logic [5:0]       write_pointer_q;
+  logic [5:0]       read_pointer_q;
+  logic [6:0]       count_q;
+  logic [6:0]       count_next;
+  logic [6:0]       outstanding_q;
+  logic [6:0]       outstanding_next;
+  logic             issue;
+
+  logic [DEPTH-1:0] last_q;
+  logic [5:0]       empty_q [DEPTH];
+  logic             beat_valid_q;
+  logic             beat_last_q;
+  logic [5:0]       beat_empty_q;
+
+  // Framing
+  always_comb begin
+    accept = hdr_valid & hdr_ready;
+    write = accept & (header_open_q ? !header_full_q : hdr_sop);
+    opened = accept & !header_open_q & hdr_sop;
+    dropped = accept & !write;
+    write_last = hdr_eop | (beat_index_q == 2'd3);
+    write_empty = hdr_eop ? hdr_empty : 6'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      header_open_q <= 1'b0;
+      header_full_q <= 1'b0;
+      beat_index_q <= 2'd0;
+    end else if (accept & (header_open_q | hdr_sop)) begin
+      header_open_q <= !hdr_eop;
+      header_full_q <= !hdr_eop & (header_full_q | (beat_index_q == 2'd3));
+      beat_index_q <= hdr_eop ? 2'd0 : beat_index_q + 2'd1;
+    end
+  end
+
+  // Occupancy and ready
+  always_comb begin
+    issue = (count_q != 7'd0) & (!beat_valid_q | beat_ready);
+    count_next = count_q + {6'd0, write} - {6'd0, issue};
+    outstanding_next = outstanding_q + {6'd0, opened} - {6'd0, delivered};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_pointer_q <= 6'd0;
+      read_pointer_q <= 6'd0;
+      count_q <= 7'd0;
+      outstanding_q <= 7'd0;
+      hdr_ready <= 1'b0;
+      beat_valid_q <= 1'b0;
+    end else begin
+      write_pointer_q <= write_pointer_q + {5'd0, write};
+      read_pointer_q <= read_pointer_q + {5'd0, issue};
+      count_q <= count_next;
+      outstanding_q <= outstanding_next;
+      hdr_ready <= (count_next != 7'(DEPTH)) & (outstanding_next != 7'd64);
+      beat_valid_q <= issue | (beat_valid_q & !beat_ready);
+    end
+  end
+
+  // Beat storage
+  for (genvar slice = 0; slice < 8; slice++) begin : g_slice
+    prs_regfile_64x64 u_regfile (
+      .clk           (clk),
+      .read_enable   (issue),
+      .read_address  (read_pointer_q),
+      .read_data     (beat_data[64*slice +: 64]),
+      .write_enable  (write),
+      .write_address (write_pointer_q),
+      .write_data    (hdr_data[64*slice +: 64]),
+      .write_mask    ({64{1'b1}})
+    );
+  end
+
+  // Sideband flops, one clock gate per entry
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic       entry_clk;
+    logic       last_entry_q;
+    logic [5:0] empty_entry_q;
+
+    prs_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((write & (write_pointer_q == 6'(entry))) | !reset_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      last_entry_q <= write_last;
+      empty_entry_q <= write_empty;
+    end
+
+    assign last_q[entry] = last_entry_q;
+    assign empty_q[entry] = empty_entry_q;
+  end
+
+  // Sideband of the waiting beat
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      beat_last_q <= last_q[read_pointer_q];
+      beat_empty_q <= empty_q[read_pointer_q];
+    end
+  end
+
+  assign outstanding = outstanding_q;
+  assign beat_valid = beat_valid_q;
+  assign beat_last = beat_last_q;
+  assign beat_empty = beat_empty_q;
+
+endmodule
