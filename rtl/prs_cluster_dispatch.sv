@@ -74,7 +74,7 @@ module prs_cluster_dispatch (
     end
     target = header_q ? engine_q : chosen;
     beat_ready = beat_valid & (header_q | found) & !side_busy[target[1]];
-    target_select = 4'(beat_ready) << target;
+    target_select = (4'd1 << target) & {4{beat_ready}};
     side_load[0] = beat_ready & !target[1];
     side_load[1] = beat_ready & target[1];
   end

@@ -3,9 +3,8 @@
 // Beats that pass the framing rules are written into eight register files,
 // one 64-bit slice each, with the last-beat flag and the empty count in flops
 // beside them. A header is closed in the FIFO at its fourth beat, so later
-// beats up to the end of packet are dropped. The read side keeps one beat
-// waiting at the register file outputs, which hold their data while no read
-// is issued.
+// beats up to the end of packet are dropped. The oldest beat is read again in
+// every cycle until dispatch takes it, and only then is its entry freed.
 module prs_cluster_fifo (
   input  logic         clk,
   input  logic         reset_n,
@@ -46,7 +45,9 @@ module prs_cluster_fifo (
   logic [6:0]       count_next;
   logic [6:0]       outstanding_q;
   logic [6:0]       outstanding_next;
-  logic             issue;
+  logic             consume;
+  logic             read_enable;
+  logic [5:0]       read_address;
 
   logic [DEPTH-1:0] last_q;
   logic [5:0]       empty_q [DEPTH];
@@ -77,9 +78,14 @@ module prs_cluster_fifo (
   end
 
   // Occupancy and ready
+  // The register files are not trusted to hold their read data, so the read
+  // is repeated while the beat waits. An entry written at this edge is not
+  // read until the next one.
   always_comb begin
-    issue = (count_q != 7'd0) & (!beat_valid_q | beat_ready);
-    count_next = count_q + {6'd0, write} - {6'd0, issue};
+    consume = beat_valid_q & beat_ready;
+    read_enable = (count_q > {6'd0, consume});
+    read_address = read_pointer_q + {5'd0, consume};
+    count_next = count_q + {6'd0, write} - {6'd0, consume};
     outstanding_next = outstanding_q + {6'd0, opened} - {6'd0, delivered};
   end
 
@@ -93,11 +99,11 @@ module prs_cluster_fifo (
       beat_valid_q <= 1'b0;
     end else begin
       write_pointer_q <= write_pointer_q + {5'd0, write};
-      read_pointer_q <= read_pointer_q + {5'd0, issue};
+      read_pointer_q <= read_address;
       count_q <= count_next;
       outstanding_q <= outstanding_next;
       hdr_ready <= (count_next != 7'(DEPTH)) & (outstanding_next != 7'd64);
-      beat_valid_q <= issue | (beat_valid_q & !beat_ready);
+      beat_valid_q <= read_enable;
     end
   end
 
@@ -105,8 +111,8 @@ module prs_cluster_fifo (
   for (genvar slice = 0; slice < 8; slice++) begin : g_slice
     prs_regfile_64x64 u_regfile (
       .clk           (clk),
-      .read_enable   (issue),
-      .read_address  (read_pointer_q),
+      .read_enable   (read_enable),
+      .read_address  (read_address),
       .read_data     (beat_data[64*slice +: 64]),
       .write_enable  (write),
       .write_address (write_pointer_q),
@@ -139,9 +145,9 @@ module prs_cluster_fifo (
 
   // Sideband of the waiting beat
   always_ff @(posedge clk) begin
-    if (issue) begin
-      beat_last_q <= last_q[read_pointer_q];
-      beat_empty_q <= empty_q[read_pointer_q];
+    if (read_enable) begin
+      beat_last_q <= last_q[read_address];
+      beat_empty_q <= empty_q[read_address];
     end
   end
 

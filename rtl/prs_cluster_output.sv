@@ -1,9 +1,9 @@
-// PHV output register with a skid stage
+// PHV output register
 //
-// The output register drives the east edge, and phv_ready only enables it.
-// A PHV that arrives while the output is held goes into the skid register,
-// and the reorder buffer is told to wait by the registered skid flag, so
-// phv_ready never reaches the register file reads.
+// The output register drives the east edge, and phv_ready only opens its
+// clock gate and lets the reorder buffer move on. The reorder buffer keeps
+// the next PHV at its register file outputs, reading it again while the
+// output is held, so no separate skid register is needed.
 module prs_cluster_output (
   input  logic          clk,
   input  logic          reset_n,
@@ -26,64 +26,36 @@ module prs_cluster_output (
   logic          output_valid_q;
   logic [1023:0] output_data_q;
   logic [11:0]   output_status_q;
-  logic          skid_valid_q;
-  logic [1023:0] skid_data_q;
-  logic [11:0]   skid_status_q;
-
   logic          take;
-  logic          output_open;
-  logic          move;
-  logic          output_load;
-  logic          skid_load;
+  logic          load;
   logic          output_clk;
-  logic          skid_clk;
 
   always_comb begin
     take = output_valid_q & phv_ready;
-    output_open = !output_valid_q | take;
-    move = read_valid & !skid_valid_q;
-    output_load = output_open & (skid_valid_q | move);
-    skid_load = move & !output_open;
+    read_ready = !output_valid_q | phv_ready;
+    load = read_valid & read_ready;
   end
 
-  // Stage flags
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       output_valid_q <= 1'b0;
-      skid_valid_q <= 1'b0;
     end else begin
-      output_valid_q <= (output_valid_q & !take) | skid_valid_q | move;
-      skid_valid_q <= !output_open & (skid_valid_q | move);
+      output_valid_q <= load | (output_valid_q & !take);
     end
   end
 
-  // Output register
-  prs_clock_gate u_output_gate (
+  prs_clock_gate u_gate (
     .clk         (clk),
-    .enable      (output_load | !reset_n),
+    .enable      (load | !reset_n),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    output_data_q <= skid_valid_q ? skid_data_q : read_data;
-    output_status_q <= skid_valid_q ? skid_status_q : read_status;
+    output_data_q <= read_data;
+    output_status_q <= read_status;
   end
 
-  // Skid register
-  prs_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (skid_load | !reset_n),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_data_q <= read_data;
-    skid_status_q <= read_status;
-  end
-
-  assign read_ready = !skid_valid_q;
   assign phv_valid = output_valid_q;
   assign phv_data = output_data_q;
   assign phv_status = output_status_q;

@@ -42,8 +42,9 @@ module prs_cluster_reorder (
   logic [11:0]        status_q [ENTRIES];
   logic [5:0]         read_pointer_q;
   logic               read_valid_q;
-  logic [11:0]        read_status_q;
-  logic               issue;
+  logic               move;
+  logic               read_enable;
+  logic [5:0]         read_address;
   logic [ENTRIES-1:0] read_select;
 
   // Write port
@@ -60,7 +61,7 @@ module prs_cluster_reorder (
       write_data = write_data | (engine_phv_data[engine] & {1024{ready_q[engine]}});
       write_status = write_status | (engine_phv_status[engine] & {12{ready_q[engine]}});
     end
-    write_select = ENTRIES'(write) << write_seq;
+    write_select = (ENTRIES'(1) << write_seq) & {ENTRIES{write}};
   end
 
   // Round-robin grant
@@ -92,8 +93,8 @@ module prs_cluster_reorder (
   for (genvar slice = 0; slice < 16; slice++) begin : g_slice
     prs_regfile_64x64 u_regfile (
       .clk           (clk),
-      .read_enable   (issue),
-      .read_address  (read_pointer_q),
+      .read_enable   (read_enable),
+      .read_address  (read_address),
       .read_data     (read_data[64*slice +: 64]),
       .write_enable  (write),
       .write_address (write_seq),
@@ -121,39 +122,30 @@ module prs_cluster_reorder (
     assign status_q[entry] = status_entry_q;
   end
 
-  // Entry valid bits
+  // Read in sequence order
+  // An entry stays valid until the output register takes it, so an entry
+  // that is written at this edge is never the one that is read.
   always_comb begin
-    issue = valid_q[read_pointer_q] & (!read_valid_q | read_ready);
-    read_select = ENTRIES'(issue) << read_pointer_q;
+    move = read_valid_q & read_ready;
+    read_address = read_pointer_q + {5'd0, move};
+    read_enable = move ? valid_q[read_address] : valid_q[read_pointer_q];
+    read_select = (ENTRIES'(1) << read_pointer_q) & {ENTRIES{move}};
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       valid_q <= '0;
-    end else begin
-      valid_q <= (valid_q & ~read_select) | write_select;
-    end
-  end
-
-  // Read in sequence order
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
       read_pointer_q <= 6'd0;
       read_valid_q <= 1'b0;
     end else begin
-      read_pointer_q <= read_pointer_q + {5'd0, issue};
-      read_valid_q <= issue | (read_valid_q & !read_ready);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      read_status_q <= status_q[read_pointer_q];
+      valid_q <= (valid_q & ~read_select) | write_select;
+      read_pointer_q <= read_address;
+      read_valid_q <= read_enable;
     end
   end
 
   assign engine_phv_ready = ready_q;
   assign read_valid = read_valid_q;
-  assign read_status = read_status_q;
+  assign read_status = status_q[read_pointer_q];
 
 endmodule
