@@ -95,10 +95,7 @@ module prs_cluster (
   logic [127:0]        tbl_data;
 
   logic [3:0]          engine_busy;
-  logic [31:0]         headers;
-  logic [31:0]         phvs;
-  logic [31:0]         errors;
-  logic [31:0]         dropped;
+  logic [3:0][31:0]    counts;
 
   // Resets
   prs_cluster_reset #(
@@ -293,23 +290,23 @@ module prs_cluster (
     .delivered_error (phv_error)
   );
 
+  // Counters, in the order HEADERS, PHVS, ERRORS, DROPPED
   prs_cluster_counters u_counters (
     .clk           (clk),
     .reset_n       (unit_reset_n[UNIT_COUNTERS]),
+    .scan_en       (scan_en),
     .header_opened (header_opened),
     .phv_delivered (phv_delivered),
     .phv_error     (phv_error),
     .beat_dropped  (beat_dropped),
-    .headers       (headers),
-    .phvs          (phvs),
-    .errors        (errors),
-    .dropped       (dropped)
+    .counts        (counts)
   );
 
   // Table port
   prs_cluster_axi u_axi (
     .aclk            (aclk),
     .aresetn         (aresetn),
+    .scan_en         (scan_en),
     .reset_n         (axi_reset_n),
     .core_reset_n    (unit_reset_n[UNIT_TABLE]),
     .s_axi_awvalid   (s_axi_awvalid),
@@ -337,10 +334,7 @@ module prs_cluster (
     .aborted         (aborted),
     .engine_busy     (engine_busy),
     .outstanding     (outstanding),
-    .headers         (headers),
-    .phvs            (phvs),
-    .errors          (errors),
-    .dropped         (dropped)
+    .counts          (counts)
   );
 
   prs_cluster_table u_table (

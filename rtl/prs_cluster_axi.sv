@@ -11,6 +11,7 @@ module prs_cluster_axi (
   input  logic         aresetn,
   input  logic         reset_n,
   input  logic         core_reset_n,
+  input  logic         scan_en,
 
   input  logic         s_axi_awvalid,
   output logic         s_axi_awready,
@@ -37,12 +38,9 @@ module prs_cluster_axi (
   input  logic         acknowledge,
   input  logic         aborted,
 
-  input  logic [3:0]   engine_busy,
-  input  logic [6:0]   outstanding,
-  input  logic [31:0]  headers,
-  input  logic [31:0]  phvs,
-  input  logic [31:0]  errors,
-  input  logic [31:0]  dropped
+  input  logic [3:0]       engine_busy,
+  input  logic [6:0]       outstanding,
+  input  logic [3:0][31:0] counts
 );
 
   // Register codes
@@ -91,6 +89,7 @@ module prs_cluster_axi (
   logic             rvalid_q;
   logic             read_error_q;
   logic [31:0]      rdata_q;
+  logic             read_clk;
 
   logic             address_held_q;
   logic [3:0]       write_code_q;
@@ -109,7 +108,8 @@ module prs_cluster_axi (
   logic [3:0]       read_code;
   logic [31:0]      read_word;
 
-  logic [3:0][31:0] table_data_q;
+  logic [15:0]      lane_write;
+  logic [3:0][31:0] table_data;
   logic [2:0]       select_q;
   logic [7:0]       address_q;
   logic             request_q;
@@ -167,26 +167,42 @@ module prs_cluster_axi (
     table_write = (write_code_q >= REG_DATA0) & (write_code_q <= REG_CMD);
     write_error = (write_code_q == REG_NONE) | (table_write & busy_q);
     command_write = data_take & (write_code_q == REG_CMD) & !busy_q;
+    for (int lane = 0; lane < 16; lane++) begin
+      lane_write[lane] = data_take & !busy_q & (write_code_q == REG_DATA0 + 4'(lane / 4)) & s_axi_wstrb[lane % 4];
+    end
   end
 
-  // Table registers
+  // Table data, one gated byte lane at a time
+  for (genvar lane = 0; lane < 16; lane++) begin : g_lane
+    logic       lane_clk;
+    logic [7:0] lane_q;
+
+    prs_clock_gate u_gate (
+      .clk         (aclk),
+      .enable      (lane_write[lane] | !reset_n),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      if (!reset_n) begin
+        lane_q <= 8'd0;
+      end else begin
+        lane_q <= s_axi_wdata[8*(lane % 4) +: 8];
+      end
+    end
+
+    assign table_data[lane / 4][8*(lane % 4) +: 8] = lane_q;
+  end
+
+  // Command register
   always_ff @(posedge aclk) begin
     if (!reset_n) begin
-      table_data_q <= '0;
       select_q <= 3'd0;
       address_q <= 8'd0;
-    end else if (data_take & !busy_q) begin
-      for (int word = 0; word < 4; word++) begin
-        for (int lane = 0; lane < 4; lane++) begin
-          if ((write_code_q == REG_DATA0 + 4'(word)) & s_axi_wstrb[lane]) begin
-            table_data_q[word][8*lane +: 8] <= s_axi_wdata[8*lane +: 8];
-          end
-        end
-      end
-      if (write_code_q == REG_CMD) begin
-        select_q <= s_axi_wdata[10:8];
-        address_q <= s_axi_wdata[7:0];
-      end
+    end else if (command_write) begin
+      select_q <= s_axi_wdata[10:8];
+      address_q <= s_axi_wdata[7:0];
     end
   end
 
@@ -221,15 +237,15 @@ module prs_cluster_axi (
     unique case (read_code)
       REG_ID:      read_word = ID_VALUE;
       REG_STATUS:  read_word = {17'd0, outstanding, engine_busy, 2'd0, aborted_q, busy_q};
-      REG_DATA0:   read_word = table_data_q[0];
-      REG_DATA1:   read_word = table_data_q[1];
-      REG_DATA2:   read_word = table_data_q[2];
-      REG_DATA3:   read_word = table_data_q[3];
+      REG_DATA0:   read_word = table_data[0];
+      REG_DATA1:   read_word = table_data[1];
+      REG_DATA2:   read_word = table_data[2];
+      REG_DATA3:   read_word = table_data[3];
       REG_CMD:     read_word = {21'd0, select_q, address_q};
-      REG_HEADERS: read_word = headers;
-      REG_PHVS:    read_word = phvs;
-      REG_ERRORS:  read_word = errors;
-      REG_DROPPED: read_word = dropped;
+      REG_HEADERS: read_word = counts[0];
+      REG_PHVS:    read_word = counts[1];
+      REG_ERRORS:  read_word = counts[2];
+      REG_DROPPED: read_word = counts[3];
       default:     read_word = 32'd0;
     endcase
   end
@@ -242,10 +258,15 @@ module prs_cluster_axi (
     end
   end
 
-  always_ff @(posedge aclk) begin
-    if (read_take) begin
-      rdata_q <= read_word;
-    end
+  prs_clock_gate u_read_gate (
+    .clk         (aclk),
+    .enable      (read_take | !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rdata_q <= read_word;
   end
 
   assign s_axi_awready = awready_q;
@@ -260,6 +281,6 @@ module prs_cluster_axi (
   assign request = request_q;
   assign command_select = select_q;
   assign command_address = address_q;
-  assign command_data = table_data_q;
+  assign command_data = table_data;
 
 endmodule
