@@ -1,0 +1,44 @@
+include = "signoff/prs_cluster.limits.toml"
+design = "designs/prs_cluster.json"
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/prs_cluster/results/1_synth.v"
+def = "build/prs_cluster/results/6_final.def"
+gds = "build/prs_cluster/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/prs_cluster.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/prs_cluster.sdc"]
+
+[[macro]]
+name = "prs_engine"
+lef = "build/prs_engine/views/prs_engine.lef"
+gds = "build/prs_engine/results/6_final.gds"
+lib = { slow = "build/prs_engine/views/prs_engine_slow.lib", typical = "build/prs_engine/views/prs_engine_typical.lib", fast = "build/prs_engine/views/prs_engine_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
