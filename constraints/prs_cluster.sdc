@@ -49,6 +49,11 @@ if {$mode eq "func"} {
 } elseif {$mode eq "shift"} {
   # Shift mode holds the chains open for the whole test.
   set_case_analysis 1 [get_ports scan_en]
+} else {
+  # The tester moves scan_en only between shifts 10 ns apart, so its paths get ten
+  # functional cycles in the flow, and hold stays at the launch edge.
+  set_multicycle_path -setup 10 -from [get_ports scan_en]
+  set_multicycle_path -hold 9 -from [get_ports scan_en]
 }
 
 # Port groups

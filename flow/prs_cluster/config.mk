@@ -46,6 +46,8 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export POST_TAPCELL_TCL = $(CLUSTER_FLOW)/channels.tcl
 export PDN_TCL = $(CLUSTER_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(CLUSTER_FLOW)/pdn_check.tcl
+export LAYER_PARASITICS_FILE = $(CLUSTER_FLOW)/layer_rc.tcl
 export MAX_ROUTING_LAYER = M7
 
 # pins
@@ -55,3 +57,15 @@ export PRE_IO_PLACEMENT_TCL = $(CLUSTER_FLOW)/pins.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# scan: the cluster's flops are swapped after the floorplan and stitched after the first
+# global placement, on the scan bits above the engines' 32
+export SCAN_ENABLE = scan_en
+export SCAN_IN = scan_in
+export SCAN_OUT = scan_out
+export SCAN_CLK_FIRST = 32
+export SCAN_CLK_CHAINS = 7
+export SCAN_ACLK_BIT = 39
+export SCAN_MAX_LENGTH = 1500
+export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CLUSTER_FLOW)/scan_chains.tcl
