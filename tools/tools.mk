@@ -1,0 +1,23 @@
+# Programs behind each step, and the settings that belong to one program alone
+
+THREADS ?= 4
+
+# synthesis: $(call synthesize,TOP,OUT_DIR,FILES,SDC,LIBS,LEFS,DONT_USE)
+SYNTH_VERSION = $(shell gatesyn --version)
+synthesize = mkdir -p $(2) && \
+  DESIGN_NAME=$(1) SYNTH_OUT_DIR=$(2) SYNTH_FILES="$(3)" SDC_FILE=$(4) \
+  SYNTH_LIBS="$(5)" SYNTH_LEFS="$(6)" SYNTH_DONT_USE="$(7)" SYNTH_THREADS=$(THREADS) \
+  SIGNOFF_SDC_DIR=/opt/signoff gatesyn tools/synth.tcl > $(2)/synth.log 2>&1 \
+  || { tail -20 $(2)/synth.log; exit 1; }
+
+# layout: the stock ORFS make flow with this program in every stage
+export OPENROAD_EXE := /usr/local/bin/laypnr
+export PNR_TOOL := laypnr
+
+# pictures: the open OpenROAD with its GUI, which reads the DEF
+PICTURE_EXE := $(shell command -v openroad)
+LAYOUT_VERSION = $(shell laypnr -version 2>&1 | tail -1)
+
+# equivalence: $(call prove,TOP,WORK_DIR,FILES,NETLIST,LIBS,STAGES,BUDGET_S)
+EQUIV_VERSION = $(shell eqcheck --version)
+prove = tools/prove.sh $(1) $(2) "$(3)" $(4) "$(5)" $(6) $(7)
