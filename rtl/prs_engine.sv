@@ -48,7 +48,6 @@ module prs_engine #(
   logic table_offered;
   logic gate_open;
   logic gate_was_open;
-  logic awake;
   logic core_clk;
 
   always_ff @(posedge clk) begin
@@ -60,7 +59,11 @@ module prs_engine #(
     gate_was_open <= gate_open;
   end
 
-  assign gate_open = !reset_sampled_n || !reset_n || header_offered || header_taken || table_offered || awake;
+  // The busy register holds the gate open for the cycle after the engine
+  // empties. A beat or command that arrives meanwhile shows in the free
+  // registers first, and either ready keeps the gate open while it is high.
+  assign gate_open = !reset_sampled_n || !reset_n || header_offered || header_taken || table_offered
+                  || busy || hdr_ready || tbl_ready;
 
   prs_clock_gate u_root_gate (
     .clk         (clk),
@@ -270,7 +273,7 @@ module prs_engine #(
     .release_slot  (release_slot)
   );
 
-  // busy and the gate's hold
+  // busy
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
       busy <= 1'b0;
@@ -278,8 +281,6 @@ module prs_engine #(
       busy <= slots_held || beats_held || holding;
     end
   end
-
-  assign awake = busy || slots_held || beats_held || holding || hdr_ready || tbl_ready;
 
   // Scan chains are stitched later in the flow.
   assign scan_out = '0;

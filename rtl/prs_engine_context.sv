@@ -80,24 +80,26 @@ module prs_engine_context #(
 
   typedef struct packed {
     logic                proceed;
+    logic                extract;
     logic [3:0]          code;
     logic [7:0]          next_state;
-    logic [7:0]          next_cursor;
-    logic [4:0]          next_top;
-    logic [15:0]         next_written;
-    logic [PIECES-1:0]   key_piece;
-    logic [3:0]          key_byte;
-    logic [3:0]          key_keep;
+    logic [5:0]          shift;
+    logic [15:0]         wrote;
     logic                refill;
-    logic [2:0]          refill_line;
-    logic [PIECES-1:0]   fill_write;
-    logic [2*PIECES-1:0] fill_source;
+    logic signed [5:0]   refill_span;
+    logic [6:0]          key_distance;
     logic [3:0]          bank_write;
     logic [7:0]          bank_word;
-    logic [4*PIECES-1:0] bank_piece;
-    logic [15:0]         bank_byte;
-    logic [31:0]         bank_keep;
-    logic [31:0]         bank_mask;
+    logic [27:0]         bank_reach;
+    logic [11:0]         bank_position;
+    logic [11:0]         bank_size;
+    logic [3:0]          bank_first;
+    logic signed [9:0]   beyond;
+    logic [3:0]          origin_byte;
+    logic [PIECES-1:0]   origin_piece;
+    logic [PIECES-1:0]   cursor_piece;
+    logic [2*PIECES-1:0] distance;
+    logic [2*PIECES-1:0] source;
   } decision_t;
 
   // ring of records
@@ -124,6 +126,45 @@ module prs_engine_context #(
     end
   end
 
+  // stage three, the record's own terms for stage four
+  typedef struct packed {
+    logic signed [9:0]   beyond;
+    logic [7:0]          headroom;
+    logic [7:0]          key_headroom;
+    logic [3:0]          origin_byte;
+    logic [PIECES-1:0]   origin_piece;
+    logic [PIECES-1:0]   cursor_piece;
+    logic signed [5:0]   ahead;
+    logic signed [5:0]   remaining;
+    logic [2*PIECES-1:0] distance;
+    logic [2*PIECES-1:0] source;
+  } prepared_t;
+
+  prepared_t prepare_out;
+  prepared_t prepared;
+
+  prs_engine_prepare #(
+    .WINDOW_BYTES (WINDOW_BYTES)
+  ) u_prepare (
+    .cursor       (ring[3].cursor),
+    .last_byte    (ring[3].last_byte),
+    .top          (ring[3].top),
+    .beyond       (prepare_out.beyond),
+    .headroom     (prepare_out.headroom),
+    .key_headroom (prepare_out.key_headroom),
+    .origin_byte  (prepare_out.origin_byte),
+    .origin_piece (prepare_out.origin_piece),
+    .cursor_piece (prepare_out.cursor_piece),
+    .ahead        (prepare_out.ahead),
+    .remaining    (prepare_out.remaining),
+    .distance     (prepare_out.distance),
+    .source       (prepare_out.source)
+  );
+
+  always_ff @(posedge clk) begin
+    prepared <= prepare_out;
+  end
+
   // stage four
   decision_t decode_out;
   decision_t decision;
@@ -131,34 +172,40 @@ module prs_engine_context #(
   prs_engine_decode #(
     .WINDOW_BYTES (WINDOW_BYTES)
   ) u_decode (
-    .action       (action),
-    .hit          (hit),
-    .active       (ring_active[4]),
-    .cursor       (ring[4].cursor),
-    .last_byte    (ring[4].last_byte),
-    .top          (ring[4].top),
-    .count        (ring[4].count),
-    .written      (ring[4].written),
-    .proceed      (decode_out.proceed),
-    .code         (decode_out.code),
-    .next_state   (decode_out.next_state),
-    .next_cursor  (decode_out.next_cursor),
-    .next_top     (decode_out.next_top),
-    .next_written (decode_out.next_written),
-    .key_piece    (decode_out.key_piece),
-    .key_byte     (decode_out.key_byte),
-    .key_keep     (decode_out.key_keep),
-    .refill       (decode_out.refill),
-    .refill_line  (decode_out.refill_line),
-    .fill_write   (decode_out.fill_write),
-    .fill_source  (decode_out.fill_source),
-    .bank_write   (decode_out.bank_write),
-    .bank_word    (decode_out.bank_word),
-    .bank_piece   (decode_out.bank_piece),
-    .bank_byte    (decode_out.bank_byte),
-    .bank_keep    (decode_out.bank_keep),
-    .bank_mask    (decode_out.bank_mask)
+    .action        (action),
+    .hit           (hit),
+    .active        (ring_active[4]),
+    .cursor_byte   (ring[4].cursor[3:0]),
+    .count         (ring[4].count),
+    .written       (ring[4].written),
+    .headroom      (prepared.headroom),
+    .key_headroom  (prepared.key_headroom),
+    .ahead         (prepared.ahead),
+    .remaining     (prepared.remaining),
+    .proceed       (decode_out.proceed),
+    .extract       (decode_out.extract),
+    .code          (decode_out.code),
+    .next_state    (decode_out.next_state),
+    .shift         (decode_out.shift),
+    .wrote         (decode_out.wrote),
+    .refill        (decode_out.refill),
+    .refill_span   (decode_out.refill_span),
+    .key_distance  (decode_out.key_distance),
+    .bank_write    (decode_out.bank_write),
+    .bank_word     (decode_out.bank_word),
+    .bank_reach    (decode_out.bank_reach),
+    .bank_position (decode_out.bank_position),
+    .bank_size     (decode_out.bank_size),
+    .bank_first    (decode_out.bank_first)
   );
+
+  // record terms that stage five needs too
+  assign decode_out.beyond = prepared.beyond;
+  assign decode_out.origin_byte = prepared.origin_byte;
+  assign decode_out.origin_piece = prepared.origin_piece;
+  assign decode_out.cursor_piece = prepared.cursor_piece;
+  assign decode_out.distance = prepared.distance;
+  assign decode_out.source = prepared.source;
 
   always_ff @(posedge clk) begin
     decision <= decode_out;
@@ -172,6 +219,7 @@ module prs_engine_context #(
   logic retire;
   logic free_next;
   logic hold_start;
+  logic may_start;
   logic start;
   logic slice_claim;
 
@@ -188,7 +236,8 @@ module prs_engine_context #(
   // reach stage two, and waits for one already on its way if there is one.
   assign hold_start = pending_slice || (pending_action && ring_active[1] && ring_active[2])
                    || fill_waiting || fill_active;
-  assign start = free_next && start_valid && !hold_start;
+  assign may_start = !proceed && start_valid && !hold_start;
+  assign start = may_start && !park;
   assign slice_claim = free_next && pending_slice;
   assign start_pop = start;
   assign slice_claimed = slice_claim;
@@ -230,44 +279,107 @@ module prs_engine_context #(
     );
   end
 
+  // The window of the context in stage four is picked a cycle early, so that
+  // stage five reads its bytes from a register.
+  logic [4:0]            context_fourth;
+  logic [PIECES*128-1:0] window_fourth;
+
+  assign context_fourth = {context_first[2:0], context_first[4:3]};
+
   always_comb begin
-    window_last = '0;
+    window_fourth = '0;
     for (int context_index = 0; context_index < 5; context_index++) begin
-      window_last = window_last | ({PIECES*128{context_last[context_index]}} & window[context_index]);
+      window_fourth = window_fourth | ({PIECES*128{context_fourth[context_index]}} & window[context_index]);
     end
   end
 
+  always_ff @(posedge clk) begin
+    window_last <= window_fourth;
+  end
+
   // next key
-  logic [31:0] key_window;
-  logic [31:0] key_next;
+  logic [PIECES-1:0] key_piece;
+  logic [3:0]        key_byte;
+  logic [31:0]       key_window;
+  logic [31:0]       key_next;
+  logic signed [9:0] key_beyond;
+
+  prs_engine_position #(
+    .PIECES        (PIECES),
+    .DISTANCE_BITS (7)
+  ) u_key_position (
+    .base_piece  (decision.cursor_piece),
+    .base_byte   (ring[5].cursor[3:0]),
+    .distance    (decision.key_distance),
+    .piece       (key_piece),
+    .byte_offset (key_byte)
+  );
 
   prs_engine_reader #(
     .PIECES (PIECES),
     .BYTES  (4)
   ) u_key_reader (
     .window (window_last),
-    .piece  (decision.key_piece),
-    .offset (decision.key_byte),
+    .piece  (key_piece),
+    .offset (key_byte),
     .data   (key_window)
   );
 
+  // key bytes past the header's last byte read as zero
+  assign key_beyond = $signed(10'(decision.key_distance)) + decision.beyond;
+
   for (genvar index = 0; index < 4; index++) begin : g_key
-    assign key_next[8*index +: 8] = key_window[8*index +: 8] & {8{decision.key_keep[index]}};
+    logic keep;
+
+    assign keep = key_beyond <= -$signed(10'(index));
+    assign key_next[8*index +: 8] = key_window[8*index +: 8] & {8{keep}};
   end
 
   // extractions, one for each bank
   logic [255:0] extract_next;
+  logic [31:0]  mask_next;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_extract
-    logic [63:0] field_window;
+    logic [PIECES-1:0] field_piece;
+    logic [3:0]        field_byte;
+    logic [63:0]       field_window;
+    logic signed [9:0] field_beyond;
+    logic [7:0]        run;
+    logic [7:0]        covered;
+    logic [7:0]        keep;
+
+    // The reader starts seven bytes below the byte that lands in word byte 0.
+    prs_engine_position #(
+      .PIECES        (PIECES),
+      .DISTANCE_BITS (7)
+    ) u_position (
+      .base_piece  (decision.origin_piece),
+      .base_byte   (decision.origin_byte),
+      .distance    (decision.bank_reach[7*bank +: 7]),
+      .piece       (field_piece),
+      .byte_offset (field_byte)
+    );
+
+    // The field covers word bytes BYTE to BYTE+SIZE, cut at byte 7, and word
+    // byte j reads as zero when its header byte lies past the last one.
+    assign run = 8'hff >> (3'd7 - decision.bank_size[3*bank +: 3]);
+    assign covered = run << decision.bank_position[3*bank +: 3];
+
+    assign field_beyond = $signed(10'(decision.bank_reach[7*bank +: 7])) + decision.beyond;
+
+    for (genvar position = 0; position < 8; position++) begin : g_keep
+      assign keep[position] = covered[position] && field_beyond <= $signed(10'(position));
+    end
+
+    assign mask_next[8*bank +: 8] = decision.bank_first[bank] ? 8'hff : covered;
 
     prs_engine_reader #(
       .PIECES (PIECES),
       .BYTES  (8)
     ) u_reader (
       .window (window_last),
-      .piece  (decision.bank_piece[PIECES*bank +: PIECES]),
-      .offset (decision.bank_byte[4*bank +: 4]),
+      .piece  (field_piece),
+      .offset (field_byte),
       .data   (field_window)
     );
 
@@ -275,7 +387,7 @@ module prs_engine_context #(
     // word is the reader's output in reverse byte order.
     for (genvar position = 0; position < 8; position++) begin : g_byte
       assign extract_next[64*bank + 8*position +: 8] = field_window[8*(7-position) +: 8]
-                                                     & {8{decision.bank_keep[8*bank+position]}};
+                                                     & {8{keep[position]}};
     end
   end
 
@@ -300,9 +412,17 @@ module prs_engine_context #(
     assign start_keep[index] = start_last_byte >= 8'(index);
   end
 
-  // header buffer read
-  assign read_valid = start || (proceed && decision.refill);
-  assign read_line = start ? {start_slot, 3'd0} : {ring[5].slot, decision.refill_line};
+  // The header-buffer port is claimed before the done queue's room is known,
+  // so a parked context may cost the port a cycle with an unused read.
+  assign read_valid = may_start || (proceed && decision.refill);
+  assign read_line = may_start ? {start_slot, 3'd0} : {ring[5].slot, ring[5].top[3:1]};
+
+  // Slot s of the window takes the piece that lies its distance past top.
+  logic [PIECES-1:0] fill_write;
+
+  for (genvar slot = 0; slot < PIECES; slot++) begin : g_fill_write
+    assign fill_write[slot] = proceed && decision.refill_span >= $signed(6'(decision.distance[2*slot +: 2]));
+  end
 
   // key register and table writes
   logic [7:0] table_row;
@@ -330,7 +450,7 @@ module prs_engine_context #(
     if (start) begin
       fill_source_first <= start_sources;
     end else begin
-      fill_source_first <= decision.fill_source;
+      fill_source_first <= decision.source;
     end
   end
 
@@ -345,13 +465,18 @@ module prs_engine_context #(
 
       if (start) begin
         fill_write_first <= start_pieces;
-      end else if (proceed) begin
-        fill_write_first <= decision.fill_write;
       end else begin
-        fill_write_first <= '0;
+        fill_write_first <= fill_write;
       end
     end
   end
+
+  // record fields that the state changes
+  logic [4:0]  next_top;
+  logic [15:0] next_written;
+
+  assign next_top = decision.refill ? ring[5].top + 5'(decision.refill_span) + 5'd1 : ring[5].top;
+  assign next_written = decision.extract ? ring[5].written | decision.wrote : ring[5].written;
 
   // ring
   always_ff @(posedge clk) begin
@@ -386,14 +511,14 @@ module prs_engine_context #(
       ring[1].written <= '0;
       ring[1].state <= 8'd0;
     end else if (proceed) begin
-      ring[1].cursor <= decision.next_cursor;
-      ring[1].top <= decision.next_top;
+      ring[1].cursor <= ring[5].cursor + 8'(decision.shift);
+      ring[1].top <= next_top;
       ring[1].count <= ring[5].count + 4'd1;
-      ring[1].written <= decision.next_written;
+      ring[1].written <= next_written;
       ring[1].state <= decision.next_state;
     end else if (ring_active[5]) begin
       ring[1].code <= decision.code;
-      ring[1].written <= decision.next_written;
+      ring[1].written <= next_written;
     end
   end
 
@@ -413,7 +538,7 @@ module prs_engine_context #(
       bank_address[6*bank +: 6] <= {ring[5].slot, decision.bank_word[2*bank +: 2]};
     end
     bank_data <= extract_next;
-    bank_mask <= decision.bank_mask;
+    bank_mask <= mask_next;
 
     done_slot <= ring[5].slot;
     done_seq <= ring[5].seq;
@@ -422,15 +547,16 @@ module prs_engine_context #(
       done_written <= ring[5].written;
     end else begin
       done_status <= {decision.code, ring[5].state};
-      done_written <= decision.next_written;
+      done_written <= next_written;
     end
   end
 
   // A state that goes on is followed by the packet's next state exactly five
   // cycles later, which is the key-to-key loop of its context.
   state_loop: assert property (@(posedge clk) disable iff (!rst_n)
-    $past(proceed, 5) |-> ring_active[5]
-                          && ring[5].slot == $past(ring[5].slot, 5)
-                          && ring[5].count == $past(ring[5].count, 5) + 4'd1);
+    $past(proceed, 5) && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)
+    |-> ring_active[5]
+        && ring[5].slot == $past(ring[5].slot, 5)
+        && ring[5].count == $past(ring[5].count, 5) + 4'd1);
 
 endmodule

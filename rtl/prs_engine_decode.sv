@@ -1,10 +1,10 @@
 // Stage four of the state loop. The action word of one state is checked in the
-// specification's order and turned into the next cursor, the next key's place in
-// the window, the window refill and one write for each PHV bank. It is all
-// combinational, and the context ring registers it for stage five.
+// specification's order and turned into what stage five needs first: whether
+// the packet goes on, the window refill, and the distances of the next key and
+// of each bank's field from the cursor. Stage five places them in the window
+// and builds the masks and the record's new fields from them.
 module prs_engine_decode #(
-  parameter int WINDOW_BYTES = 48,
-  localparam int PIECES = WINDOW_BYTES / 16
+  parameter int WINDOW_BYTES = 48
 ) (
   // Bits 31:21 and each extraction's spare bits are reserved and ignored.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -12,34 +12,33 @@ module prs_engine_decode #(
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                hit,
   input  logic                active,
-  input  logic [7:0]          cursor,
-  input  logic [7:0]          last_byte,
-  input  logic [4:0]          top,
+  input  logic [3:0]          cursor_byte,
   input  logic [3:0]          count,
   input  logic [15:0]         written,
 
+  // terms prepared in stage three
+  input  logic [7:0]          headroom,
+  input  logic [7:0]          key_headroom,
+  input  logic signed [5:0]   ahead,
+  input  logic signed [5:0]   remaining,
+
   output logic                proceed,
+  output logic                extract,
   output logic [3:0]          code,
   output logic [7:0]          next_state,
-  output logic [7:0]          next_cursor,
-  output logic [4:0]          next_top,
-  output logic [15:0]         next_written,
-
-  output logic [PIECES-1:0]   key_piece,
-  output logic [3:0]          key_byte,
-  output logic [3:0]          key_keep,
+  output logic [5:0]          shift,
+  output logic [15:0]         wrote,
 
   output logic                refill,
-  output logic [2:0]          refill_line,
-  output logic [PIECES-1:0]   fill_write,
-  output logic [2*PIECES-1:0] fill_source,
+  output logic signed [5:0]   refill_span,
+  output logic [6:0]          key_distance,
 
   output logic [3:0]          bank_write,
   output logic [7:0]          bank_word,
-  output logic [4*PIECES-1:0] bank_piece,
-  output logic [15:0]         bank_byte,
-  output logic [31:0]         bank_keep,
-  output logic [31:0]         bank_mask
+  output logic [27:0]         bank_reach,
+  output logic [11:0]         bank_position,
+  output logic [11:0]         bank_size,
+  output logic [3:0]          bank_first
 );
 
   localparam int REACH = WINDOW_BYTES - 15;
@@ -51,7 +50,6 @@ module prs_engine_decode #(
   localparam logic [3:0] CODE_OUTSIDE_WINDOW = 4'd4;
   localparam logic [3:0] CODE_BANK_CONFLICT = 4'd5;
 
-  logic [5:0] shift;
   logic [5:0] lookahead;
   logic       end_flag;
 
@@ -75,35 +73,24 @@ module prs_engine_decode #(
     assign field_valid[field] = action[55+24*field];
   end
 
-  // field positions
+  // field checks
   logic [6:0] field_span [4];
-  logic [8:0] field_last [4];
-  logic [8:0] field_base [4];
-  logic [9:0] field_start [4];
   logic [3:0] field_outside;
   logic [3:0] field_past;
 
-  for (genvar field = 0; field < 4; field++) begin : g_position
+  for (genvar field = 0; field < 4; field++) begin : g_check
     assign field_span[field] = 7'(field_offset[field]) + 7'(field_size[field]);
-    assign field_last[field] = 9'(cursor) + 9'(field_span[field]);
-    assign field_base[field] = field_last[field] + 9'(field_byte[field]);
-    assign field_start[field] = 10'(field_base[field]) + 10'(WINDOW_BYTES - 7);
     assign field_outside[field] = field_valid[field] && field_span[field] >= 7'(REACH);
-    assign field_past[field] = field_valid[field] && field_last[field][8];
+    assign field_past[field] = field_valid[field] && 8'(field_span[field]) > headroom;
   end
 
-  // next key position
-  logic [6:0] key_distance;
-  logic [8:0] moved;
-  logic [8:0] key_position;
+  // next key checks
   logic       key_outside;
   logic       key_past;
 
   assign key_distance = 7'(shift) + 7'(lookahead);
-  assign moved = 9'(cursor) + 9'(shift);
-  assign key_position = moved + 9'(lookahead);
   assign key_outside = !end_flag && key_distance >= 7'(REACH - 3);
-  assign key_past = !end_flag && key_position >= 9'd253;
+  assign key_past = !end_flag && 8'(key_distance) > key_headroom;
 
   // checks in order
   logic conflict;
@@ -142,80 +129,45 @@ module prs_engine_decode #(
     end
   end
 
-  logic extract;
-
   assign extract = active && hit && !conflict && !outside && !past;
   assign proceed = extract && !end_flag && !last_state;
-  assign next_cursor = moved[7:0];
 
-  // refill of the pieces that the moved cursor needs
-  logic [4:0] want_last;
-  logic [4:0] header_last;
-  logic [4:0] fill_first;
-  logic [4:0] fill_last;
+  // Refill. The window always holds its pieces up to top - 1, and once the
+  // header reaches past the window the next piece to load is top itself, so
+  // only the count of pieces to load depends on the shift. It is worked out
+  // for every piece carry of the shift and picked by the carry.
+  localparam int CARRIES = 5;
 
-  assign want_last = 5'(moved[7:4]) + 5'(PIECES - 1);
-  assign header_last = 5'(last_byte[7:4]);
-  assign fill_last = want_last < header_last ? want_last : header_last;
-  assign fill_first = top > 5'(moved[7:4]) ? top : 5'(moved[7:4]);
-  assign refill = proceed && fill_first <= fill_last;
-  assign refill_line = fill_first[3:1];
-  assign next_top = refill ? fill_last + 5'd1 : top;
+  logic [2:0]        shift_carry;
+  logic signed [5:0] carry_span [CARRIES];
 
-  logic [4:0] first_slot;
+  assign shift_carry = 3'((7'(cursor_byte) + 7'(shift)) >> 4);
 
-  assign first_slot = fill_first % 5'(PIECES);
+  for (genvar carry = 0; carry < CARRIES; carry++) begin : g_carry
+    logic signed [5:0] reach_span;
 
-  for (genvar slot = 0; slot < PIECES; slot++) begin : g_fill
-    logic [4:0] slot_piece;
-
-    assign slot_piece = fill_first + (5'(slot + PIECES) - first_slot) % 5'(PIECES);
-    assign fill_write[slot] = refill && slot_piece <= fill_last;
-    assign fill_source[2*slot +: 2] = slot_piece[1:0];
+    assign reach_span = ahead + $signed(6'(carry));
+    assign carry_span[carry] = reach_span < remaining ? reach_span : remaining;
   end
 
-  // next key in the window
-  for (genvar slot = 0; slot < PIECES; slot++) begin : g_key_piece
-    assign key_piece[slot] = key_position[8:4] % 5'(PIECES) == 5'(slot);
+  always_comb begin
+    refill_span = carry_span[0];
+    for (int carry = 1; carry < CARRIES; carry++) begin
+      if (shift_carry == 3'(carry)) begin
+        refill_span = carry_span[carry];
+      end
+    end
   end
 
-  assign key_byte = key_position[3:0];
+  assign refill = proceed && refill_span >= 6'sd0;
 
-  for (genvar index = 0; index < 4; index++) begin : g_key_keep
-    assign key_keep[index] = key_position + 9'(index) <= 9'(last_byte);
-  end
-
-  // extraction bytes, masks and banks
-  logic [PIECES-1:0] field_piece [4];
-  logic [7:0]        field_keep [4];
-  logic [7:0]        field_mask [4];
-  logic [3:0]        field_bank [4];
-  logic [15:0]       wrote;
+  // Each field's reach is the distance from the cursor to the header byte
+  // that would land in word byte 0.
+  logic [6:0] field_reach [4];
+  logic [3:0] field_bank [4];
 
   for (genvar field = 0; field < 4; field++) begin : g_extract
-    logic signed [9:0] beyond;
-    logic [7:0]        run;
-    logic [7:0]        covered;
-    logic [7:0]        present;
-
-    for (genvar slot = 0; slot < PIECES; slot++) begin : g_piece
-      assign field_piece[field][slot] = field_start[field][9:4] % 6'(PIECES) == 6'(slot);
-    end
-
-    // Word byte j takes header byte base - j, which reads as zero at or past the
-    // header's length, so j must exceed base - length.
-    assign beyond = $signed(10'(field_base[field])) - $signed(10'(last_byte));
-
-    for (genvar position = 0; position < 8; position++) begin : g_byte
-      assign present[position] = beyond <= $signed(10'(position));
-    end
-
-    // the field's bytes in the word, cut at byte 7
-    assign run = 8'hff >> (3'd7 - field_size[field]);
-    assign covered = run << field_byte[field];
-
-    assign field_keep[field] = covered & present;
-    assign field_mask[field] = written[field_word[field]] ? covered : 8'hff;
+    assign field_reach[field] = 7'(field_offset[field]) + 7'(field_size[field]) + 7'(field_byte[field]);
 
     for (genvar bank = 0; bank < 4; bank++) begin : g_bank
       assign field_bank[field][bank] = field_valid[field] && field_word[field][1:0] == 2'(bank);
@@ -231,25 +183,23 @@ module prs_engine_decode #(
     end
   end
 
-  assign next_written = extract ? written | wrote : written;
-
   // one write a bank
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       bank_write[bank] = 1'b0;
       bank_word[2*bank +: 2] = '0;
-      bank_piece[PIECES*bank +: PIECES] = '0;
-      bank_byte[4*bank +: 4] = '0;
-      bank_keep[8*bank +: 8] = '0;
-      bank_mask[8*bank +: 8] = '0;
+      bank_reach[7*bank +: 7] = '0;
+      bank_position[3*bank +: 3] = '0;
+      bank_size[3*bank +: 3] = '0;
+      bank_first[bank] = 1'b0;
       for (int field = 0; field < 4; field++) begin
         if (field_bank[field][bank]) begin
           bank_write[bank] = extract;
           bank_word[2*bank +: 2] = bank_word[2*bank +: 2] | field_word[field][3:2];
-          bank_piece[PIECES*bank +: PIECES] = bank_piece[PIECES*bank +: PIECES] | field_piece[field];
-          bank_byte[4*bank +: 4] = bank_byte[4*bank +: 4] | field_start[field][3:0];
-          bank_keep[8*bank +: 8] = bank_keep[8*bank +: 8] | field_keep[field];
-          bank_mask[8*bank +: 8] = bank_mask[8*bank +: 8] | field_mask[field];
+          bank_reach[7*bank +: 7] = bank_reach[7*bank +: 7] | field_reach[field];
+          bank_position[3*bank +: 3] = bank_position[3*bank +: 3] | field_byte[field];
+          bank_size[3*bank +: 3] = bank_size[3*bank +: 3] | field_size[field];
+          bank_first[bank] = bank_first[bank] | !written[field_word[field]];
         end
       end
     end

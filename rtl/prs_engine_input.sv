@@ -183,6 +183,22 @@ module prs_engine_input (
   assign slots_held = !(&free);
   assign beats_held = beat_valid;
 
+  // start queue, a cycle after the last beat is written
+  logic        queued;
+  logic [17:0] queued_header;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queued <= 1'b0;
+    end else begin
+      queued <= closes;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    queued_header <= {write_slot, write_seq, last_byte};
+  end
+
   // The start queue has an entry for every slot, so its fill level is not needed.
   /* verilator lint_off PINCONNECTEMPTY */
   prs_engine_queue #(
@@ -192,8 +208,8 @@ module prs_engine_input (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .push       (closes),
-    .push_data  ({write_slot, write_seq, last_byte}),
+    .push       (queued),
+    .push_data  (queued_header),
     .pop        (start_pop),
     .head_valid (start_valid),
     .head_data  ({start_slot, start_seq, start_last_byte}),
