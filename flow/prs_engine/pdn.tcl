@@ -1,0 +1,34 @@
+# Engine power grid
+#
+# Rails on M1 and M2, vertical M5 and horizontal M6 straps, and the M6 straps
+# are the supply pins. The cluster drops vertical M7 straps over each engine
+# and joins these pins at every crossing, which also works for the mirrored
+# copies.
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# standard cells
+define_pdn_grid -name engine -voltage_domains CORE -pins M6
+add_pdn_stripe -grid engine -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid engine -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid engine -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid engine -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# The default via arrays set V2 to V5 cuts 34 nm apart, which the 33 nm rule
+# allows; only vias up to M7 need a wider cut pitch.
+add_pdn_connect -grid engine -layers {M1 M2}
+add_pdn_connect -grid engine -layers {M2 M5}
+add_pdn_connect -grid engine -layers {M5 M6}
+
+# The SRAMs' supply pins are horizontal M4 bars across the whole macro. Each
+# macro gets its own M5 straps over it, down to those bars and up to the
+# engine's M6 straps.
+define_pdn_grid -name sram -voltage_domains CORE -macro \
+  -cells {fakeram_256x128 fakeram7_128x64 fakeram7_64x256 fakeregfile_64x64}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
