@@ -115,3 +115,8 @@ $(ENGINE_VIEWS)/prs_engine.lef: $(ENGINE_VIEWS)/prs_engine_slow.lib
 views: $(ENGINE_VIEWS)/prs_engine.lef $(ENGINE_VIEWS)/prs_engine_slow.lib $(ENGINE_VIEWS)/prs_engine_fast.lib
 
 include flow/prs_cluster/cluster.mk
+
+# floorplan and scan targets of the placed engine
+check-floorplan: $(ENGINE_RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_DATABASE=$(CURDIR)/$< | grep -E "^(PASS|FAIL|check_floorplan)"
