@@ -11,6 +11,8 @@
     "rtl/prs_engine_input.sv",
     "rtl/prs_engine_match.sv",
     "rtl/prs_engine_phv.sv",
+    "rtl/prs_engine_position.sv",
+    "rtl/prs_engine_prepare.sv",
     "rtl/prs_engine_priority.sv",
     "rtl/prs_engine_queue.sv",
     "rtl/prs_engine_reader.sv",
