@@ -12,7 +12,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DEFAULT_GOAL := place
 FORCE:
-.PHONY: FORCE synth floorplan place global-place views check-floorplan ci-engine timing-place equiv
+.PHONY: FORCE synth floorplan place global-place views check-floorplan ci-engine timing-place equiv \
+  check-global-place
 .SECONDARY:
 
 ENGINE_BUILD ?= build/prs_engine
@@ -120,3 +121,15 @@ include flow/prs_cluster/cluster.mk
 check-floorplan: $(ENGINE_RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_DATABASE=$(CURDIR)/$< | grep -E "^(PASS|FAIL|check_floorplan)"
+
+# CI: the engine through global placement, its checks in every mode, the
+# floorplan targets and the equivalence proof
+CHECK_MODES := flow func shift
+check-global-place: $(ENGINE_RESULTS)/3_3_place_gp.odb flow/common/check_stage.tcl
+	@for mode in $(CHECK_MODES); do \
+	  if [ $$mode = flow ]; then unset SIGNOFF_MODE; else export SIGNOFF_MODE=$$mode; fi; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/check_stage.tcl RUN_LOG_NAME_STEM=check_$$mode \
+	    STAGE=3_3_place_gp CHECK_MODE=$$mode | grep -E "^(FAULT|check_stage)" || exit 1; \
+	done
+
+ci-engine: check-global-place check-floorplan equiv timing-place $(ENGINE_RESULTS)/3_place.def
