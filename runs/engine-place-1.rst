@@ -1,9 +1,10 @@
 Engine placement 1: RVT from the floorplan, and the action decode path
 =====================================================================
 
-The first full RTL of the engine (commit f4d5fe9, flow as of commit fc3e7b9)
-was taken through floorplan and placement. Timing met the placement target,
-but the flavour mix did not have LVT as the main flavour::
+The first full RTL of the engine (commit f4d5fe9) was taken through floorplan
+and placement, with the flow as it stood just before commit fc3e7b9, which
+carries the fix below. Timing met the placement target, but the flavour mix
+did not have LVT as the main flavour::
 
     cells 22831
     flavour_L_pct 53.2
