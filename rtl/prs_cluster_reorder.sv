@@ -4,8 +4,9 @@
 // sixteen register files at the entry given by their sequence number, with
 // the status in flops beside them. The write port grants one engine at a
 // time in turn, and its phv_ready register goes straight to that engine's
-// output registers. Entries are read in sequence order, and the read data
-// waits at the register file outputs until the output stage takes it.
+// output registers. Entries are read in sequence order, and the oldest is
+// read again in every cycle until the output register takes it, so the
+// register file outputs serve as the skid stage of the output.
 module prs_cluster_reorder (
   input  logic               clk,
   input  logic               reset_n,
