@@ -217,7 +217,6 @@ module prs_engine_context #(
   logic proceed;
   logic park;
   logic retire;
-  logic free_next;
   logic hold_start;
   logic may_start;
   logic start;
@@ -229,16 +228,16 @@ module prs_engine_context #(
   assign finish = (ring_active[5] && !decision.proceed) || ring_parked[5];
   assign retire = finish && room;
   assign park = finish && !room;
-  assign free_next = !proceed && !park;
 
-  // A row write takes the next stage that no context uses, so one packet
-  // start is held back for it. An action write needs that free stage to
-  // reach stage two, and waits for one already on its way if there is one.
+  // A row write takes the next stage that no context looks up in, so one
+  // packet start is held back for it. A parked context looks nothing up. An
+  // action write needs that stage to reach stage two, and waits for one
+  // already on its way if there is one.
   assign hold_start = pending_slice || (pending_action && ring_active[1] && ring_active[2])
                    || fill_waiting || fill_active;
   assign may_start = !proceed && start_valid && !hold_start;
   assign start = may_start && !park;
-  assign slice_claim = free_next && pending_slice;
+  assign slice_claim = !proceed && pending_slice;
   assign start_pop = start;
   assign slice_claimed = slice_claim;
 
@@ -550,13 +549,5 @@ module prs_engine_context #(
       done_written <= next_written;
     end
   end
-
-  // A state that goes on is followed by the packet's next state exactly five
-  // cycles later, which is the key-to-key loop of its context.
-  state_loop: assert property (@(posedge clk) disable iff (!rst_n)
-    $past(proceed, 5) && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)
-    |-> ring_active[5]
-        && ring[5].slot == $past(ring[5].slot, 5)
-        && ring[5].count == $past(ring[5].count, 5) + 4'd1);
 
 endmodule

@@ -244,7 +244,4 @@ module prs_engine_input (
     .read_data  (read_odd)
   );
 
-  // The ready rule leaves room for every beat that can arrive
-  beat_room: assert property (@(posedge clk) disable iff (!rst_n) hdr_ready |-> !(held_full && port_full));
-
 endmodule

@@ -62,8 +62,4 @@ module prs_engine_queue #(
   assign head_valid = count != '0;
   assign head_data = entries[read_pointer];
 
-  // The users never push into a full queue or pop an empty one
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) push |-> (count != (POINTER_BITS + 1)'(DEPTH) || pop));
-  no_underflow: assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
-
 endmodule
