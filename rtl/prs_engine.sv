@@ -1,3 +1,9 @@
+// Parse engine. Headers are stored in a header buffer and parsed by five
+// contexts that take turns in a five-stage state loop, one parse state a
+// cycle, and PHVs are assembled in four banks and returned in the order the
+// packets end. The clock is gated at the root while the engine holds nothing:
+// the rst_n, hdr_valid and tbl_valid port registers and the gate's enable run
+// on the free clock, so that a reset, a header or a table command opens it.
 module prs_engine #(
   parameter int WINDOW_BYTES = 48
 ) (
@@ -34,13 +40,8 @@ module prs_engine #(
   output logic [7:0]    scan_out
 );
 
-  // The engine's clock is gated at the root while it holds nothing. The rst_n,
-  // hdr_valid and tbl_valid port registers and the gate's enable run on the
-  // free clock, so that a reset, a header or a table command opens it again.
-  // Every register behind the gate takes its reset on the second edge after
-  // the pin register sampled rst_n low.
-
-  // free-running ring
+  // Free-running ring. Every register behind the gate takes its reset from
+  // reset_n, on the second edge after the pin register sampled rst_n low.
   logic reset_sampled_n;
   logic reset_n;
   logic header_offered;
