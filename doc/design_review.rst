@@ -146,3 +146,41 @@ the cluster testbench (``+test=NAME``) and of the flow.
      - FILLERxp5 is kept out of the base fill list. Gap parity in the base
        placement is not controlled yet.
      - open, listed as pending until the ECO stage
+
+Changes after the review
+------------------------
+
+Two implementation choices depart from the plan. Each was worked through the
+same way, with the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Case worked through
+     - Severity
+     - Outcome
+     - Covered by
+   * - A1
+     - The output stage has no separate skid register: the reorder buffer
+       reads its oldest entry again until the output register takes it.
+       With ``phv_ready`` low for one cycle after a PHV is offered, the
+       register file's read data must still hold the next PHV, and a new
+       return written to that entry on the same edge must not replace it.
+       ``phv_ready`` now reaches the register files' read enable and address
+       inside its 518 ps budget.
+     - minor
+     - Kept. An entry is written only while it is free, so the entry being
+       read again cannot change, and the register file's read data is
+       reloaded on every edge that the output does not take it.
+     - ``random`` (random ``phv_ready``), cluster slack at placement
+   * - A2
+     - A new packet's first key comes from its first header-buffer read
+       instead of per-slot flops. With five contexts ending in five
+       consecutive cycles, each needs its read in its own phase, or a
+       context idles a cycle and the workload drops below 605.7 Mpps.
+     - serious
+     - Each pipeline position has its own header-buffer read phase, and a
+       start uses the read of the ending context's phase.
+     - ``workload`` (FIGURE mpps)
