@@ -57,8 +57,8 @@
   "bench": {
     "top": "prs_cluster_tb",
     "files": [
-      "tb/prs_tb_pkg.sv",
       "tb/prs_ref_model.sv",
+      "tb/prs_tb_pkg.sv",
       "tb/prs_cluster_tb.sv"
     ],
     "inc": [
@@ -70,11 +70,11 @@
       "+test=errors",
       "+test=framing",
       "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=tables",
-      "+test=core_reset",
-      "+test=axi_reset",
-      "+test=both_resets",
-      "+test=wake",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=gate",
       "+test=idle",
       "+test=workload"
     ]

@@ -45,8 +45,8 @@
       "rtl/prs_cluster_reset.sv",
       "rtl/prs_cluster_table.sv",
       "rtl/prs_cluster.sv",
-      "tb/prs_tb_pkg.sv",
       "tb/prs_ref_model.sv",
+      "tb/prs_tb_pkg.sv",
       "tb/prs_cluster_tb.sv"
     ],
     "inc": [
