@@ -13,7 +13,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 FORCE:
 .PHONY: FORCE synth floorplan place global-place views check-floorplan ci-engine timing-place equiv \
-  check-global-place
+  check-global-place engine-views
 .SECONDARY:
 
 ENGINE_BUILD ?= build/prs_engine
@@ -106,14 +106,19 @@ equiv: $(ENGINE_BUILD)/equiv/net.v
 # abstract and timing views for the cluster, one corner a session, from an SDC
 # without the driving cell
 ENGINE_VIEWS := $(ENGINE_BUILD)/views
-$(ENGINE_VIEWS)/prs_engine_%.lib: $(ENGINE_RESULTS)/3_place.odb flow/common/write_views.tcl $(ENGINE_SDC)
+$(ENGINE_BUILD)/digest/views: FORCE | $(ENGINE_RESULTS)/3_place.odb
+	$(call digest,$(ENGINE_BUILD)/digest/global-place flow/common/write_views.tcl $(ENGINE_SDC))
+
+$(ENGINE_VIEWS)/prs_engine_%.lib: $(ENGINE_BUILD)/digest/views
 	@mkdir -p $(dir $@)
 	PRS_TIMING_VIEW=1 $(ORFS) CORNERS=$* VIEWS_DIR=$(CURDIR)/$(ENGINE_VIEWS) STAGE=3_place \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$* run > /dev/null
 
 $(ENGINE_VIEWS)/prs_engine.lef: $(ENGINE_VIEWS)/prs_engine_slow.lib
 
-views: $(ENGINE_VIEWS)/prs_engine.lef $(ENGINE_VIEWS)/prs_engine_slow.lib $(ENGINE_VIEWS)/prs_engine_fast.lib
+engine-views: $(ENGINE_VIEWS)/prs_engine.lef $(ENGINE_VIEWS)/prs_engine_slow.lib $(ENGINE_VIEWS)/prs_engine_fast.lib
+
+views: engine-views
 
 include flow/prs_cluster/cluster.mk
 
