@@ -2,7 +2,8 @@
 #
 #   make synth | floorplan | place    the parse engine, into build/prs_engine
 #   make views                        its abstract LEF and slow and fast Liberty
-#   make ci-engine                    flow to global placement, checks, equivalence
+#   make ci-engine                    flow to placement, checks, equivalence of the
+#                                     globally placed netlist
 
 include tools/tools.mk
 include flow/common/libraries.mk
@@ -39,7 +40,6 @@ $(ENGINE_BUILD)/digest/synth: FORCE
 $(ENGINE_NETLIST): $(ENGINE_BUILD)/digest/synth
 	$(call synthesize,prs_engine,$(ENGINE_BUILD)/synth,$(ENGINE_RTL),$(ENGINE_SDC), \
 	  $(SLOW_CELL_LIBS) $(ENGINE_MACRO_LIBS),$(CELL_LEFS) $(ENGINE_MACRO_LEFS),$(SYNTH_DONT_USE_CELLS))
-	@grep -h "FLOW-040" $(ENGINE_BUILD)/synth/synth.log
 
 synth: $(ENGINE_NETLIST)
 
