@@ -2,9 +2,32 @@ include = "signoff/prs_engine.limits.toml"
 design = "designs/prs_engine.json"
 
 [files]
-synth = "build/prs_engine/results/1_synth.v"
+synth = "build/prs_engine/synth/prs_engine.v"
 def = "build/prs_engine/results/6_final.def"
 gds = "build/prs_engine/results/6_final.gds"
+
+# Engine port budgets, from the cluster's side: every boundary path is register
+# to register, with 300 ps inside for registered ports and 500 ps for phv_ready,
+# which enables the output registers straight from the pin.
+[[timing.port]]
+name = "phv_ready"
+input_ns = [0.02, 0.443]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.02, 0.443]
+output_ns = [0.0, 0.443]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+input_ns = [0.02, 0.643]
+output_ns = [0.0, 0.643]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
 
 [[mode]]
 name = "func"
