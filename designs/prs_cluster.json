@@ -66,18 +66,19 @@
     ],
     "seconds": 40,
     "plusargs": [
+      "+test=workload",
+      "+test=idle",
       "+test=graphs",
       "+test=errors",
       "+test=framing",
-      "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=random +seed=5",
       "+test=tables",
       "+test=resets",
       "+test=reset_sweep",
-      "+test=gate",
-      "+test=idle",
-      "+test=workload"
-    ]
+      "+test=gate"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/prs_ref_model.sv",

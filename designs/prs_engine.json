@@ -55,7 +55,8 @@
     "instance": "dut.u_engine_sw",
     "plusargs": [
       "+test=workload"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/prs_ref_model.sv",

@@ -263,8 +263,9 @@ cleared by a core reset and read as their value at the read. ENGINE_BUSY bit
 ``e`` is the busy output of engine ``e`` (0 sw, 1 nw, 2 se, 3 ne). OUTSTANDING
 counts headers opened and not yet delivered as PHVs.
 
-Responses: a read or write of an unmapped address answers SLVERR (read data 0)
-and changes nothing. A write to an RO register answers OKAY and changes
+Responses: a read or write of an address that the table does not list,
+unaligned ones included, answers SLVERR (read data 0) and changes nothing.
+TBL_CMD reads back bits 10:0 as last written, and bits 31:11 read zero. A write to an RO register answers OKAY and changes
 nothing. Writes honour the byte strobes on TBL_DATA; a write to TBL_CMD takes
 the whole word whatever its strobes. While TBL_BUSY is 1, a write to any
 TBL_DATA register or to TBL_CMD answers SLVERR and changes nothing.
@@ -272,7 +273,10 @@ TBL_DATA register or to TBL_CMD answers SLVERR and changes nothing.
 Table commands
 ~~~~~~~~~~~~~~
 
-A write to TBL_CMD sets TBL_BUSY and clears TBL_ABORTED. The command is
+A write to TBL_CMD sets TBL_BUSY and clears TBL_ABORTED. A command accepted
+while the core is in reset ends at once, with TBL_ABORTED set and no table
+written. While the PHV output is not held, a row command completes within
+1,000 ``clk`` cycles. The command is
 applied in all four engines with the word in TBL_DATA3 to TBL_DATA0. TBL_BUSY
 clears when every engine has taken it.
 
