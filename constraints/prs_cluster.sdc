@@ -52,8 +52,8 @@ if {$mode eq "func"} {
 } else {
   # The tester moves scan_en only between shifts 10 ns apart, so its paths get ten
   # functional cycles in the flow, and hold stays at the launch edge.
-  set_multicycle_path -setup 10 -from [get_ports scan_en]
-  set_multicycle_path -hold 9 -from [get_ports scan_en]
+  set_multicycle_path -setup -end 10 -from [get_ports scan_en]
+  set_multicycle_path -hold -end 9 -from [get_ports scan_en]
 }
 
 # Port groups
@@ -65,7 +65,7 @@ set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdat
                            s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready
                             s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
-set scan_clk_names {scan_en}
+set scan_clk_names {}
 set scan_clk_out_names {}
 for {set bit 0} {$bit < 39} {incr bit} {
   lappend scan_clk_names "scan_in\[$bit\]"
@@ -99,15 +99,22 @@ set_output_delay {*}$outside -max 425 $phv_outputs
 set_output_delay {*}$outside -min 0 $phv_outputs
 
 # clk: scan chains of the engines and of the cluster
-if {$mode eq "shift"} {
-  set scan_delay 3000
-} else {
-  set scan_delay 380
-}
+set scan_delay 3000
 set_input_delay {*}$outside -max $scan_delay $scan_clk_inputs
 set_input_delay {*}$outside -min 0 $scan_clk_inputs
 set_output_delay {*}$outside -max $scan_delay $scan_clk_outputs
 set_output_delay {*}$outside -min 0 $scan_clk_outputs
+set_input_delay {*}$outside -max $scan_delay [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+if {$mode ne "shift"} {
+  # The tester shifts the chains at 10 ns in every mode, so in the functional clock the
+  # scan ports get ten clk cycles, and hold stays at the launch edge.
+  set_multicycle_path -setup -end 10 -from $scan_clk_inputs
+  set_multicycle_path -hold -end 9 -from $scan_clk_inputs
+  # The same for the scan outputs.
+  set_multicycle_path -setup -end 10 -to $scan_clk_outputs
+  set_multicycle_path -hold -end 9 -to $scan_clk_outputs
+}
 
 # aclk: reset and AXI4-Lite table port
 set outside [at_mean_arrival aclk]
@@ -119,12 +126,15 @@ set_output_delay {*}$outside -max 945 $axi_outputs
 set_output_delay {*}$outside -min 0 $axi_outputs
 
 # aclk: scan chain of the AXI4-Lite registers
-if {$mode eq "shift"} {
-  set scan_delay 3000
-} else {
-  set scan_delay 945
-}
 set_input_delay {*}$outside -max $scan_delay $scan_aclk_input
 set_input_delay {*}$outside -min 0 $scan_aclk_input
 set_output_delay {*}$outside -max $scan_delay $scan_aclk_output
 set_output_delay {*}$outside -min 0 $scan_aclk_output
+if {$mode ne "shift"} {
+  # The same 10 ns shift is five aclk cycles.
+  set_multicycle_path -setup -end 5 -from $scan_aclk_input
+  set_multicycle_path -hold -end 4 -from $scan_aclk_input
+  # The same for the aclk scan output.
+  set_multicycle_path -setup -end 5 -to $scan_aclk_output
+  set_multicycle_path -hold -end 4 -to $scan_aclk_output
+}

@@ -28,9 +28,21 @@ proc cluster_instances {master pattern count} {
 set engine [[ord::get_db] findMaster prs_engine]
 set engine_width [ord::dbu_to_microns [$engine getWidth]]
 set engine_height [ord::dbu_to_microns [$engine getHeight]]
-# Engine origins go on the pin pitch, rounded inwards, since place_macro would round
-# the east column up and out of the core.
-set pin_pitch [ord::dbu_to_microns [[[[ord::get_db] getTech] findLayer $::env(ENGINE_PIN_LAYER)] getPitch]]
+# Engine origins go on a common multiple of the pin layers' pitches, rounded inwards, so
+# that every engine pin stays on a track; place_macro would round the east column out of
+# the core.
+proc gcd {a b} {
+  while {$b} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+set pitch_dbu 1
+foreach layer $::env(ENGINE_PIN_LAYERS) {
+  set pitch [[[[ord::get_db] getTech] findLayer $layer] getPitch]
+  set pitch_dbu [expr {$pitch_dbu * $pitch / [gcd $pitch_dbu $pitch]}]
+}
+set pin_pitch [ord::dbu_to_microns $pitch_dbu]
 set west_x [expr {ceil($core_x0 / $pin_pitch) * $pin_pitch}]
 set east_x [expr {floor(($core_x1 - $engine_width) / $pin_pitch) * $pin_pitch}]
 set south_y $core_y0
@@ -54,22 +66,29 @@ set regfile_width [ord::dbu_to_microns [$regfile getWidth]]
 set regfile_height [ord::dbu_to_microns [$regfile getHeight]]
 # Stacked register files stand one row apart, which absorbs the snap onto the pin tracks.
 set stack_gap $row_height
-set stack_height [expr {4 * $regfile_height + 3 * $stack_gap}]
-set stack_y [expr {$spine_y0 + round(($spine_y1 - $spine_y0 - $stack_height) / 2 / $row_height) * $row_height}]
-set channel $::env(REGFILE_CHANNEL)
 
-# A column pair faces its pins into one shared channel: MY on the west, R0 on the east.
-proc place_pair {names x y width height channel gap} {
-  set half [expr {[llength $names] / 2}]
-  foreach {column orient} [list [lrange $names 0 [expr {$half - 1}]] MY [lrange $names $half end] R0] {
-    set row_y $y
-    foreach name $column {
-      place_macro -macro_name $name -location [list $x $row_y] -orientation $orient
-      set row_y [expr {$row_y + $height + $gap}]
+# Column pairs face their pins into a shared channel, MY on the west and R0 on the east,
+# and stand back to back with the next pair. Each column holds stack macros, centred
+# on the spine, and banks run from west to east.
+proc place_pairs {names stack x spine_y0 spine_y1 width height channel gap row_height} {
+  set stack_height [expr {$stack * $height + ($stack - 1) * $gap}]
+  set y [expr {$spine_y0 + round(($spine_y1 - $spine_y0 - $stack_height) / 2 / $row_height) * $row_height}]
+  for {set index 0} {$index < [llength $names]} {incr index} {
+    set column [expr {$index / $stack}]
+    set level [expr {$index % $stack}]
+    if {$level == 0 && $column > 0} {
+      set x [expr {$x + $width + ($column % 2 ? $channel : 0)}]
     }
-    set x [expr {$x + $width + $channel}]
+    set orient [expr {$column % 2 ? "R0" : "MY"}]
+    set y_level [expr {$y + $level * ($height + $gap)}]
+    place_macro -macro_name [lindex $names $index] -location [list $x $y_level] -orientation $orient
   }
-  return [expr {$x - $channel}]
+  return [expr {$x + $width}]
+}
+
+proc pairs_width {count stack width channel} {
+  set pairs [expr {$count / (2 * $stack)}]
+  expr {$pairs * (2 * $width + $channel)}
 }
 
 proc snap {value step} {
@@ -79,10 +98,12 @@ proc snap {value step} {
 # Input FIFO next to the header pins on the west edge
 set fifo [cluster_instances fakeregfile_64x64 $::env(FIFO_MACROS) 8]
 set fifo_x [snap [expr {$core_x0 + $::env(FIFO_WEST_GAP)}] $site_width]
-place_pair $fifo $fifo_x $stack_y $regfile_width $regfile_height $channel $stack_gap
+place_pairs $fifo $::env(FIFO_STACK) $fifo_x $spine_y0 $spine_y1 $regfile_width $regfile_height \
+  $::env(FIFO_CHANNEL) $stack_gap $row_height
 
 # Reorder buffer centred under the PHV pins of the four engines, leaving the output
-# stage its width at the east end
+# stage its width at the east end. Its columns are short, so that the PHV returns and
+# the read data cross the spine above and below them on every horizontal layer.
 set reorder [cluster_instances fakeregfile_64x64 $::env(REORDER_MACROS) 16]
 set phv_x {}
 foreach inst [$block getInsts] {
@@ -94,12 +115,12 @@ foreach inst [$block getInsts] {
   }
 }
 set phv_centre [expr {[tcl::mathop::+ {*}$phv_x] / [llength $phv_x]}]
-set reorder_width [expr {4 * $regfile_width + 2 * $channel}]
+set reorder_width [pairs_width 16 $::env(REORDER_STACK) $regfile_width $::env(REORDER_CHANNEL)]
 set reorder_x [expr {$phv_centre - $reorder_width / 2}]
 set reorder_x [expr {min($reorder_x, $core_x1 - $::env(OUTPUT_STAGE_WIDTH) - $reorder_width)}]
 set reorder_x [snap $reorder_x $site_width]
-set x [place_pair [lrange $reorder 0 7] $reorder_x $stack_y $regfile_width $regfile_height $channel $stack_gap]
-place_pair [lrange $reorder 8 15] $x $stack_y $regfile_width $regfile_height $channel $stack_gap
+place_pairs $reorder $::env(REORDER_STACK) $reorder_x $spine_y0 $spine_y1 $regfile_width $regfile_height \
+  $::env(REORDER_CHANNEL) $stack_gap $row_height
 
 puts [format "Spine %.3f to %.3f, FIFO at x %.3f, reorder buffer at x %.3f (PHV pins centre %.3f)" \
   $spine_y0 $spine_y1 $fifo_x $reorder_x $phv_centre]
