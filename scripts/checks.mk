@@ -1,0 +1,217 @@
+# The project's own checks, beside what the sign-off command measures
+#
+#   make own-checks                     every check below, then a summary
+#   make check-scan-engine | check-scan-cluster
+#   make check-known | check-known-engine | check-known-cluster
+#   make check-vt-engine | check-vt-cluster
+#   make check-idle-power | check-idle-power-cluster
+#   make check-flat-timing
+#   make check-outline-engine | check-outline-cluster
+#   make check-bad-inputs               each check on an input made bad on purpose
+
+.PHONY: own-checks check-scan-engine check-scan-cluster check-known check-known-engine check-known-cluster \
+  check-vt-engine check-vt-cluster check-idle-power check-idle-power-cluster check-flat-timing \
+  check-outline-engine check-outline-cluster check-bad-inputs
+
+OWN_CHECKS ?= build/own_checks
+ENGINE_BUILD ?= build/prs_engine
+CLUSTER_BUILD ?= build/prs_cluster
+CLUSTER_SDC ?= constraints/prs_cluster.sdc
+THREADS ?= 4
+SIMULATE ?= tools/simulate.sh
+LAYOUT_RUN = $(OPENROAD_EXE) -exit -no_init -threads $(THREADS)
+
+# Each level is checked on its final database once it exists, else on the placed one.
+ENGINE_CHECK_STAGE ?= $(if $(wildcard $(ENGINE_BUILD)/results/6_final.odb),6_final,3_place)
+CLUSTER_CHECK_STAGE ?= $(if $(wildcard $(CLUSTER_BUILD)/results/6_final.odb),6_final,3_place)
+ENGINE_CHECK_DATABASE ?= $(ENGINE_BUILD)/results/$(ENGINE_CHECK_STAGE).odb
+CLUSTER_CHECK_DATABASE ?= $(CLUSTER_BUILD)/results/$(CLUSTER_CHECK_STAGE).odb
+ENGINE_CHAINS ?= $(ENGINE_BUILD)/reports/scan_chains.txt
+CLUSTER_CHAINS ?= $(CLUSTER_BUILD)/reports/scan_chains.txt
+
+# netlist and DEF of each database, written in this folder
+ENGINE_CHECK_NETLIST ?= $(OWN_CHECKS)/prs_engine/$(ENGINE_CHECK_STAGE).v
+CLUSTER_CHECK_NETLIST ?= $(OWN_CHECKS)/prs_cluster/$(CLUSTER_CHECK_STAGE).v
+export_design = @mkdir -p $(dir $(3)) && \
+  if [ ! -f $(2) ]; then echo "FAIL $(1): no database $(2)"; exit 1; fi && \
+  CHECK_DATABASE=$(2) EXPORT_NETLIST=$(3) EXPORT_DEF=$(basename $(3)).def \
+  $(LAYOUT_RUN) scripts/export_design.tcl > $(basename $(3)).export.log 2>&1 || \
+  { echo "FAIL $(1): could not export $(2), see $(basename $(3)).export.log"; exit 1; }
+
+# kit cells and the project's macro and clock gate models, for simulation
+TYPICAL_CELL_LIBS = $(foreach flavour,LVT RVT SLVT, \
+  $(KIT_LIBS)/asap7sc7p5t_AO_$(flavour)_TT_nldm_211120.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_INVBUF_$(flavour)_TT_nldm_220122.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_OA_$(flavour)_TT_nldm_211120.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_SEQ_$(flavour)_TT_nldm_220123.lib \
+  $(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(flavour)_TT_nldm_211120.lib.gz)
+FAST_CELL_LIBS = $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
+CELL_MODELS = $(OWN_CHECKS)/cells.v
+SIM_MODELS = $(CELL_MODELS) models/ICGx2_ASAP7_75t_R.sv models/fakeram_256x128.sv models/fakeram7_128x64.sv \
+  models/fakeram7_64x256.sv models/fakeregfile_64x64.sv
+
+$(CELL_MODELS): scripts/cell_models.py
+	@mkdir -p $(dir $@)
+	python3 scripts/cell_models.py --output $@ $(TYPICAL_CELL_LIBS)
+
+# scan shift through every chain
+check-scan-engine: $(CELL_MODELS)
+	$(call export_design,scan_shift engine,$(ENGINE_CHECK_DATABASE),$(ENGINE_CHECK_NETLIST))
+	@python3 scripts/scan_shift.py --level engine --netlist $(ENGINE_CHECK_NETLIST) --chains $(ENGINE_CHAINS) \
+	  --databases $(ENGINE_CHAINS)=$(ENGINE_CHECK_DATABASE) \
+	  --models $(SIM_MODELS) --work $(OWN_CHECKS)/scan_engine --simulate $(SIMULATE)
+
+check-scan-cluster: $(CELL_MODELS)
+	$(call export_design,scan_shift engine,$(ENGINE_CHECK_DATABASE),$(ENGINE_CHECK_NETLIST))
+	$(call export_design,scan_shift cluster,$(CLUSTER_CHECK_DATABASE),$(CLUSTER_CHECK_NETLIST))
+	@python3 scripts/scan_shift.py --level cluster --netlist $(CLUSTER_CHECK_NETLIST) \
+	  --netlist $(ENGINE_CHECK_NETLIST) --chains $(CLUSTER_CHAINS) --engine-chains $(ENGINE_CHAINS) \
+	  --databases $(ENGINE_CHAINS)=$(ENGINE_CHECK_DATABASE) $(CLUSTER_CHAINS)=$(CLUSTER_CHECK_DATABASE) \
+	  --models $(SIM_MODELS) --work $(OWN_CHECKS)/scan_cluster --simulate $(SIMULATE)
+
+# no control output unknown after reset, in four states
+KNOWN_TESTS ?= resets reset_sweep gate
+check-known:
+	@python3 scripts/control_known.py --tests "$(KNOWN_TESTS)" --work $(OWN_CHECKS)/known_rtl --simulate $(SIMULATE)
+
+check-known-engine: $(CELL_MODELS)
+	$(call export_design,control_known engine,$(ENGINE_CHECK_DATABASE),$(ENGINE_CHECK_NETLIST))
+	@python3 scripts/control_known.py --engine-netlist $(ENGINE_CHECK_NETLIST) --cell-models $(CELL_MODELS) \
+	  --judge u_engine --tests "$(KNOWN_TESTS)" --work $(OWN_CHECKS)/known_engine --simulate $(SIMULATE)
+
+check-known-cluster: $(CELL_MODELS)
+	$(call export_design,control_known engine,$(ENGINE_CHECK_DATABASE),$(ENGINE_CHECK_NETLIST))
+	$(call export_design,control_known cluster,$(CLUSTER_CHECK_DATABASE),$(CLUSTER_CHECK_NETLIST))
+	@python3 scripts/control_known.py --engine-netlist $(ENGINE_CHECK_NETLIST) \
+	  --cluster-netlist $(CLUSTER_CHECK_NETLIST) --cell-models $(CELL_MODELS) \
+	  --tests "$(KNOWN_TESTS)" --work $(OWN_CHECKS)/known_cluster --simulate $(SIMULATE)
+
+# flavour mix and banned cells; after the kit update BANNED_CELLS becomes *xp*
+BANNED_CELLS ?= HB*
+SLVT_LIMIT_PCT ?= 35
+check-vt-engine:
+	$(call export_design,vt_share engine,$(ENGINE_CHECK_DATABASE),$(ENGINE_CHECK_NETLIST))
+	@python3 scripts/vt_share.py $(basename $(ENGINE_CHECK_NETLIST)).def --level engine \
+	  --limit-pct $(SLVT_LIMIT_PCT) --banned "$(BANNED_CELLS)"
+
+check-vt-cluster:
+	$(call export_design,vt_share cluster,$(CLUSTER_CHECK_DATABASE),$(CLUSTER_CHECK_NETLIST))
+	@python3 scripts/vt_share.py $(basename $(CLUSTER_CHECK_NETLIST)).def --level cluster \
+	  --limit-pct $(SLVT_LIMIT_PCT) --banned "$(BANNED_CELLS)"
+
+# idle against sustained-workload standard-cell power
+IDLE_LIMIT_PCT ?= 15
+# The routed levels bring their parasitics; before that the figure is an estimate.
+power_estimate = $(if $(filter 6_final,$(1)),,$(1) netlist without wire parasitics)
+power_spef = $(if $(filter 6_final,$(1)),--$(2)-spef $(3))
+check-idle-power: $(CELL_MODELS)
+	$(call export_design,idle_power engine,$(ENGINE_CHECK_DATABASE),$(ENGINE_CHECK_NETLIST))
+	@python3 scripts/idle_power.py --engine-netlist $(ENGINE_CHECK_NETLIST) --cell-models $(CELL_MODELS) \
+	  $(call power_spef,$(ENGINE_CHECK_STAGE),engine,$(FLAT_ENGINE_SPEF_SLOW)) \
+	  --libs $(TYPICAL_CELL_LIBS) $(ENGINE_MACRO_LIBS) --limit-pct $(IDLE_LIMIT_PCT) \
+	  --estimate "$(call power_estimate,$(ENGINE_CHECK_STAGE))" --work $(OWN_CHECKS)/power_engine \
+	  --simulate $(SIMULATE) --layout $(OPENROAD_EXE) --threads $(THREADS)
+
+check-idle-power-cluster: $(CELL_MODELS)
+	$(call export_design,idle_power engine,$(ENGINE_CHECK_DATABASE),$(ENGINE_CHECK_NETLIST))
+	$(call export_design,idle_power cluster,$(CLUSTER_CHECK_DATABASE),$(CLUSTER_CHECK_NETLIST))
+	@python3 scripts/idle_power.py --engine-netlist $(ENGINE_CHECK_NETLIST) \
+	  --cluster-netlist $(CLUSTER_CHECK_NETLIST) --cell-models $(CELL_MODELS) \
+	  $(call power_spef,$(ENGINE_CHECK_STAGE),engine,$(FLAT_ENGINE_SPEF_SLOW)) \
+	  $(call power_spef,$(CLUSTER_CHECK_STAGE),cluster,$(FLAT_CLUSTER_SPEF_SLOW)) \
+	  --libs $(TYPICAL_CELL_LIBS) $(ENGINE_MACRO_LIBS) --limit-pct $(IDLE_LIMIT_PCT) \
+	  --estimate "$(call power_estimate,$(CLUSTER_CHECK_STAGE))" --work $(OWN_CHECKS)/power_cluster \
+	  --simulate $(SIMULATE) --layout $(OPENROAD_EXE) --threads $(THREADS)
+
+# setup and hold across both routed levels, each mode in a session of its own
+FLAT_ENGINE_NETLIST ?= $(ENGINE_BUILD)/results/6_final.v
+FLAT_CLUSTER_NETLIST ?= $(CLUSTER_BUILD)/results/6_final.v
+FLAT_ENGINE_SPEF_SLOW ?= $(ENGINE_BUILD)/results/6_final_slow.spef
+FLAT_ENGINE_SPEF_FAST ?= $(ENGINE_BUILD)/results/6_final_fast.spef
+FLAT_CLUSTER_SPEF_SLOW ?= $(CLUSTER_BUILD)/results/6_final_slow.spef
+FLAT_CLUSTER_SPEF_FAST ?= $(CLUSTER_BUILD)/results/6_final_fast.spef
+FLAT_MODES ?= func shift
+check-flat-timing:
+	@mkdir -p $(OWN_CHECKS)/flat
+	@status=0; for mode in $(FLAT_MODES); do \
+	  FLAT_MODE=$$mode FLAT_ENGINE_INSTANCES="u_engine_sw u_engine_nw u_engine_se u_engine_ne" \
+	  FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) FLAT_CLUSTER_NETLIST=$(FLAT_CLUSTER_NETLIST) \
+	  FLAT_ENGINE_SPEF_SLOW=$(FLAT_ENGINE_SPEF_SLOW) FLAT_ENGINE_SPEF_FAST=$(FLAT_ENGINE_SPEF_FAST) \
+	  FLAT_CLUSTER_SPEF_SLOW=$(FLAT_CLUSTER_SPEF_SLOW) FLAT_CLUSTER_SPEF_FAST=$(FLAT_CLUSTER_SPEF_FAST) \
+	  FLAT_SDC=$(CLUSTER_SDC) FLAT_SLOW_LIBS="$(SLOW_CELL_LIBS) $(ENGINE_MACRO_LIBS)" \
+	  FLAT_FAST_LIBS="$(FAST_CELL_LIBS) $(ENGINE_MACRO_LIBS)" FLAT_REPORTS=$(CURDIR)/$(OWN_CHECKS)/flat \
+	  timeout 3600 $(LAYOUT_RUN) scripts/flat_timing.tcl > $(OWN_CHECKS)/flat/$$mode.log 2>&1; \
+	  code=$$?; grep -E "^(PASS|FAIL) flat_timing" $(OWN_CHECKS)/flat/$$mode.log || \
+	    echo "FAIL flat_timing $$mode: ended with code $$code and no verdict, see $(OWN_CHECKS)/flat/$$mode.log"; \
+	  [ $$code -eq 0 ] || status=1; \
+	done; exit $$status
+
+# outline: the flow's floorplan check for utilization and aspect ratio, then sizes,
+# channels and the spine
+own_orfs_dirs = RESULTS_DIR=$(CURDIR)/$(OWN_CHECKS)/$(1)/results LOG_DIR=$(CURDIR)/$(OWN_CHECKS)/$(1)/logs \
+  REPORTS_DIR=$(CURDIR)/$(OWN_CHECKS)/$(1)/reports OBJECTS_DIR=$(CURDIR)/$(OWN_CHECKS)/$(1)/objects
+outline_check = @mkdir -p $(OWN_CHECKS)/$(2) && \
+  if [ ! -f $(3) ]; then echo "FAIL outline $(2): no database $(3)"; exit 1; fi; \
+  $(1) $(call own_orfs_dirs,$(2)) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+    RUN_LOG_NAME_STEM=check_floorplan CHECK_DATABASE=$(CURDIR)/$(3) > $(OWN_CHECKS)/$(2)/floorplan.log 2>&1; \
+  OUTLINE_DESIGN=$(2) CHECK_DATABASE=$(3) OUTLINE_FLOORPLAN_LOG=$(OWN_CHECKS)/$(2)/floorplan.log \
+    $(LAYOUT_RUN) scripts/check_outline.tcl > $(OWN_CHECKS)/$(2)/outline.log 2>&1; \
+  code=$$?; grep -E "^FAIL " $(OWN_CHECKS)/$(2)/outline.log | grep -v "^FAIL outline" | sed "s/^/  /"; \
+  grep -E "^(PASS|FAIL) outline" $(OWN_CHECKS)/$(2)/outline.log || \
+    echo "FAIL outline $(2): ended with code $$code and no verdict, see $(OWN_CHECKS)/$(2)/outline.log"; \
+  exit $$code
+
+check-outline-engine:
+	$(call outline_check,$(ORFS),prs_engine,$(ENGINE_CHECK_DATABASE))
+
+check-outline-cluster:
+	$(call outline_check,$(CLUSTER_ORFS),prs_cluster,$(CLUSTER_CHECK_DATABASE))
+
+# every check, going on past a failure, with one line each at the end
+OWN_CHECK_TARGETS := check-scan-engine check-scan-cluster check-known check-known-engine check-known-cluster \
+  check-vt-engine check-vt-cluster check-idle-power check-idle-power-cluster check-flat-timing \
+  check-outline-engine check-outline-cluster
+own-checks:
+	@mkdir -p $(OWN_CHECKS)
+	@set -o pipefail; failed=""; for target in $(OWN_CHECK_TARGETS); do \
+	  $(MAKE) --no-print-directory -s $$target 2>&1 | tee $(OWN_CHECKS)/$$target.log || \
+	    failed="$$failed $$target"; \
+	done; \
+	count=$$(echo $$failed | wc -w); \
+	echo "own checks: $$(( $(words $(OWN_CHECK_TARGETS)) - count )) passed, $$count failed"; \
+	[ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }
+
+# Each check on an input made bad on purpose, from the files in tests/cases; every one
+# of them must fail.
+BAD := $(OWN_CHECKS)/bad
+expect_fail = @echo "bad input: $(1)"; if $(2); then echo "BAD INPUT PASSED: $(1)"; exit 1; fi
+check-bad-inputs: $(CELL_MODELS)
+	$(call export_design,scan_shift engine,$(ENGINE_CHECK_DATABASE),$(ENGINE_CHECK_NETLIST))
+	@mkdir -p $(BAD)/rtl
+	python3 tests/cases/swap_scan_links.py $(ENGINE_CHECK_NETLIST) $(ENGINE_CHAINS) 2 100 300 $(BAD)/swapped.v
+	$(call expect_fail,two scan links swapped, python3 scripts/scan_shift.py --level engine \
+	  --netlist $(BAD)/swapped.v --chains $(ENGINE_CHAINS) --models $(SIM_MODELS) --work $(BAD)/scan_swapped \
+	  --simulate $(SIMULATE))
+	awk -v chain=3 -f tests/cases/flip_scan_parity.awk $(ENGINE_CHAINS) > $(BAD)/scan_chains_parity.txt
+	$(call expect_fail,one chain parity inverted, python3 scripts/scan_shift.py --level engine \
+	  --netlist $(ENGINE_CHECK_NETLIST) --chains $(BAD)/scan_chains_parity.txt --models $(SIM_MODELS) \
+	  --work $(BAD)/scan_parity --simulate $(SIMULATE))
+	cp rtl/prs_cluster_output.sv $(BAD)/rtl/ && patch -s -p1 -d $(BAD) < tests/cases/output_valid_reset.patch
+	$(call expect_fail,output valid without reset, python3 scripts/control_known.py --tests resets \
+	  --replace rtl/prs_cluster_output.sv=$(BAD)/rtl/prs_cluster_output.sv --work $(BAD)/known \
+	  --simulate $(SIMULATE))
+	$(call expect_fail,half the cells SLVT, python3 scripts/vt_share.py tests/cases/slvt_heavy.def \
+	  --limit-pct $(SLVT_LIMIT_PCT) --banned "$(BANNED_CELLS)")
+	$(call expect_fail,kit update bans every xp cell, python3 scripts/vt_share.py \
+	  $(basename $(ENGINE_CHECK_NETLIST)).def --level engine --limit-pct $(SLVT_LIMIT_PCT) --banned "*xp*")
+	$(call expect_fail,idle activity swapped with the workload, python3 scripts/idle_power.py \
+	  --engine-netlist $(ENGINE_CHECK_NETLIST) --cell-models $(CELL_MODELS) --libs $(TYPICAL_CELL_LIBS) \
+	  $(ENGINE_MACRO_LIBS) --limit-pct $(IDLE_LIMIT_PCT) --swap --work $(BAD)/power --simulate $(SIMULATE) \
+	  --layout $(OPENROAD_EXE) --threads $(THREADS))
+	@rm -f $(BAD)/cluster_moved.odb; if [ -f $(CLUSTER_CHECK_DATABASE) ]; then \
+	  CHECK_DATABASE=$(CLUSTER_CHECK_DATABASE) MOVE_INSTANCE=u_engine_se MOVE_X_UM=2 \
+	    MOVE_OUTPUT=$(CURDIR)/$(BAD)/cluster_moved.odb $(LAYOUT_RUN) tests/cases/move_block.tcl > $(BAD)/move.log 2>&1; \
+	fi
+	$(call expect_fail,an engine moved 2 um east, $(MAKE) --no-print-directory -s check-outline-cluster \
+	  CLUSTER_CHECK_DATABASE=$(BAD)/cluster_moved.odb OWN_CHECKS=$(BAD))
+	@echo "every bad input failed"
