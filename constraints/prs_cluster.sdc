@@ -126,15 +126,13 @@ set_output_delay {*}$outside -max 945 $axi_outputs
 set_output_delay {*}$outside -min 0 $axi_outputs
 
 # aclk: scan chain of the AXI4-Lite registers
+# Its ports carry no engine pins, so outside the shift mode they take the AXI4-Lite budget.
+if {$mode eq "shift"} {
+  set scan_delay 3000
+} else {
+  set scan_delay 945
+}
 set_input_delay {*}$outside -max $scan_delay $scan_aclk_input
 set_input_delay {*}$outside -min 0 $scan_aclk_input
 set_output_delay {*}$outside -max $scan_delay $scan_aclk_output
 set_output_delay {*}$outside -min 0 $scan_aclk_output
-if {$mode ne "shift"} {
-  # The same 10 ns shift is five aclk cycles.
-  set_multicycle_path -setup -end 5 -from $scan_aclk_input
-  set_multicycle_path -hold -end 4 -from $scan_aclk_input
-  # The same for the aclk scan output.
-  set_multicycle_path -setup -end 5 -to $scan_aclk_output
-  set_multicycle_path -hold -end 4 -to $scan_aclk_output
-}

@@ -24,16 +24,18 @@ CLUSTER_ENGINE := $(CLUSTER_ENGINE_LEF) $(CLUSTER_ENGINE_SLOW_LIB) $(CLUSTER_ENG
 CLUSTER_MACRO_LIBS := $(KIT_LIBS)/fakeregfile_64x64.lib $(CLUSTER_ENGINE_SLOW_LIB)
 CLUSTER_MACRO_LEFS := $(KIT)/lef/fakeregfile_64x64.lef $(CLUSTER_ENGINE_LEF)
 
-# CLUSTER_ENGINE_BUILD=0 takes the views as they stand, without asking the engine's flow.
+# CLUSTER_ENGINE_BUILD=0 takes the views as they stand and never asks the engine's flow,
+# whose stages would otherwise run first whenever their inputs changed.
 CLUSTER_ENGINE_BUILD ?= 1
 ifeq ($(CLUSTER_ENGINE_BUILD),1)
+CLUSTER_ENGINE_NEEDED := $(CLUSTER_ENGINE)
 $(CLUSTER_ENGINE): | views
 endif
 
 # synthesis
 CLUSTER_SYNTH_INPUTS = $(CLUSTER_RTL) $(CLUSTER_SDC) $(CLUSTER_ENGINE) tools/synth.tcl tools/tools.mk \
   flow/common/cells.mk flow/common/libraries.mk
-$(CLUSTER_BUILD)/digest/synth: FORCE | $(CLUSTER_ENGINE)
+$(CLUSTER_BUILD)/digest/synth: FORCE | $(CLUSTER_ENGINE_NEEDED)
 	$(call digest,$(CLUSTER_SYNTH_INPUTS),$(SYNTH_VERSION) $(SYNTH_DONT_USE_CELLS))
 
 $(CLUSTER_NETLIST): $(CLUSTER_BUILD)/digest/synth
