@@ -43,7 +43,9 @@ module prs_cluster_fifo (
   logic [5:0]       read_pointer_q;
   logic [6:0]       count_q;
   logic [6:0]       count_next;
-  logic [6:0]       outstanding_q;
+  logic [6:0]       opened_count_q;
+  logic [6:0]       opened_count_next;
+  logic [6:0]       delivered_count_q;
   logic [6:0]       outstanding_next;
   logic             consume;
   logic             read_enable;
@@ -78,6 +80,10 @@ module prs_cluster_fifo (
   end
 
   // Occupancy and ready
+  // Opened and delivered headers are counted apart, the second from the east
+  // edge's phv_ready, so that no path runs from that pin to hdr_ready in one
+  // cycle. hdr_ready sees a delivery one cycle late, which only holds it low
+  // a cycle longer when 64 headers are outstanding.
   // The register files are not trusted to hold their read data, so the read
   // is repeated while the beat waits. An entry written at this edge is not
   // read until the next one.
@@ -86,7 +92,8 @@ module prs_cluster_fifo (
     read_enable = (count_q > {6'd0, consume});
     read_address = read_pointer_q + {5'd0, consume};
     count_next = count_q + {6'd0, write} - {6'd0, consume};
-    outstanding_next = outstanding_q + {6'd0, opened} - {6'd0, delivered};
+    opened_count_next = opened_count_q + {6'd0, opened};
+    outstanding_next = opened_count_next - delivered_count_q;
   end
 
   always_ff @(posedge clk) begin
@@ -94,14 +101,16 @@ module prs_cluster_fifo (
       write_pointer_q <= 6'd0;
       read_pointer_q <= 6'd0;
       count_q <= 7'd0;
-      outstanding_q <= 7'd0;
+      opened_count_q <= 7'd0;
+      delivered_count_q <= 7'd0;
       hdr_ready <= 1'b0;
       beat_valid_q <= 1'b0;
     end else begin
       write_pointer_q <= write_pointer_q + {5'd0, write};
       read_pointer_q <= read_address;
       count_q <= count_next;
-      outstanding_q <= outstanding_next;
+      opened_count_q <= opened_count_next;
+      delivered_count_q <= delivered_count_q + {6'd0, delivered};
       hdr_ready <= (count_next != 7'(DEPTH)) & (outstanding_next != 7'd64);
       beat_valid_q <= read_enable;
     end
@@ -151,7 +160,7 @@ module prs_cluster_fifo (
     end
   end
 
-  assign outstanding = outstanding_q;
+  assign outstanding = opened_count_q - delivered_count_q;
   assign beat_valid = beat_valid_q;
   assign beat_last = beat_last_q;
   assign beat_empty = beat_empty_q;
