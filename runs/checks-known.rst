@@ -38,7 +38,8 @@ Engine netlist in cluster RTL  6 of 30,561     0 of 15,279   0 of 30,555
 Both netlists                  6 of 30,561     0 of 15,279   0 of 30,555
 =============================  ==============  ============  ============
 
-The engines pass at both RTL and netlist. The cluster fails: ``phv_status``
+The RTL run gave the same figures again on the RTL of commit f60461e. The
+engines pass at both RTL and netlist. The cluster fails: ``phv_status``
 is unknown, with ``phv_valid`` low, in the first two cycles after the core
 reset state, in every run::
 
