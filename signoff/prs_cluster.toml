@@ -2,6 +2,52 @@ include = "signoff/prs_cluster.limits.toml"
 design = "designs/prs_cluster.json"
 related_clocks = [["clk", "aclk"]]
 
+# Ports that the locked budgets leave out. The resets are synchronous at the
+# pins and take their clock's interface budget; scan takes the tester's.
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.380]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "aresetn"
+input_ns = [0.0, 0.945]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.945]
+output_ns = [0.0, 0.945]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+# In shift mode the interfaces keep their functional budgets.
+[[timing.port]]
+name = "hdr_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "phv_*"
+modes = ["shift"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.945]
+output_ns = [0.0, 0.945]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
 [files]
 synth = "build/prs_cluster/results/1_synth.v"
 def = "build/prs_cluster/results/6_final.def"
