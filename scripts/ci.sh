@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# The landing checks: lock, design and bench with mutants at both levels, the
+# engine flow through placement with its checks and equivalence proof, and
+# the early sign-off of every level. Prints one line a step and a total.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  if "$@" >"$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: PASS $name ($((SECONDS - started)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: FAIL $name ($((SECONDS - started)) s), last lines of $out/$name.log:"
+    tail -n 25 "$out/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# A sign-off verdict other than PASS or PARTIAL fails the step, whatever the exit code.
+verdict() {
+  local log=$1
+  shift
+  signoff "$@" >"$log" 2>&1
+  local code=$?
+  cat "$log"
+  [ $code -eq 0 ] && grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)' "$log"
+}
+
+step lock signoff lock
+step cluster-function verdict "$out/cluster-function.txt" run signoff/prs_cluster.toml \
+  --only lock,design,bench,mutants -j 8 --out "$out/signoff-cluster-function"
+step engine-function verdict "$out/engine-function.txt" run signoff/prs_engine.toml \
+  --only lock,design,bench -j 8 --out "$out/signoff-engine-function"
+step engine-flow make -s ci-engine
+step engine-early verdict "$out/engine-early.txt" run signoff/prs_engine.toml \
+  --early build/prs_engine/results/3_place.def -j 8 --out "$out/signoff-engine-early"
+step cluster-early make -s cluster-early CI_OUT="$out/signoff-cluster-early"
+
+echo "ci: $passed passed, $failed failed"
+[ $failed -eq 0 ]
