@@ -22,3 +22,11 @@ LAYOUT_VERSION = $(shell laypnr -version 2>&1 | tail -1)
 # equivalence: $(call prove,TOP,WORK_DIR,FILES,NETLIST,LIBS,STAGES,BUDGET_S)
 EQUIV_VERSION = $(shell eqcheck --version)
 prove = tools/prove.sh $(1) $(2) "$(3)" $(4) "$(5)" $(6) $(7)
+
+# the programs that CI needs on the machine
+TOOL_PROGRAMS := gatesyn laypnr poppy eqcheck
+tool-check:
+	@for program in $(TOOL_PROGRAMS); do \
+	  command -v $$program >/dev/null || { echo "tools: $$program is not installed"; exit 1; }; \
+	done
+.PHONY: tool-check
