@@ -53,7 +53,15 @@ module prs_cluster_output (
 
   always_ff @(posedge output_clk) begin
     output_data_q <= read_data;
-    output_status_q <= read_status;
+  end
+
+  // The status is cleared in reset so that phv_status is never unknown.
+  always_ff @(posedge output_clk) begin
+    if (!reset_n) begin
+      output_status_q <= 12'd0;
+    end else begin
+      output_status_q <= read_status;
+    end
   end
 
   assign phv_valid = output_valid_q;
