@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# The landing checks: lock, design and bench with mutants at both levels, the
+# The landing checks: lock, design, bench, coverage and mutants at the top, the
+# engine's bench where it stands, the
 # engine flow through placement with its checks and equivalence proof, and
 # the early sign-off of every level. Prints one line a step and a total.
 set -uo pipefail
@@ -38,7 +39,7 @@ verdict() {
 
 step lock signoff lock
 step cluster-function verdict "$out/cluster-function.txt" run signoff/prs_cluster.toml \
-  --only lock,design,bench,mutants -j 8 --out "$out/signoff-cluster-function"
+  --only lock,design,bench,coverage,mutants -j 8 --out "$out/signoff-cluster-function"
 step engine-function verdict "$out/engine-function.txt" run signoff/prs_engine.toml \
   --only lock,design,bench -j 8 --out "$out/signoff-engine-function"
 step engine-flow make -s ci-engine
