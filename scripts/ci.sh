@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
-# The landing checks: lock, design, bench, coverage and mutants at the top, the
-# engine's bench where it stands, the
-# engine flow through placement with its checks and equivalence proof, and
-# the early sign-off of every level. Prints one line a step and a total.
+# The landing checks: lock, design, bench, coverage and mutants at the top,
+# the engine's bench where it stands, the engine flow through placement with
+# its checks and equivalence proof, and the early sign-off of every level.
+# Prints one line a step and a total.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
