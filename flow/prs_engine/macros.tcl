@@ -1,8 +1,8 @@
 # Engine macro placement
 #
-# The five slice tables and the two action tables stand in one row along the
-# north edge, in pairs whose pin edges face a shared channel, where the AND,
-# the encoder and the hold buffers of both sit. The header buffer is stacked at
+# The five slice tables and the two action tables stand along the north edge,
+# in pairs whose pin edges face a shared channel, where the AND, the encoder
+# and the hold buffers of both sit. The header buffer is stacked at
 # the west end above the hdr_ pins and the PHV banks stand in a row at the east
 # end above the phv_ pins, all with their pins towards the core's logic.
 # Every fakeram has its pins on its west edge in R0, so MY turns them east.
@@ -50,36 +50,62 @@ set action_tables [macros_of fakeram7_128x64]
 set header_buffers [macros_of fakeram7_64x256]
 set phv_banks [macros_of fakeregfile_64x64]
 
-# north row: S0 | S1 S2 | S3 S4 | A0 A1 |, a channel at each bar
-set row [concat $slice_tables $action_tables]
-set orientations {MY R0 MY R0 MY R0 MY}
-set row_width 0.0
-foreach name $row {
-  set row_width [expr {$row_width + [lindex [macro_size $name] 0]}]
+# north row: S0 | S1 S2 | S3 S4 | A, a channel at each bar
+#
+# The two action tables stand one above the other in the sixth column, which
+# leaves three channels of about 13 um. In one row with four channels of
+# about 5 um, global routing overflowed at the mouths and over the tables,
+# where the slice words cross to the AND gates on M6 alone.
+set columns [concat $slice_tables [list $action_tables]]
+set orientations {MY R0 MY R0 MY R0}
+set columns_width 0.0
+foreach column $columns {
+  set columns_width [expr {$columns_width + [lindex [macro_size [lindex $column 0]] 0]}]
 }
 
-# A1 is only 21.6 um tall, so its channel at the east edge can be narrower
-# and opens to the logic below it.
-set east_channel 4.32
-# Each macro's x is rounded up to the grid, which can cost 0.432 um a macro.
-set slack [expr {$core_right - $core_left - $row_width - $east_channel - 0.432 * [llength $row]}]
+# Each macro's x is rounded up to the grid, which can cost 0.432 um a column.
+set slack [expr {$core_right - $core_left - $columns_width - 0.432 * [llength $columns]}]
 set channel [snap_down [expr {$slack / 3.0}] 0.432]
 
 set x $core_left
-foreach name $row orientation $orientations {
-  lassign [macro_size $name] width height
+set channels {}
+set row_bottom $core_top
+foreach column $columns orientation $orientations {
   set x [snap_up $x 0.432]
-  set y [snap_down [expr {$core_top - $height}] 2.16]
-  put_macro $name $x $y $orientation
+  set top $core_top
+  foreach name $column {
+    lassign [macro_size $name] width height
+    set y [snap_down [expr {$top - $height}] 2.16]
+    put_macro $name $x $y $orientation
+    set top [expr {$y - 2.16}]
+  }
+  set row_bottom [expr {min($row_bottom, $core_top - [lindex [macro_size [lindex $column 0]] 1])}]
   set x [expr {$x + $width}]
   if {$orientation eq "MY"} {
+    lappend channels $x [expr {$x + $channel}]
     set x [expr {$x + $channel}]
   }
 }
 
+# Channel mouths
+#
+# Several hundred pins of the two tables on each side leave every channel at its
+# foot, where global routing overflowed with the cells at full density. A soft
+# blockage keeps global placement out of the band below each mouth, and the
+# legalizer and the repairs may still use it. The taps in it rule out a
+# density limit there, which would fail them.
+set mouth_depth 10.8
+set mouth_margin 4.32
+foreach {left right} $channels {
+  create_blockage -region [list [expr {$left - $mouth_margin}] [expr {$row_bottom - $mouth_depth}] \
+    [expr {$right + $mouth_margin}] $row_bottom] -soft
+}
+
 # A strip along the south edge holds the port registers between the pins and
-# the south macros.
-set port_strip 10.8
+# the south macros. Under the header buffer it takes the 528 hdr_ registers
+# with their input and hold buffers, about 260 um2, which left global routing
+# short of tracks at 10.8 um.
+set port_strip 16.2
 set south_y [snap_up [expr {$core_bottom + $port_strip}] 2.16]
 
 # header buffer, even line below the odd one, pins east

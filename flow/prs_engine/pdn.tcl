@@ -26,9 +26,11 @@ add_pdn_connect -grid engine -layers {M5 M6}
 
 # The SRAMs' supply pins are horizontal M4 bars across the whole macro. Each
 # macro gets its own M5 straps over it, down to those bars and up to the
-# engine's M6 straps.
+# engine's M6 straps. They stand 5.4 um apart as over the cells, because the
+# macros' pin wires run over them on M5 and a grid twice as dense cost those
+# wires tracks at the pin edges.
 define_pdn_grid -name sram -voltage_domains CORE -macro \
   -cells {fakeram_256x128 fakeram7_128x64 fakeram7_64x256 fakeregfile_64x64}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
