@@ -1,7 +1,10 @@
 # Malimbe-PRS build
 #
 #   make synth | floorplan | place    the parse engine, into build/prs_engine
-#   make views                        its abstract LEF and slow and fast Liberty
+#   make cts | route | final | gds    its clock tree, routing, final database and GDS
+#   make views                        its hand-off views: GDS, abstract LEF, Liberty at
+#                                     three corners, netlist, SPEF a corner, SDC
+#   make signoff-engine               the engine's whole sign-off run
 #   make ci-engine                    flow to placement, checks, equivalence of the
 #                                     globally placed netlist
 
@@ -14,7 +17,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 FORCE:
 .PHONY: FORCE synth floorplan place global-place views check-floorplan ci-engine timing-place equiv \
-  check-global-place engine-views
+  check-global-place engine-views cts global-route route final gds timing-cts timing-global-route \
+  timing-final engine-lef engine-liberty engine-netlist engine-spef engine-sdc signoff-engine
 .SECONDARY:
 
 ENGINE_BUILD ?= build/prs_engine
@@ -43,18 +47,29 @@ $(ENGINE_NETLIST): $(ENGINE_BUILD)/digest/synth
 
 synth: $(ENGINE_NETLIST)
 
-# layout stages in the ORFS make flow, which runs each do- target unconditionally
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/$(ENGINE_FLOW)/config.mk \
-  PRS_NETLIST=$(CURDIR)/$(ENGINE_NETLIST) \
+# run-time copies of the kit's cell LEFs without the one-site filler
+ENGINE_CELL_LEFS := $(ENGINE_BUILD)/kit
+ENGINE_CELL_LEF_COPIES := $(foreach flavour,L R SL,$(ENGINE_CELL_LEFS)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+$(ENGINE_CELL_LEFS)/%.lef: $(KIT)/lef/%.lef
+	@mkdir -p $(dir $@)
+	awk '$$1 == "MACRO" && $$2 ~ /^FILLERxp5_/ {skip = 1} !skip {print} \
+	  skip && $$1 == "END" && $$2 ~ /^FILLERxp5_/ {skip = 0}' $< > $@
+
+# layout stages in the ORFS make flow, which runs each do- target unconditionally;
+# from the clock tree on, backend.mk adds its settings to config.mk
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(ENGINE_FLOW)/$(1) \
+  PRS_NETLIST=$(CURDIR)/$(ENGINE_NETLIST) PRS_CELL_LEFS=$(CURDIR)/$(ENGINE_CELL_LEFS) \
   RESULTS_DIR=$(CURDIR)/$(ENGINE_RESULTS) LOG_DIR=$(CURDIR)/$(ENGINE_BUILD)/logs \
   REPORTS_DIR=$(CURDIR)/$(ENGINE_BUILD)/reports OBJECTS_DIR=$(CURDIR)/$(ENGINE_BUILD)/objects \
   DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(THREADS)
+ORFS = $(call orfs,config.mk)
+ORFS_BACKEND = $(call orfs,backend.mk)
 
 FLOORPLAN_INPUTS = $(ENGINE_NETLIST) $(ENGINE_SDC) $(ENGINE_FLOW)/config.mk \
   $(ENGINE_FLOW)/outline.tcl $(ENGINE_FLOW)/pins.tcl $(ENGINE_FLOW)/macros.tcl $(ENGINE_FLOW)/pdn.tcl \
-  flow/common/asap7.mk flow/common/scan_swap.tcl
-$(ENGINE_BUILD)/digest/floorplan: FORCE | $(ENGINE_NETLIST)
+  flow/common/asap7.mk flow/common/cell_lefs.mk flow/common/scan_swap.tcl $(ENGINE_CELL_LEF_COPIES)
+$(ENGINE_BUILD)/digest/floorplan: FORCE | $(ENGINE_NETLIST) $(ENGINE_CELL_LEF_COPIES)
 	$(call digest,$(FLOORPLAN_INPUTS),$(LAYOUT_VERSION) $(DONT_USE_CELLS))
 
 $(ENGINE_RESULTS)/2_floorplan.odb: $(ENGINE_BUILD)/digest/floorplan
@@ -76,12 +91,78 @@ $(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/3_3_place_gp.odb
 
 place: $(ENGINE_RESULTS)/3_place.odb
 
+# clock tree, routing and finishing, with the settings of backend.mk
+CTS_INPUTS = $(ENGINE_FLOW)/backend.mk $(ENGINE_FLOW)/before_clock_tree.tcl \
+  $(ENGINE_FLOW)/after_clock_tree.tcl flow/common/check_rows.tcl flow/common/read_constraints.tcl \
+  flow/common/scan_reorder.tcl
+$(ENGINE_BUILD)/digest/cts: FORCE | $(ENGINE_RESULTS)/3_place.odb
+	$(call digest,$(CTS_INPUTS))
+
+$(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb $(ENGINE_BUILD)/digest/cts
+	$(ORFS_BACKEND) do-cts
+
+cts: $(ENGINE_RESULTS)/4_cts.odb
+
+$(ENGINE_BUILD)/digest/global-route: FORCE | $(ENGINE_RESULTS)/4_cts.odb
+	$(call digest,flow/common/repair_global_route.tcl $(ENGINE_FLOW)/before_global_route.tcl)
+
+$(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb $(ENGINE_BUILD)/digest/global-route
+	$(ORFS_BACKEND) do-5_1_grt
+
+global-route: $(ENGINE_RESULTS)/5_1_grt.odb
+
+ROUTE_INPUTS = flow/common/fill_rows.tcl
+$(ENGINE_BUILD)/digest/route: FORCE | $(ENGINE_RESULTS)/5_1_grt.odb
+	$(call digest,$(ROUTE_INPUTS))
+
+$(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb $(ENGINE_BUILD)/digest/route
+	$(ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: $(ENGINE_RESULTS)/5_route.odb
+
+$(ENGINE_RESULTS)/6_final.odb: $(ENGINE_RESULTS)/5_route.odb
+	$(ORFS_BACKEND) do-finish
+
+$(ENGINE_RESULTS)/6_final.def $(ENGINE_RESULTS)/6_final.v $(ENGINE_RESULTS)/6_final.sdc: \
+  $(ENGINE_RESULTS)/6_final.odb ;
+
+final: $(ENGINE_RESULTS)/6_final.odb
+
+$(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/6_final.odb
+	$(ORFS_BACKEND) do-gds
+
+gds: $(ENGINE_RESULTS)/6_final.gds
+
+# parasitics of the routed engine, one file a corner
+$(ENGINE_RESULTS)/6_final_%.spef: $(ENGINE_RESULTS)/6_final.odb flow/common/write_spef.tcl
+	$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/common/write_spef.tcl RUN_LOG_NAME_STEM=spef_$* \
+	  STAGE=6_final SPEF_CORNER=$* SPEF_FILE=$(CURDIR)/$@ > /dev/null
+
 # timing, size and flavour mix at placement
 $(ENGINE_BUILD)/reports/3_place.summary.txt: $(ENGINE_RESULTS)/3_place.odb flow/common/report_stage.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=report_place \
 	  STAGE=3_place STAGE_SDC=3_place.sdc > /dev/null
 
 timing-place: $(ENGINE_BUILD)/reports/3_place.summary.txt
+	@cat $<
+
+# the same after the tree (estimated wires), at global route and on the
+# extracted final layout
+$(ENGINE_BUILD)/reports/4_cts.summary.txt: PARASITICS = placement
+$(ENGINE_BUILD)/reports/5_1_grt.summary.txt: PARASITICS = global_routing
+$(ENGINE_BUILD)/reports/6_final.summary.txt: PARASITICS = spef
+$(ENGINE_BUILD)/reports/6_final.summary.txt: $(foreach corner,slow fast,$(ENGINE_RESULTS)/6_final_$(corner).spef)
+$(ENGINE_BUILD)/reports/%.summary.txt: $(ENGINE_RESULTS)/%.odb flow/common/report_stage.tcl
+	$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=report_$* \
+	  STAGE=$* STAGE_SDC=$*.sdc PARASITICS=$(PARASITICS) > /dev/null
+
+timing-cts: $(ENGINE_BUILD)/reports/4_cts.summary.txt
+	@cat $<
+
+timing-global-route: $(ENGINE_BUILD)/reports/5_1_grt.summary.txt
+	@cat $<
+
+timing-final: $(ENGINE_BUILD)/reports/6_final.summary.txt
 	@cat $<
 
 # DEF and a picture of the placed engine; the picture takes the open OpenROAD
@@ -103,22 +184,44 @@ equiv: $(ENGINE_BUILD)/equiv/net.v
 	$(call prove,prs_engine,$(ENGINE_BUILD)/equiv,$(ENGINE_RTL),$<, \
 	  $(SLOW_CELL_LIBS) $(ENGINE_MACRO_LIBS),$(ENGINE_BUILD)/synth/stages,$(EQUIV_BUDGET_S))
 
-# abstract and timing views for the cluster, one corner a session, from an SDC
-# without the driving cell
+# hand-off views of the final engine: abstract, timing views one corner a
+# session from an SDC without the driving cell, netlist, parasitics and SDC
 ENGINE_VIEWS := $(ENGINE_BUILD)/views
-$(ENGINE_BUILD)/digest/views: FORCE | $(ENGINE_RESULTS)/3_place.odb
-	$(call digest,$(ENGINE_BUILD)/digest/global-place flow/common/write_views.tcl $(ENGINE_SDC))
-
-$(ENGINE_VIEWS)/prs_engine_%.lib: $(ENGINE_BUILD)/digest/views
+VIEW_CORNERS := slow typical fast
+$(ENGINE_VIEWS)/prs_engine_%.lib: $(ENGINE_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final_%.spef \
+  flow/common/write_views.tcl flow/common/read_constraints.tcl $(ENGINE_SDC)
 	@mkdir -p $(dir $@)
-	PRS_TIMING_VIEW=1 $(ORFS) CORNERS=$* VIEWS_DIR=$(CURDIR)/$(ENGINE_VIEWS) STAGE=3_place \
+	PRS_TIMING_VIEW=1 $(ORFS_BACKEND) CORNERS=$* VIEWS_DIR=$(CURDIR)/$(ENGINE_VIEWS) STAGE=6_final \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$* run > /dev/null
 
 $(ENGINE_VIEWS)/prs_engine.lef: $(ENGINE_VIEWS)/prs_engine_slow.lib
 
-engine-views: $(ENGINE_VIEWS)/prs_engine.lef $(ENGINE_VIEWS)/prs_engine_slow.lib $(ENGINE_VIEWS)/prs_engine_fast.lib
+$(ENGINE_VIEWS)/prs_engine.v: $(ENGINE_RESULTS)/6_final.v
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(ENGINE_VIEWS)/prs_engine_%.spef: $(ENGINE_RESULTS)/6_final_%.spef
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(ENGINE_VIEWS)/prs_engine.sdc: $(ENGINE_RESULTS)/6_final.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+engine-lef: $(ENGINE_VIEWS)/prs_engine.lef
+engine-liberty: $(foreach corner,$(VIEW_CORNERS),$(ENGINE_VIEWS)/prs_engine_$(corner).lib)
+engine-netlist: $(ENGINE_VIEWS)/prs_engine.v
+engine-spef: $(foreach corner,$(VIEW_CORNERS),$(ENGINE_VIEWS)/prs_engine_$(corner).spef)
+engine-sdc: $(ENGINE_VIEWS)/prs_engine.sdc
+engine-views: gds engine-lef engine-liberty engine-netlist engine-spef engine-sdc
 
 views: engine-views
+
+# the engine's sign-off run, about 20 minutes and 36 GB: one at a time
+ENGINE_SIGNOFF ?= build/signoff/prs_engine
+SIGNOFF_JOBS ?= 8
+signoff-engine: $(ENGINE_RESULTS)/6_final.gds $(ENGINE_RESULTS)/6_final.def
+	signoff run signoff/prs_engine.toml -D engine=$(ENGINE_BUILD) --out $(ENGINE_SIGNOFF) -j $(SIGNOFF_JOBS)
 
 include flow/prs_cluster/cluster.mk
 

@@ -16,9 +16,13 @@ export ADDITIONAL_LEFS = $(MACRO_LEFS)
 export HOLD_BUF_CELL = BUFx2_ASAP7_75t_L
 
 # FILLERxp5 is the only one-site filler and is barred by the kit update, so it
-# stays out now and odd gaps are never left to it.
-export FILL_CELLS = FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-                    DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+# stays out now and odd gaps are never left to it. FILLER and the DECAP cells
+# are an even number of sites wide and the tap with filler three, which covers
+# every gap of two sites or more. Each Vt needs its own, since the filler step
+# matches the implant of the neighbours. The platform would add its own list
+# for each further Vt, FILLERxp5 among them, which the override stops.
+override export FILL_CELLS = $(foreach flavour,L R SL,$(foreach cell,FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 \
+  DECAPx10 TAPCELL_WITH_FILLER,$(cell)_ASAP7_75t_$(flavour)))
 
 export MIN_ROUTING_LAYER = M2
 export IO_PLACER_H = M4

@@ -1,13 +1,28 @@
 # Timing, size and flavour mix of one stage's database
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(STAGE).odb $::env(STAGE_SDC)
-estimate_parasitics -placement
+
+# wires as placed, as globally routed, or extracted a corner a file
+set parasitics placement
+if {[info exists ::env(PARASITICS)]} {
+  set parasitics $::env(PARASITICS)
+}
+if {$parasitics eq "spef"} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(STAGE)_$corner.spef
+  }
+} else {
+  estimate_parasitics -$parasitics
+}
+if {[string index $::env(STAGE) 0] >= 4} {
+  set_propagated_clock [all_clocks]
+}
 
 set out $::env(REPORTS_DIR)/$::env(STAGE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# cells as placed: no taps, fill or decap, and no macros
+# cells as placed: no taps, fill or decap (the tap with filler is fill), and no macros
 set cells 0
 set cell_area 0.0
 set taps_and_macros 0.0
@@ -17,11 +32,11 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set name [$master getName]
-  if {[$master isBlock] || [string match TAPCELL* $name]} {
-    set taps_and_macros [expr {$taps_and_macros + $area}]
+  if {[regexp {^(FILLER|DECAP|TAPCELL_WITH_FILLER)} $name]} {
     continue
   }
-  if {[regexp {^(FILLER|DECAP)} $name]} {
+  if {[$master isBlock] || [string match TAPCELL* $name]} {
+    set taps_and_macros [expr {$taps_and_macros + $area}]
     continue
   }
   incr cells
@@ -45,12 +60,19 @@ foreach corner $::env(CORNERS) {
   puts $summary [format "setup_wns_%s_ps %.1f" $corner [worst_slack -max -corner $corner]]
   puts $summary [format "setup_tns_%s_ps %.1f" $corner [total_negative_slack -max -corner $corner]]
 }
+foreach corner $::env(CORNERS) {
+  puts $summary [format "hold_wns_%s_ps %.1f" $corner [worst_slack -min -corner $corner]]
+  puts $summary [format "hold_tns_%s_ps %.1f" $corner [total_negative_slack -min -corner $corner]]
+}
 close $summary
 
 report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 1 > $out.setup.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $out.hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out.electrical.txt
+if {[string index $::env(STAGE) 0] >= 4} {
+  report_clock_skew > $out.skew.txt
+}
 
 set usage [open $out.cells.txt w]
 foreach {name count} [lsort -stride 2 -index 1 -integer -decreasing $masters] {

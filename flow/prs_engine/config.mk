@@ -12,6 +12,7 @@ MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 MACRO_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 include $(COMMON_FLOW)/asap7.mk
+include $(COMMON_FLOW)/cell_lefs.mk
 
 # synthesis has already run; the flow starts from its netlist
 export SYNTH_NETLIST_FILES = $(PRS_NETLIST)
