@@ -1,10 +1,14 @@
 include = "signoff/prs_engine.limits.toml"
 design = "designs/prs_engine.json"
 
+# the engine's build folder; -D engine=FOLDER judges another build of it
+[vars]
+engine = "build/prs_engine"
+
 [files]
-synth = "build/prs_engine/synth/prs_engine.v"
-def = "build/prs_engine/results/6_final.def"
-gds = "build/prs_engine/results/6_final.gds"
+synth = "$engine/synth/prs_engine.v"
+def = "$engine/results/6_final.def"
+gds = "$engine/results/6_final.gds"
 
 # Engine port budgets, from the cluster's side: every boundary path is register
 # to register, with 300 ps inside for registered ports and 500 ps for phv_ready,
