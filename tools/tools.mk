@@ -2,11 +2,11 @@
 
 THREADS ?= 4
 
-# synthesis: $(call synthesize,TOP,OUT_DIR,FILES,SDC,LIBS,LEFS,DONT_USE)
+# synthesis: $(call synthesize,TOP,OUT_DIR,FILES,SDC,LIBS,LEFS,DONT_USE[,PARAMETERS])
 SYNTH_VERSION = $(shell gatesyn --version)
 synthesize = mkdir -p $(2) && \
   DESIGN_NAME=$(1) SYNTH_OUT_DIR=$(2) SYNTH_FILES="$(3)" SDC_FILE=$(4) \
-  SYNTH_LIBS="$(5)" SYNTH_LEFS="$(6)" SYNTH_DONT_USE="$(7)" SYNTH_THREADS=$(THREADS) \
+  SYNTH_LIBS="$(5)" SYNTH_LEFS="$(6)" SYNTH_DONT_USE="$(7)" SYNTH_PARAMETERS="$(8)" SYNTH_THREADS=$(THREADS) \
   SIGNOFF_SDC_DIR=/opt/signoff gatesyn tools/synth.tcl > $(2)/synth.log 2>&1 \
   || { tail -20 $(2)/synth.log; exit 1; }; \
   grep -h "FLOW-040" $(2)/synth.log
