@@ -42,6 +42,7 @@ module prs_cluster_reorder (
   logic [ENTRIES-1:0] valid_q;
   logic [11:0]        status_q [ENTRIES];
   logic [5:0]         read_pointer_q;
+  logic [5:0]         next_pointer_q;
   logic               read_valid_q;
   logic               move;
   logic               read_enable;
@@ -126,10 +127,13 @@ module prs_cluster_reorder (
   // Read in sequence order
   // An entry stays valid until the output register takes it, so an entry
   // that is written at this edge is never the one that is read.
+  // read_ready comes from phv_ready at the east edge late in the cycle, so
+  // both addresses and both valid bits are ready from registers and it only
+  // selects between them at the sixteen address ports.
   always_comb begin
     move = read_valid_q & read_ready;
-    read_address = read_pointer_q + {5'd0, move};
-    read_enable = move ? valid_q[read_address] : valid_q[read_pointer_q];
+    read_address = move ? next_pointer_q : read_pointer_q;
+    read_enable = move ? valid_q[next_pointer_q] : valid_q[read_pointer_q];
     read_select = (ENTRIES'(1) << read_pointer_q) & {ENTRIES{move}};
   end
 
@@ -137,10 +141,12 @@ module prs_cluster_reorder (
     if (!reset_n) begin
       valid_q <= '0;
       read_pointer_q <= 6'd0;
+      next_pointer_q <= 6'd1;
       read_valid_q <= 1'b0;
     end else begin
       valid_q <= (valid_q & ~read_select) | write_select;
       read_pointer_q <= read_address;
+      next_pointer_q <= read_address + 6'd1;
       read_valid_q <= read_enable;
     end
   end
