@@ -38,12 +38,16 @@ digest = @mkdir -p $(dir $@) && \
 # synthesis
 SYNTH_INPUTS = $(ENGINE_RTL) $(ENGINE_SDC) tools/synth.tcl tools/tools.mk \
   flow/common/cells.mk flow/common/libraries.mk
+# top-level parameters for a trial build, such as WINDOW_BYTES=64; the RTL's
+# own values when empty
+ENGINE_PARAMETERS ?=
 $(ENGINE_BUILD)/digest/synth: FORCE
-	$(call digest,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(SYNTH_DONT_USE_CELLS))
+	$(call digest,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(SYNTH_DONT_USE_CELLS) $(ENGINE_PARAMETERS))
 
 $(ENGINE_NETLIST): $(ENGINE_BUILD)/digest/synth
 	$(call synthesize,prs_engine,$(ENGINE_BUILD)/synth,$(ENGINE_RTL),$(ENGINE_SDC), \
-	  $(SLOW_CELL_LIBS) $(ENGINE_MACRO_LIBS),$(CELL_LEFS) $(ENGINE_MACRO_LEFS),$(SYNTH_DONT_USE_CELLS))
+	  $(SLOW_CELL_LIBS) $(ENGINE_MACRO_LIBS),$(CELL_LEFS) $(ENGINE_MACRO_LEFS),$(SYNTH_DONT_USE_CELLS), \
+	  $(ENGINE_PARAMETERS))
 
 synth: $(ENGINE_NETLIST)
 
@@ -217,11 +221,14 @@ engine-views: gds engine-lef engine-liberty engine-netlist engine-spef engine-sd
 
 views: engine-views
 
-# the engine's sign-off run, about 20 minutes and 36 GB: one at a time
+# the engine's sign-off run, about 20 minutes and 36 GB: one at a time;
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
 ENGINE_SIGNOFF ?= build/signoff/prs_engine
 SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 signoff-engine: $(ENGINE_RESULTS)/6_final.gds $(ENGINE_RESULTS)/6_final.def
-	signoff run signoff/prs_engine.toml -D engine=$(ENGINE_BUILD) --out $(ENGINE_SIGNOFF) -j $(SIGNOFF_JOBS)
+	signoff run signoff/prs_engine.toml -D engine=$(ENGINE_BUILD) --out $(ENGINE_SIGNOFF) \
+	  -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 include flow/prs_cluster/cluster.mk
 
