@@ -46,7 +46,9 @@ module prs_cluster_fifo (
   logic [6:0]       opened_count_q;
   logic [6:0]       opened_count_next;
   logic [6:0]       delivered_count_q;
-  logic [6:0]       outstanding_next;
+  logic [6:0]       outstanding_q;
+  logic             count_full;
+  logic             outstanding_full;
   logic             consume;
   logic             read_enable;
   logic [5:0]       read_address;
@@ -84,6 +86,9 @@ module prs_cluster_fifo (
   // edge's phv_ready, so that no path runs from that pin to hdr_ready in one
   // cycle. hdr_ready sees a delivery one cycle late, which only holds it low
   // a cycle longer when 64 headers are outstanding.
+  // hdr_valid arrives late from the west edge, so the counts and the full
+  // tests are prepared from registers and the accepted beat only selects
+  // among them, with no adder after it.
   // The register files are not trusted to hold their read data, so the read
   // is repeated while the beat waits. An entry written at this edge is not
   // read until the next one.
@@ -91,9 +96,19 @@ module prs_cluster_fifo (
     consume = beat_valid_q & beat_ready;
     read_enable = (count_q > {6'd0, consume});
     read_address = read_pointer_q + {5'd0, consume};
-    count_next = count_q + {6'd0, write} - {6'd0, consume};
-    opened_count_next = opened_count_q + {6'd0, opened};
-    outstanding_next = opened_count_next - delivered_count_q;
+    if (write == consume) begin
+      count_next = count_q;
+    end else if (write) begin
+      count_next = count_q + 7'd1;
+    end else begin
+      count_next = count_q - 7'd1;
+    end
+    opened_count_next = opened ? opened_count_q + 7'd1 : opened_count_q;
+    outstanding_q = opened_count_q - delivered_count_q;
+    count_full = ((count_q == 7'(DEPTH)) & (write == consume)) |
+                 ((count_q == 7'(DEPTH - 1)) & write & !consume);
+    outstanding_full = ((outstanding_q == 7'd64) & !opened) |
+                       ((outstanding_q == 7'd63) & opened);
   end
 
   always_ff @(posedge clk) begin
@@ -106,12 +121,12 @@ module prs_cluster_fifo (
       hdr_ready <= 1'b0;
       beat_valid_q <= 1'b0;
     end else begin
-      write_pointer_q <= write_pointer_q + {5'd0, write};
+      write_pointer_q <= write ? write_pointer_q + 6'd1 : write_pointer_q;
       read_pointer_q <= read_address;
       count_q <= count_next;
       opened_count_q <= opened_count_next;
       delivered_count_q <= delivered_count_q + {6'd0, delivered};
-      hdr_ready <= (count_next != 7'(DEPTH)) & (outstanding_next != 7'd64);
+      hdr_ready <= !count_full & !outstanding_full;
       beat_valid_q <= read_enable;
     end
   end
