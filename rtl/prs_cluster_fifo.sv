@@ -41,6 +41,7 @@ module prs_cluster_fifo (
 
   logic [5:0]       write_pointer_q;
   logic [5:0]       read_pointer_q;
+  logic [5:0]       next_pointer_q;
   logic [6:0]       count_q;
   logic [6:0]       count_next;
   logic [6:0]       opened_count_q;
@@ -92,10 +93,12 @@ module prs_cluster_fifo (
   // The register files are not trusted to hold their read data, so the read
   // is repeated while the beat waits. An entry written at this edge is not
   // read until the next one.
+  // beat_ready comes late from the engines' hdr_ready pins across the spine,
+  // so it selects between two registered read pointers.
   always_comb begin
     consume = beat_valid_q & beat_ready;
-    read_enable = (count_q > {6'd0, consume});
-    read_address = read_pointer_q + {5'd0, consume};
+    read_enable = consume ? (count_q > 7'd1) : (count_q != 7'd0);
+    read_address = consume ? next_pointer_q : read_pointer_q;
     if (write == consume) begin
       count_next = count_q;
     end else if (write) begin
@@ -115,6 +118,7 @@ module prs_cluster_fifo (
     if (!reset_n) begin
       write_pointer_q <= 6'd0;
       read_pointer_q <= 6'd0;
+      next_pointer_q <= 6'd1;
       count_q <= 7'd0;
       opened_count_q <= 7'd0;
       delivered_count_q <= 7'd0;
@@ -123,6 +127,7 @@ module prs_cluster_fifo (
     end else begin
       write_pointer_q <= write ? write_pointer_q + 6'd1 : write_pointer_q;
       read_pointer_q <= read_address;
+      next_pointer_q <= read_address + 6'd1;
       count_q <= count_next;
       opened_count_q <= opened_count_next;
       delivered_count_q <= delivered_count_q + {6'd0, delivered};
@@ -170,8 +175,8 @@ module prs_cluster_fifo (
   // Sideband of the waiting beat
   always_ff @(posedge clk) begin
     if (read_enable) begin
-      beat_last_q <= last_q[read_address];
-      beat_empty_q <= empty_q[read_address];
+      beat_last_q <= consume ? last_q[next_pointer_q] : last_q[read_pointer_q];
+      beat_empty_q <= consume ? empty_q[next_pointer_q] : empty_q[read_pointer_q];
     end
   end
 
