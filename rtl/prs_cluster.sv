@@ -80,6 +80,7 @@ module prs_cluster (
   logic [1023:0]       read_data;
   logic [11:0]         read_status;
   logic                phv_delivered;
+  logic [6:0]          delivered_count;
   logic                phv_error;
 
   logic                request;
@@ -112,24 +113,24 @@ module prs_cluster (
 
   // Header input
   prs_cluster_fifo u_fifo (
-    .clk         (clk),
-    .reset_n     (unit_reset_n[UNIT_FIFO]),
-    .scan_en     (scan_en),
-    .hdr_valid   (hdr_valid),
-    .hdr_ready   (hdr_ready),
-    .hdr_data    (hdr_data),
-    .hdr_sop     (hdr_sop),
-    .hdr_eop     (hdr_eop),
-    .hdr_empty   (hdr_empty),
-    .delivered   (phv_delivered),
-    .opened      (header_opened),
-    .dropped     (beat_dropped),
-    .outstanding (outstanding),
-    .beat_valid  (beat_valid),
-    .beat_ready  (beat_ready),
-    .beat_data   (beat_data),
-    .beat_last   (beat_last),
-    .beat_empty  (beat_empty)
+    .clk             (clk),
+    .reset_n         (unit_reset_n[UNIT_FIFO]),
+    .scan_en         (scan_en),
+    .hdr_valid       (hdr_valid),
+    .hdr_ready       (hdr_ready),
+    .hdr_data        (hdr_data),
+    .hdr_sop         (hdr_sop),
+    .hdr_eop         (hdr_eop),
+    .hdr_empty       (hdr_empty),
+    .delivered_count (delivered_count),
+    .opened          (header_opened),
+    .dropped         (beat_dropped),
+    .outstanding     (outstanding),
+    .beat_valid      (beat_valid),
+    .beat_ready      (beat_ready),
+    .beat_data       (beat_data),
+    .beat_last       (beat_last),
+    .beat_empty      (beat_empty)
   );
 
   prs_cluster_dispatch u_dispatch (
@@ -287,7 +288,8 @@ module prs_cluster (
     .phv_data        (phv_data),
     .phv_status      (phv_status),
     .delivered       (phv_delivered),
-    .delivered_error (phv_error)
+    .delivered_error (phv_error),
+    .delivered_count (delivered_count)
   );
 
   // Counters, in the order HEADERS, PHVS, ERRORS, DROPPED

@@ -17,7 +17,7 @@ module prs_cluster_fifo (
   input  logic         hdr_eop,
   input  logic [5:0]   hdr_empty,
 
-  input  logic         delivered,
+  input  logic [6:0]   delivered_count,
   output logic         opened,
   output logic         dropped,
   output logic [6:0]   outstanding,
@@ -46,7 +46,6 @@ module prs_cluster_fifo (
   logic [6:0]       count_next;
   logic [6:0]       opened_count_q;
   logic [6:0]       opened_count_next;
-  logic [6:0]       delivered_count_q;
   logic [6:0]       outstanding_q;
   logic             count_full;
   logic             outstanding_full;
@@ -83,10 +82,10 @@ module prs_cluster_fifo (
   end
 
   // Occupancy and ready
-  // Opened and delivered headers are counted apart, the second from the east
-  // edge's phv_ready, so that no path runs from that pin to hdr_ready in one
-  // cycle. hdr_ready sees a delivery one cycle late, which only holds it low
-  // a cycle longer when 64 headers are outstanding.
+  // Opened and delivered headers are counted apart, the second in the output
+  // stage beside phv_ready, so that no path runs from that pin to hdr_ready in
+  // one cycle. hdr_ready sees a delivery one cycle late, which only holds it
+  // low a cycle longer when 64 headers are outstanding.
   // hdr_valid arrives late from the west edge, so the counts and the full
   // tests are prepared from registers and the accepted beat only selects
   // among them, with no adder after it.
@@ -107,7 +106,7 @@ module prs_cluster_fifo (
       count_next = count_q - 7'd1;
     end
     opened_count_next = opened ? opened_count_q + 7'd1 : opened_count_q;
-    outstanding_q = opened_count_q - delivered_count_q;
+    outstanding_q = opened_count_q - delivered_count;
     count_full = ((count_q == 7'(DEPTH)) & (write == consume)) |
                  ((count_q == 7'(DEPTH - 1)) & write & !consume);
     outstanding_full = ((outstanding_q == 7'd64) & !opened) |
@@ -121,7 +120,6 @@ module prs_cluster_fifo (
       next_pointer_q <= 6'd1;
       count_q <= 7'd0;
       opened_count_q <= 7'd0;
-      delivered_count_q <= 7'd0;
       hdr_ready <= 1'b0;
       beat_valid_q <= 1'b0;
     end else begin
@@ -130,7 +128,6 @@ module prs_cluster_fifo (
       next_pointer_q <= read_address + 6'd1;
       count_q <= count_next;
       opened_count_q <= opened_count_next;
-      delivered_count_q <= delivered_count_q + {6'd0, delivered};
       hdr_ready <= !count_full & !outstanding_full;
       beat_valid_q <= read_enable;
     end
@@ -180,7 +177,7 @@ module prs_cluster_fifo (
     end
   end
 
-  assign outstanding = opened_count_q - delivered_count_q;
+  assign outstanding = outstanding_q;
   assign beat_valid = beat_valid_q;
   assign beat_last = beat_last_q;
   assign beat_empty = beat_empty_q;

@@ -1,7 +1,7 @@
 // PHV output register
 //
 // The output register drives the east edge, and phv_ready only opens its
-// clock gate and lets the reorder buffer move on. The reorder buffer keeps
+// clock gate, lets the reorder buffer move on and counts the delivery. The reorder buffer keeps
 // the next PHV at its register file outputs, reading it again while the
 // output is held, so no separate skid register is needed.
 module prs_cluster_output (
@@ -20,7 +20,8 @@ module prs_cluster_output (
   output logic [11:0]   phv_status,
 
   output logic          delivered,
-  output logic          delivered_error
+  output logic          delivered_error,
+  output logic [6:0]    delivered_count
 );
 
   logic          output_valid_q;
@@ -29,6 +30,7 @@ module prs_cluster_output (
   logic          take;
   logic          load;
   logic          output_clk;
+  logic [6:0]    delivered_count_q;
 
   always_comb begin
     take = output_valid_q & phv_ready;
@@ -36,11 +38,15 @@ module prs_cluster_output (
     load = read_valid & read_ready;
   end
 
+  // The FIFO's count of delivered headers is kept here, where phv_ready
+  // arrives, and crosses the spine as a register.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       output_valid_q <= 1'b0;
+      delivered_count_q <= 7'd0;
     end else begin
       output_valid_q <= load | (output_valid_q & !take);
+      delivered_count_q <= take ? delivered_count_q + 7'd1 : delivered_count_q;
     end
   end
 
@@ -69,5 +75,6 @@ module prs_cluster_output (
   assign phv_status = output_status_q;
   assign delivered = take;
   assign delivered_error = take & (output_status_q[11:8] != 4'd0);
+  assign delivered_count = delivered_count_q;
 
 endmodule
