@@ -76,11 +76,12 @@ proc latest_arrival {pins} {
   tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]
 }
 
-# a clock buffer at x y (dbu) with a net of its own on its output
+# a clock buffer at x y (dbu) with a net of its own on its output, named
+# apart from the buffer, since a netlist cannot hold a wire and a cell of one name
 proc clock_buffer {name x y} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PRS_MACRO_CLOCK_BUFFER)] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block clknet_$name]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $buffer setLocation $x $y
