@@ -17,9 +17,12 @@ module prs_cluster_counters (
   assign events = {beat_dropped, phv_error, phv_delivered, header_opened};
 
   // One gated counter per event
+  // Each counter adds in two halves, the upper one carrying when the lower
+  // one is all ones, because a 32-bit carry chain does not fit the cycle.
   for (genvar index = 0; index < 4; index++) begin : g_counter
     logic        counter_clk;
     logic [31:0] count_q;
+    logic        carry;
 
     prs_clock_gate u_gate (
       .clk         (clk),
@@ -28,11 +31,14 @@ module prs_cluster_counters (
       .gated_clk   (counter_clk)
     );
 
+    assign carry = &count_q[15:0];
+
     always_ff @(posedge counter_clk) begin
       if (!reset_n) begin
         count_q <= 32'd0;
       end else begin
-        count_q <= count_q + 32'd1;
+        count_q[15:0] <= count_q[15:0] + 16'd1;
+        count_q[31:16] <= carry ? count_q[31:16] + 16'd1 : count_q[31:16];
       end
     end
 
