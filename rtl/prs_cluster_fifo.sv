@@ -56,8 +56,6 @@ module prs_cluster_fifo (
   logic [DEPTH-1:0] last_q;
   logic [5:0]       empty_q [DEPTH];
   logic             beat_valid_q;
-  logic             beat_last_q;
-  logic [5:0]       beat_empty_q;
 
   // Framing
   always_comb begin
@@ -170,16 +168,12 @@ module prs_cluster_fifo (
   end
 
   // Sideband of the waiting beat
-  always_ff @(posedge clk) begin
-    if (read_enable) begin
-      beat_last_q <= consume ? last_q[next_pointer_q] : last_q[read_pointer_q];
-      beat_empty_q <= consume ? empty_q[next_pointer_q] : empty_q[read_pointer_q];
-    end
-  end
+  // The sideband flops hold still until the beat is taken, so they are read
+  // at the read pointer directly, and beat_ready never reaches their select.
+  assign beat_last = last_q[read_pointer_q];
+  assign beat_empty = empty_q[read_pointer_q];
 
   assign outstanding = outstanding_q;
   assign beat_valid = beat_valid_q;
-  assign beat_last = beat_last_q;
-  assign beat_empty = beat_empty_q;
 
 endmodule
