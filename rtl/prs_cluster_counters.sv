@@ -12,9 +12,18 @@ module prs_cluster_counters (
   output logic [3:0][31:0] counts
 );
 
-  logic [3:0] events;
+  logic [3:0] events_q;
 
-  assign events = {beat_dropped, phv_error, phv_delivered, header_opened};
+  // The events come late from the header and PHV ports at the two ends of
+  // the spine, so they are registered before they open the counters' clock
+  // gates, and every count follows its event a cycle later.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      events_q <= 4'd0;
+    end else begin
+      events_q <= {beat_dropped, phv_error, phv_delivered, header_opened};
+    end
+  end
 
   // One gated counter per event
   // Each counter adds in two halves, the upper one carrying when the lower
@@ -26,7 +35,7 @@ module prs_cluster_counters (
 
     prs_clock_gate u_gate (
       .clk         (clk),
-      .enable      (events[index] | !reset_n),
+      .enable      (events_q[index] | !reset_n),
       .test_enable (scan_en),
       .gated_clk   (counter_clk)
     );
