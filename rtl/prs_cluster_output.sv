@@ -29,7 +29,7 @@ module prs_cluster_output (
   logic [11:0]   output_status_q;
   logic          take;
   logic          load;
-  logic          output_clk;
+  logic          status_clk;
   logic [6:0]    delivered_count_q;
 
   always_comb begin
@@ -50,19 +50,34 @@ module prs_cluster_output (
     end
   end
 
+  // Output register
+  // Each 64-bit slice has a clock gate of its own, which stands near the
+  // leaves of the clock tree. One gate for all 1,036 flops would stand so
+  // early in the tree that load, which follows phv_ready, came too late.
+  for (genvar slice = 0; slice < 16; slice++) begin : g_slice
+    logic slice_clk;
+
+    prs_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load | !reset_n),
+      .test_enable (scan_en),
+      .gated_clk   (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk) begin
+      output_data_q[64*slice +: 64] <= read_data[64*slice +: 64];
+    end
+  end
+
   prs_clock_gate u_gate (
     .clk         (clk),
     .enable      (load | !reset_n),
     .test_enable (scan_en),
-    .gated_clk   (output_clk)
+    .gated_clk   (status_clk)
   );
 
-  always_ff @(posedge output_clk) begin
-    output_data_q <= read_data;
-  end
-
   // The status is cleared in reset so that phv_status is never unknown.
-  always_ff @(posedge output_clk) begin
+  always_ff @(posedge status_clk) begin
     if (!reset_n) begin
       output_status_q <= 12'd0;
     end else begin
