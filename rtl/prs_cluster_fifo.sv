@@ -123,7 +123,7 @@ module prs_cluster_fifo (
     end else begin
       write_pointer_q <= write ? write_pointer_q + 6'd1 : write_pointer_q;
       read_pointer_q <= read_address;
-      next_pointer_q <= read_address + 6'd1;
+      next_pointer_q <= consume ? next_pointer_q + 6'd1 : next_pointer_q;
       count_q <= count_next;
       opened_count_q <= opened_count_next;
       hdr_ready <= !count_full & !outstanding_full;

@@ -146,7 +146,7 @@ module prs_cluster_reorder (
     end else begin
       valid_q <= (valid_q & ~read_select) | write_select;
       read_pointer_q <= read_address;
-      next_pointer_q <= read_address + 6'd1;
+      next_pointer_q <= move ? next_pointer_q + 6'd1 : next_pointer_q;
       read_valid_q <= read_enable;
     end
   end
