@@ -29,7 +29,7 @@ module prs_cluster_output (
   logic [11:0]   output_status_q;
   logic          take;
   logic          load;
-  logic          status_clk;
+  logic          output_clk;
   logic [6:0]    delivered_count_q;
 
   always_comb begin
@@ -51,36 +51,28 @@ module prs_cluster_output (
   end
 
   // Output register
-  // Each 64-bit slice has a clock gate of its own, which stands near the
-  // leaves of the clock tree. One gate for all 1,036 flops would stand so
-  // early in the tree that load, which follows phv_ready, came too late.
-  for (genvar slice = 0; slice < 16; slice++) begin : g_slice
-    logic slice_clk;
+  // The clock gate opens while a PHV waits, and load, which follows phv_ready
+  // late in the cycle, only selects the new PHV. A gate that waited for load
+  // stands some 130 ps ahead of the registers in the clock tree and wants its
+  // enable 100 ps before that.
+  prs_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (read_valid | !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
 
-    prs_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (load | !reset_n),
-      .test_enable (scan_en),
-      .gated_clk   (slice_clk)
-    );
-
-    always_ff @(posedge slice_clk) begin
-      output_data_q[64*slice +: 64] <= read_data[64*slice +: 64];
+  always_ff @(posedge output_clk) begin
+    if (load) begin
+      output_data_q <= read_data;
     end
   end
 
-  prs_clock_gate u_gate (
-    .clk         (clk),
-    .enable      (load | !reset_n),
-    .test_enable (scan_en),
-    .gated_clk   (status_clk)
-  );
-
   // The status is cleared in reset so that phv_status is never unknown.
-  always_ff @(posedge status_clk) begin
+  always_ff @(posedge output_clk) begin
     if (!reset_n) begin
       output_status_q <= 12'd0;
-    end else begin
+    end else if (load) begin
       output_status_q <= read_status;
     end
   end
