@@ -54,7 +54,17 @@
     ],
     "instance": "dut.u_engine_sw",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=graphs",
+      "+test=errors",
+      "+test=framing",
+      "+test=random +seed=2",
+      "+test=random +seed=5",
+      "+test=tables",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=gate"
     ],
     "timescale": "1ns/1ps"
   },
