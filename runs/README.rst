@@ -5,7 +5,10 @@ One row for each run that decided something. Slack is at the slow corner
 (setup) and the fast corner (hold) with 5% OCV and the SDC's uncertainty,
 on estimated wires; before the clock tree the clocks are ideal and hold is
 not repaired, so the hold column only shows what repair will face. Overflow
-is that of global placement until global routing runs.
+is that of global placement until global routing runs, and then the global
+router's, in tracks over its reserve. Routed runs are timed on extracted
+wires, and a sign-off row gives the sign-off run's slack. DRC counts the
+router's violations after detailed routing.
 
 ======================  ================  ==========  =========  =========  ========  ====  ==============  ==========================
 Run                     Stage reached     WNS (ps)    TNS (ps)   Hold (ps)  Overflow  DRC   Cell area um2   Record
@@ -17,4 +20,9 @@ cluster, RTL 2576ced    placement         -100.5      -490.2     -36.2      0.10
 cluster, RTL 2576ced    placement         -40.5       -40.5      -36.1      0.10      --    4714            cluster-place-1.rst
 cluster, RTL 2576ced    placement         -70.2       -167.8     -36.1      0.10      --    4583            cluster-place-1.rst
 cluster, RTL 2576ced    placement         -50.4       -69.1      -36.2      0.10      --    4580            cluster-place-1.rst
+engine, macros on leaf  clock tree        +29.9       0.0        -230.4     --        --    3959            engine-route-1.rst
+engine, macro buffers   global route      +53.9       0.0        +10.0      49        --    3839            engine-route-1.rst
+engine, scratch         detailed route    +64.3       0.0        +9.8       0         0     3693            engine-route-2.rst
+engine, window 64       placement         +19.3       0.0        -11.4      0.10      --    3804            engine-window-64.rst
+engine, flow 55265bb    sign-off          +74.8       0.0        +8.9       0         0     3639            engine-final-1.rst
 ======================  ================  ==========  =========  =========  ========  ====  ==============  ==========================
