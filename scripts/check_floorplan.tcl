@@ -198,6 +198,9 @@ judge routing_layers [expr {$::env(MIN_ROUTING_LAYER) eq $lowest && $::env(MAX_R
 set highest_level [[$tech findLayer $highest] getRoutingLevel]
 set over 0
 foreach term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND}} {
+    continue
+  }
   foreach pin [$term getBPins] {
     foreach box [$pin getBoxes] {
       if {[[$box getTechLayer] getRoutingLevel] > $highest_level} {
@@ -206,7 +209,7 @@ foreach term [$block getBTerms] {
     }
   }
 }
-judge pin_layers [expr {$over == 0}] "$over pin shapes above $highest"
+judge pin_layers [expr {$over == 0}] "$over signal pin shapes above $highest"
 set supply_level [[$tech findLayer $supply_layer] getRoutingLevel]
 set over 0
 foreach net [$block getNets] {
@@ -240,7 +243,7 @@ proc next_in_chain {net} {
       set master [[$inst getMaster] getName]
       if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI" && [string match SDF* $master]} {
         lappend found [list flop [$inst getName]]
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
         set out [[$inst getFirstOutput] getNet]
         if {$out ne "NULL"} {
           lappend nets $out
@@ -257,10 +260,15 @@ foreach inst $cells {
     incr scan_flops
   }
 }
+# A level whose lower scan bits pass through to blocks names its first own bit.
 set chains [dict get $target scan_chains]
 set limit [dict get $target scan_max_length]
+set first_bit 0
+if {[dict exists $target scan_first_bit]} {
+  set first_bit [dict get $target scan_first_bit]
+}
 set in_chains 0
-for {set chain 0} {$chain < $chains} {incr chain} {
+for {set chain $first_bit} {$chain < $first_bit + $chains} {incr chain} {
   set term [$block findBTerm "$::env(SCAN_IN)\[$chain\]"]
   if {$term eq "NULL"} {
     judge scan_chain/$chain 0 "no port $::env(SCAN_IN)\[$chain\]"
@@ -288,7 +296,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     "$length flops, $ending, inverts [expr {$length % 2 ? {yes} : {no}}], limit $limit"
 }
 judge scan_coverage [expr {$in_chains == $scan_flops && $scan_flops > 0}] \
-  "$in_chains of $scan_flops scan flops in $chains chains"
+  "$in_chains of $scan_flops scan flops in $chains chains from bit $first_bit"
 
 if {$failures} {
   puts "check_floorplan: $failures targets missed"
