@@ -1,11 +1,17 @@
-# Cluster top prs_cluster: synthesis and layout to placement, into build/prs_cluster
+# Cluster top prs_cluster: synthesis and layout to GDS, into build/prs_cluster
 #
 #   make cluster-synth | cluster-floorplan | cluster-place
-#   make cluster-timing     timing, size and flavour mix at placement
+#   make cluster-cts | cluster-global-route | cluster-route | cluster-final | cluster-gds
+#   make cluster-timing     timing, size and flavour mix at placement (cluster-timing-cts,
+#                           -global-route and -final for the later stages)
+#   make cluster-early      early sign-off run on the placed DEF, into CI_OUT
+#   make cluster-check-floorplan   floorplan and scan targets of the placed cluster
 #   make cluster-bumps      bump feed points for sign-off's [power] sources
 #   make cluster-picture    picture of the placed cluster
 
 .PHONY: cluster-synth cluster-floorplan cluster-global-place cluster-place cluster-timing \
+  cluster-cts cluster-global-route cluster-route cluster-final cluster-gds cluster-timing-cts \
+  cluster-timing-global-route cluster-timing-final cluster-early cluster-check-floorplan \
   cluster-bumps cluster-picture
 
 CLUSTER_BUILD ?= build/prs_cluster
@@ -15,11 +21,13 @@ CLUSTER_RTL ?= $(wildcard rtl/prs_cluster*.sv) rtl/prs_regfile_64x64.sv rtl/prs_
 CLUSTER_NETLIST := $(CLUSTER_BUILD)/synth/prs_cluster.v
 CLUSTER_RESULTS := $(CLUSTER_BUILD)/results
 
-# The engine enters as a hard macro, by the views of its placed database.
+# The engine enters as a hard macro, by the views of its final database.
 CLUSTER_ENGINE_VIEWS ?= build/prs_engine/views
 CLUSTER_ENGINE_LEF := $(CLUSTER_ENGINE_VIEWS)/prs_engine.lef
 CLUSTER_ENGINE_SLOW_LIB := $(CLUSTER_ENGINE_VIEWS)/prs_engine_slow.lib
 CLUSTER_ENGINE_FAST_LIB := $(CLUSTER_ENGINE_VIEWS)/prs_engine_fast.lib
+CLUSTER_ENGINE_TYPICAL_LIB := $(CLUSTER_ENGINE_VIEWS)/prs_engine_typical.lib
+CLUSTER_ENGINE_GDS ?= build/prs_engine/results/6_final.gds
 CLUSTER_ENGINE := $(CLUSTER_ENGINE_LEF) $(CLUSTER_ENGINE_SLOW_LIB) $(CLUSTER_ENGINE_FAST_LIB)
 CLUSTER_MACRO_LIBS := $(KIT_LIBS)/fakeregfile_64x64.lib $(CLUSTER_ENGINE_SLOW_LIB)
 CLUSTER_MACRO_LEFS := $(KIT)/lef/fakeregfile_64x64.lef $(CLUSTER_ENGINE_LEF)
@@ -45,21 +53,35 @@ $(CLUSTER_NETLIST): $(CLUSTER_BUILD)/digest/synth
 
 cluster-synth: $(CLUSTER_NETLIST)
 
-# layout stages in the ORFS make flow
-CLUSTER_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/$(CLUSTER_FLOW)/config.mk \
-  PRS_NETLIST=$(CURDIR)/$(CLUSTER_NETLIST) \
+# run-time copies of the kit's cell LEFs without the one-site filler
+CLUSTER_CELL_LEFS := $(CLUSTER_BUILD)/kit
+CLUSTER_CELL_LEF_COPIES := $(foreach flavour,L R SL,$(CLUSTER_CELL_LEFS)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+$(CLUSTER_CELL_LEFS)/%.lef: $(KIT)/lef/%.lef
+	@mkdir -p $(dir $@)
+	awk '$$1 == "MACRO" && $$2 ~ /^FILLERxp5_/ {skip = 1} !skip {print} \
+	  skip && $$1 == "END" && $$2 ~ /^FILLERxp5_/ {skip = 0}' $< > $@
+
+# layout stages in the ORFS make flow; from the clock tree on, backend.mk adds its
+# settings to config.mk
+cluster_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(CLUSTER_FLOW)/$(1) \
+  PRS_NETLIST=$(CURDIR)/$(CLUSTER_NETLIST) PRS_CELL_LEFS=$(CURDIR)/$(CLUSTER_CELL_LEFS) \
   ENGINE_LEF=$(abspath $(CLUSTER_ENGINE_LEF)) ENGINE_SLOW_LIB=$(abspath $(CLUSTER_ENGINE_SLOW_LIB)) \
   ENGINE_FAST_LIB=$(abspath $(CLUSTER_ENGINE_FAST_LIB)) \
+  ENGINE_TYPICAL_LIB=$(abspath $(CLUSTER_ENGINE_TYPICAL_LIB)) ENGINE_GDS=$(abspath $(CLUSTER_ENGINE_GDS)) \
+  CLUSTER_TOOL_SETTINGS=$(CURDIR)/tools/cluster_layout.tcl \
   RESULTS_DIR=$(CURDIR)/$(CLUSTER_RESULTS) LOG_DIR=$(CURDIR)/$(CLUSTER_BUILD)/logs \
   REPORTS_DIR=$(CURDIR)/$(CLUSTER_BUILD)/reports OBJECTS_DIR=$(CURDIR)/$(CLUSTER_BUILD)/objects \
   DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(THREADS)
+CLUSTER_ORFS = $(call cluster_orfs,config.mk)
+CLUSTER_ORFS_BACKEND = $(call cluster_orfs,backend.mk)
 
 CLUSTER_FLOORPLAN_INPUTS = $(CLUSTER_NETLIST) $(CLUSTER_SDC) $(CLUSTER_ENGINE) $(CLUSTER_FLOW)/config.mk \
-  $(CLUSTER_FLOW)/outline.tcl $(CLUSTER_FLOW)/macros.tcl $(CLUSTER_FLOW)/channels.tcl \
+  $(CLUSTER_FLOW)/outline.tcl $(CLUSTER_FLOW)/macros.tcl \
   $(CLUSTER_FLOW)/pdn.tcl $(CLUSTER_FLOW)/pdn_check.tcl $(CLUSTER_FLOW)/layer_rc.tcl \
-  flow/common/asap7.mk flow/common/scan_swap.tcl
-$(CLUSTER_BUILD)/digest/floorplan: FORCE | $(CLUSTER_NETLIST)
+  $(CLUSTER_FLOW)/after_floorplan.tcl tools/cluster_layout.tcl flow/common/asap7.mk \
+  flow/common/cell_lefs.mk flow/common/scan_swap.tcl $(CLUSTER_CELL_LEF_COPIES)
+$(CLUSTER_BUILD)/digest/floorplan: FORCE | $(CLUSTER_NETLIST) $(CLUSTER_CELL_LEF_COPIES)
 	$(call digest,$(CLUSTER_FLOORPLAN_INPUTS),$(LAYOUT_VERSION) $(DONT_USE_CELLS))
 
 $(CLUSTER_RESULTS)/2_floorplan.odb: $(CLUSTER_BUILD)/digest/floorplan
@@ -68,7 +90,7 @@ $(CLUSTER_RESULTS)/2_floorplan.odb: $(CLUSTER_BUILD)/digest/floorplan
 cluster-floorplan: $(CLUSTER_RESULTS)/2_floorplan.odb
 
 CLUSTER_GLOBAL_PLACE_INPUTS = $(CLUSTER_BUILD)/digest/floorplan $(CLUSTER_FLOW)/scan_chains.tcl \
-  $(CLUSTER_FLOW)/pins.tcl
+  $(CLUSTER_FLOW)/pins.tcl $(CLUSTER_FLOW)/after_resize.tcl
 $(CLUSTER_BUILD)/digest/global-place: FORCE | $(CLUSTER_RESULTS)/2_floorplan.odb
 	$(call digest,$(CLUSTER_GLOBAL_PLACE_INPUTS))
 
@@ -82,13 +104,89 @@ $(CLUSTER_RESULTS)/3_place.odb: $(CLUSTER_RESULTS)/3_3_place_gp.odb
 
 cluster-place: $(CLUSTER_RESULTS)/3_place.odb
 
-# timing, size and flavour mix at placement
+# clock tree, routing and finishing, with the settings of backend.mk
+CLUSTER_CTS_INPUTS = $(CLUSTER_FLOW)/backend.mk $(CLUSTER_FLOW)/before_clock_tree.tcl \
+  $(CLUSTER_FLOW)/after_clock_tree.tcl flow/common/check_rows.tcl flow/common/read_constraints.tcl
+$(CLUSTER_BUILD)/digest/cts: FORCE | $(CLUSTER_RESULTS)/3_place.odb
+	$(call digest,$(CLUSTER_CTS_INPUTS))
+
+$(CLUSTER_RESULTS)/4_cts.odb: $(CLUSTER_RESULTS)/3_place.odb $(CLUSTER_BUILD)/digest/cts
+	$(CLUSTER_ORFS_BACKEND) do-cts
+
+cluster-cts: $(CLUSTER_RESULTS)/4_cts.odb
+
+$(CLUSTER_BUILD)/digest/global-route: FORCE | $(CLUSTER_RESULTS)/4_cts.odb
+	$(call digest,$(CLUSTER_FLOW)/before_global_route.tcl $(CLUSTER_FLOW)/repair_global_route.tcl)
+
+$(CLUSTER_RESULTS)/5_1_grt.odb: $(CLUSTER_RESULTS)/4_cts.odb $(CLUSTER_BUILD)/digest/global-route
+	$(CLUSTER_ORFS_BACKEND) do-5_1_grt
+
+cluster-global-route: $(CLUSTER_RESULTS)/5_1_grt.odb
+
+$(CLUSTER_BUILD)/digest/route: FORCE | $(CLUSTER_RESULTS)/5_1_grt.odb
+	$(call digest,flow/common/fill_rows.tcl)
+
+$(CLUSTER_RESULTS)/5_route.odb: $(CLUSTER_RESULTS)/5_1_grt.odb $(CLUSTER_BUILD)/digest/route
+	$(CLUSTER_ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+cluster-route: $(CLUSTER_RESULTS)/5_route.odb
+
+$(CLUSTER_RESULTS)/6_final.odb: $(CLUSTER_RESULTS)/5_route.odb
+	$(CLUSTER_ORFS_BACKEND) do-finish
+
+$(CLUSTER_RESULTS)/6_final.def $(CLUSTER_RESULTS)/6_final.v $(CLUSTER_RESULTS)/6_final.sdc: \
+  $(CLUSTER_RESULTS)/6_final.odb ;
+
+cluster-final: $(CLUSTER_RESULTS)/6_final.odb
+
+$(CLUSTER_RESULTS)/6_final.gds: $(CLUSTER_RESULTS)/6_final.odb $(CLUSTER_ENGINE_GDS)
+	$(CLUSTER_ORFS_BACKEND) do-gds
+
+cluster-gds: $(CLUSTER_RESULTS)/6_final.gds
+
+# parasitics of the routed cluster, one file a corner
+$(CLUSTER_RESULTS)/6_final_%.spef: $(CLUSTER_RESULTS)/6_final.odb flow/common/write_spef.tcl
+	$(CLUSTER_ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/common/write_spef.tcl RUN_LOG_NAME_STEM=spef_$* \
+	  STAGE=6_final SPEF_CORNER=$* SPEF_FILE=$(CURDIR)/$@ > /dev/null
+
+# timing, size and flavour mix at placement, after the tree (estimated wires), at
+# global route and on the extracted final layout
 $(CLUSTER_BUILD)/reports/3_place.summary.txt: $(CLUSTER_RESULTS)/3_place.odb flow/common/report_stage.tcl
 	$(CLUSTER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=report_place \
 	  STAGE=3_place STAGE_SDC=3_place.sdc > /dev/null
 
+$(CLUSTER_BUILD)/reports/4_cts.summary.txt: CLUSTER_PARASITICS = placement
+$(CLUSTER_BUILD)/reports/5_1_grt.summary.txt: CLUSTER_PARASITICS = global_routing
+$(CLUSTER_BUILD)/reports/6_final.summary.txt: CLUSTER_PARASITICS = spef
+$(CLUSTER_BUILD)/reports/6_final.summary.txt: $(foreach corner,slow fast,$(CLUSTER_RESULTS)/6_final_$(corner).spef)
+$(CLUSTER_BUILD)/reports/%.summary.txt: $(CLUSTER_RESULTS)/%.odb flow/common/report_stage.tcl
+	$(CLUSTER_ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=report_$* \
+	  STAGE=$* STAGE_SDC=$*.sdc PARASITICS=$(CLUSTER_PARASITICS) > /dev/null
+
 cluster-timing: $(CLUSTER_BUILD)/reports/3_place.summary.txt
 	@cat $<
+
+cluster-timing-cts: $(CLUSTER_BUILD)/reports/4_cts.summary.txt
+	@cat $<
+
+cluster-timing-global-route: $(CLUSTER_BUILD)/reports/5_1_grt.summary.txt
+	@cat $<
+
+cluster-timing-final: $(CLUSTER_BUILD)/reports/6_final.summary.txt
+	@cat $<
+
+# Early sign-off of the placed cluster, for CI. It takes the engine's views as
+# they stand, since building them runs the engine to GDS; without them, the
+# cluster's flow stops at synthesis.
+CI_OUT ?= build/signoff/prs_cluster.early
+cluster-early:
+	$(MAKE) --no-print-directory CLUSTER_ENGINE_BUILD=0 $(CLUSTER_RESULTS)/3_place.def
+	signoff run signoff/prs_cluster.toml --early $(CLUSTER_RESULTS)/3_place.def -j $(THREADS) --out $(CI_OUT)
+
+# floorplan and scan targets of the placed cluster
+cluster-check-floorplan: $(CLUSTER_RESULTS)/3_place.odb
+	$(CLUSTER_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_DATABASE=$(CURDIR)/$< | grep -E "^(PASS|FAIL|check_floorplan)"
 
 # bump feed points, from the die and the M9 straps of the floorplan
 $(CLUSTER_BUILD)/bumps.toml: $(CLUSTER_RESULTS)/2_floorplan.odb $(CLUSTER_FLOW)/bumps.tcl
@@ -98,7 +196,7 @@ $(CLUSTER_BUILD)/bumps.toml: $(CLUSTER_RESULTS)/2_floorplan.odb $(CLUSTER_FLOW)/
 
 cluster-bumps: $(CLUSTER_BUILD)/bumps.toml
 
-# picture of the placed cluster; the picture takes the open OpenROAD
+# DEF of a stage, and a picture of it; the picture takes the open OpenROAD
 $(CLUSTER_RESULTS)/%.def: $(CLUSTER_RESULTS)/%.odb
 	$(CLUSTER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_def.tcl RUN_LOG_NAME_STEM=def_$* STAGE=$* > /dev/null
 

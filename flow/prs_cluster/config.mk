@@ -12,11 +12,14 @@ ENGINE_VIEWS ?= $(PROJECT_ROOT)/build/prs_engine/views
 export ENGINE_LEF ?= $(ENGINE_VIEWS)/prs_engine.lef
 export ENGINE_SLOW_LIB ?= $(ENGINE_VIEWS)/prs_engine_slow.lib
 export ENGINE_FAST_LIB ?= $(ENGINE_VIEWS)/prs_engine_fast.lib
+export ENGINE_TYPICAL_LIB ?= $(ENGINE_VIEWS)/prs_engine_typical.lib
+export ENGINE_GDS ?= $(PROJECT_ROOT)/build/prs_engine/results/6_final.gds
 
 MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(ENGINE_LEF)
 MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 
 include $(COMMON_FLOW)/asap7.mk
+include $(COMMON_FLOW)/cell_lefs.mk
 
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(ENGINE_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(ENGINE_FAST_LIB)
@@ -47,19 +50,35 @@ export OUTPUT_STAGE_WIDTH = 30
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
-export POST_TAPCELL_TCL = $(CLUSTER_FLOW)/channels.tcl
 export PDN_TCL = $(CLUSTER_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(CLUSTER_FLOW)/pdn_check.tcl
 export LAYER_PARASITICS_FILE = $(CLUSTER_FLOW)/layer_rc.tcl
 export MAX_ROUTING_LAYER = M7
 
-# pins
+# pins, on M4 and M6 along the spine's ends, where 1,038 PHV ports share
+# the rows above and below the reorder buffer
 export PRE_IO_PLACEMENT_TCL = $(CLUSTER_FLOW)/pins.tcl
+export IO_PLACER_H = M4 M6
 
 # placement
+# Timing-driven placement weights nets but changes no cell, because its own
+# repair buffered the spine's buses on paths with 300 ps of slack. Setup is
+# repaired after it, on the paths that miss.
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_KEEP_OVERFLOW = 0
+export POST_RESIZE_TCL = $(CLUSTER_FLOW)/after_resize.tcl
+
+# Slew and load are repaired on the placement alone (see repair_global_route.tcl),
+# so the estimates keep a margin for the detours of the routes.
+export SLEW_MARGIN = 40
+
+# Setup repair sizes and swaps cells but adds no buffers, which repair_design
+# places for slew and load. Allowed to buffer, it rebuffered the whole spine
+# whenever a path missed by some 100 ps, 35,000 repeaters mostly on paths
+# that met, and the spine's channels overflowed.
+export SETUP_MOVE_SEQUENCE = sizeup,swap,vt_swap
 
 # scan: the cluster's flops are swapped after the floorplan and stitched after the first
 # global placement, on the scan bits above the engines' 32
@@ -70,5 +89,5 @@ export SCAN_CLK_FIRST = 32
 export SCAN_CLK_CHAINS = 7
 export SCAN_ACLK_BIT = 39
 export SCAN_MAX_LENGTH = 1500
-export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(CLUSTER_FLOW)/after_floorplan.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CLUSTER_FLOW)/scan_chains.tcl

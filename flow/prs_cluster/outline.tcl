@@ -1,5 +1,12 @@
 # Cluster outline from the engine abstract
 
+# The flow repairs timing in this stage before it bars any cell, and would take
+# RVT for most of the spine.
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The layout program's own settings, which later stages read from the database
+source $::env(CLUSTER_TOOL_SETTINGS)
+
 set block [ord::get_db_block]
 set engine [[ord::get_db] findMaster prs_engine]
 if {$engine eq "NULL"} {

@@ -1,0 +1,34 @@
+# prs_cluster settings from the clock tree to the GDS, on top of the layout settings
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+export PRS_SDC_FILE = $(PROJECT_ROOT)/constraints/prs_cluster.sdc
+
+# clock tree
+export PRE_CTS_TCL = $(CLUSTER_FLOW)/before_clock_tree.tcl
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx12f_ASAP7_75t_L -no_inverters -max_skew 25 -max_slew 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(CLUSTER_FLOW)/after_clock_tree.tcl
+export PRS_MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export PRS_ACLK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+export PRS_ACLK_TOLERANCE = 10
+
+# repair after the tree and at global route, at both corners, in ps
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
+
+# global route, repaired in the hook against the routed tree; hold keeps
+# its margin from the tree, and the routes only mend ends that fall short
+export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/before_global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRS_ROUTE_HOLD_MARGIN = 2
+export POST_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/repair_global_route.tcl
+
+# fill before detailed routing, so that the router sees the decap cells' M1
+export PRE_DETAIL_ROUTE_TCL = $(COMMON_FLOW)/fill_rows.tcl
+export POST_FILLCELL_TCL = $(COMMON_FLOW)/check_rows.tcl
+
+# finishing, with the engine's layout merged into the GDS
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS) $(ENGINE_TYPICAL_LIB)
+export ADDITIONAL_GDS = $(ENGINE_GDS)
