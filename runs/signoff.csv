@@ -1,5 +1,7 @@
 name,figure,value
 prs_engine,bench_cycles,5677
+prs_engine,bench_idle_from_ns,3028
+prs_engine,bench_idle_to_ns,5857
 prs_engine,bench_mpps,606
 prs_engine,bench_workload_from_ns,3229.8
 prs_engine,bench_workload_to_ns,5210.1
