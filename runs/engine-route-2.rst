@@ -76,4 +76,10 @@ Detailed route violations      not run              0
 Setup, hold after extraction   not run              +64.3, +9.8 ps
 =============================  ===================  ===================
 
+The ordering then read the chains from their record, which a repeated tree
+stage had already rewritten, so the scratch runs after the first one here
+stitched some chains wrongly (engine-final-1.rst tells how this was found).
+Their hold-buffer counts are therefore approximate. The committed flow traces
+the chains in the database, and its figures are in engine-final-1.rst.
+
 Not run here: sign-off, which engine-final-1.rst records on the committed flow.
