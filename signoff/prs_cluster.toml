@@ -2,6 +2,15 @@ include = "signoff/prs_cluster.limits.toml"
 design = "designs/prs_cluster.json"
 related_clocks = [["clk", "aclk"]]
 
+# The clocks come from the chip's tree through a buffer like the data ports'.
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "aclk"
+driver = "BUFx2_ASAP7_75t_L"
+
 # Ports that the locked budgets leave out. The resets are synchronous at the
 # pins and take their clock's interface budget; scan takes the tester's.
 [[timing.port]]
