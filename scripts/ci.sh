@@ -45,6 +45,7 @@ step engine-function verdict "$out/engine-function.txt" run signoff/prs_engine.t
 step engine-flow make -s ci-engine
 step engine-early verdict "$out/engine-early.txt" run signoff/prs_engine.toml \
   --early build/prs_engine/results/3_place.def -j 8 --out "$out/signoff-engine-early"
+step engine-views make -s views
 step cluster-early make -s cluster-early CI_OUT="$out/signoff-cluster-early"
 
 echo "ci: $passed passed, $failed failed"
