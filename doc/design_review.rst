@@ -55,7 +55,7 @@ the cluster testbench (``+test=NAME``) and of the flow.
      - serious
      - 0.6% in the engine and 2.4% in the cluster, M8 and M9 sized for the
        spine.
-     - ir check at both levels (not run yet)
+     - ir at the engine (0.43%, ``runs/engine-final-1.rst``); the cluster's ir is not run yet
    * - R6
      - ``phv_status[7:0]`` cannot carry an 8-bit state and a code.
      - minor
@@ -97,7 +97,7 @@ the cluster testbench (``+test=NAME``) and of the flow.
        after the kit update.
      - minor
      - Base hold repair uses x1 buffers and no HB cells.
-     - base cell report (not run yet)
+     - ``runs/engine-final-1.rst`` (hold buffers are BUFx2 and BUFx4, no HB cell)
    * - R13
      - M6 and M8 both run horizontally and the south engines are mirrored,
        so cluster straps meet engine pins only by chance.
@@ -143,9 +143,12 @@ the cluster testbench (``+test=NAME``) and of the flow.
      - With FILLERxp5 in the base, about half of all gaps are odd, and the
        kit update leaves them unfillable without moving frozen cells.
      - serious
-     - FILLERxp5 is kept out of the base fill list. Gap parity in the base
-       placement is not controlled yet.
-     - open, listed as pending until the ECO stage
+     - Only one-site gaps are unfillable, since the three-site tap with
+       filler and the even fillers and decaps cover every other width. The
+       base is legalized against cell views without FILLERxp5, so no
+       one-site gap arises, and rows are filled without it.
+     - own row check: 0 one-site gaps in the engine (``runs/engine-final-1.rst``)
+       and the cluster (``runs/cluster-route-1.rst``)
 
 Changes after the review
 ------------------------

@@ -37,3 +37,18 @@ Not checked
 Nothing is judged yet. Whether the engine's SPEF carries the same net names as
 its final netlist, and how long the full flat run takes, can only be seen once
 both levels are routed.
+
+First run on routed levels
+--------------------------
+
+``make check-flat-timing`` on commit 31c4170 read the engine's final netlist
+and SPEFs (``runs/engine-final-1.rst``) and the cluster's
+(``runs/cluster-route-1.rst``), and failed on hold in both modes::
+
+    FAIL flat_timing func: hold slow, hold fast; setup slow 74.8 ps (TNS 0.0), hold slow -41.8 ps (TNS -1673.6), setup fast 191.8 ps (TNS 0.0), hold fast -17.2 ps (TNS -813.4)
+    FAIL flat_timing shift: hold slow, hold fast; setup slow 6477.1 ps (TNS 0.0), hold slow -41.8 ps (TNS -1673.6), setup fast 6659.6 ps (TNS 0.0), hold fast -17.2 ps (TNS -813.4)
+
+Each level meets hold alone (+8.9 ps in the engine, +5.4 ps in the cluster),
+so the misses lie on paths across the boundary, where each level's repair
+saw the other through its timing view. The failing paths have not been read
+yet. The item stands in the pending list as ``flat_timing``.
