@@ -22,7 +22,8 @@ export HOLD_SLACK_MARGIN = 10
 # its margin from the tree, and the routes only mend ends that fall short
 export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/before_global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
-export PRS_ROUTE_HOLD_MARGIN = 2
+export PRS_ROUTE_HOLD_MARGIN = 5
+export PRS_SLEW_LIMIT = 320
 export POST_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/repair_global_route.tcl
 
 # fill before detailed routing, so that the router sees the decap cells' M1

@@ -7,12 +7,13 @@
 #   make cluster-early      early sign-off run on the placed DEF, into CI_OUT
 #   make cluster-check-floorplan   floorplan and scan targets of the placed cluster
 #   make cluster-bumps      bump feed points for sign-off's [power] sources
-#   make cluster-picture    picture of the placed cluster
+#   make cluster-picture    picture of the placed cluster (cluster-final-picture: a small
+#                           one of the final layout)
 
 .PHONY: cluster-synth cluster-floorplan cluster-global-place cluster-place cluster-timing \
   cluster-cts cluster-global-route cluster-route cluster-final cluster-gds cluster-timing-cts \
   cluster-timing-global-route cluster-timing-final cluster-early cluster-check-floorplan \
-  cluster-bumps cluster-picture
+  cluster-bumps cluster-picture cluster-final-picture
 
 CLUSTER_BUILD ?= build/prs_cluster
 CLUSTER_FLOW := flow/prs_cluster
@@ -205,3 +206,11 @@ $(CLUSTER_BUILD)/reports/%.png: $(CLUSTER_RESULTS)/%.def flow/common/save_image.
 	  RUN_SCRIPT=$(CURDIR)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=image_$* STAGE=$* > /dev/null
 
 cluster-picture: $(CLUSTER_BUILD)/reports/3_place.png
+
+# the small picture of the final layout for the run records
+$(CLUSTER_BUILD)/reports/6_final_small.png: $(CLUSTER_RESULTS)/6_final.def $(CLUSTER_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(CLUSTER_ORFS) OPENROAD_EXE=$(PICTURE_EXE) run \
+	  RUN_SCRIPT=$(CURDIR)/$(CLUSTER_FLOW)/picture.tcl RUN_LOG_NAME_STEM=picture_6_final STAGE=6_final \
+	  PICTURE_WIDTH=400 PICTURE_FILE=$(CURDIR)/$@ > /dev/null
+
+cluster-final-picture: $(CLUSTER_BUILD)/reports/6_final_small.png

@@ -1,14 +1,75 @@
-# Timing repair on the global routes, with the port budgets at the mean
-# arrival of the tree as routed
+# Repair on the global routes, with the port budgets at the mean arrival of
+# the tree as routed
 #
 # Slew and load were repaired on the placement with a margin for the routes.
-# Repeated on the global routes, that repair also buffers every net that
-# runs into or over an engine for sharper edges, which no limit asks for: on
-# the cluster it put 49,000 buffers into the spine and took the worst slack
-# from -9 to -920 ps. So only timing is repaired here.
+# Repeated on all nets of the global routes, that repair also buffers every
+# net that runs into or over an engine for sharper edges, which no limit asks
+# for: on the cluster it put 49,000 buffers into the spine and took the worst
+# slack from -9 to -920 ps. So it runs here on the nets that need it alone.
 estimate_parasitics -global_routing
 source [file join [file dirname [info script]] .. common read_constraints.tcl]
 
+# Slew and load on the routes
+# Nets that run at the height of the register files detour round them and
+# come out twice as long as placed, and detailed routing lengthens some of
+# them again. The repair takes every net whose slew on the global routes is
+# over the limit less SLEW_MARGIN, or whose load is over its limit, and runs
+# on these nets alone, with every other net held by dont_touch for the time.
+set block [ord::get_db_block]
+set report [file join $::env(REPORTS_DIR) 5_1_grt.electrical_repaired.txt]
+report_check_types -max_capacitance -violators > $report
+set slew_aim [expr {$::env(PRS_SLEW_LIMIT) * (1 - $::env(SLEW_MARGIN) / 100.0)}]
+set over {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [get_property [get_pins [$iterm getName]] slew_max] > $slew_aim} {
+      lappend over $net
+      break
+    }
+  }
+}
+foreach line [split [read [open $report]] \n] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+    continue
+  }
+  set slash [string last / $pin]
+  if {$slash < 0} {
+    set net [[$block findBTerm $pin] getNet]
+  } else {
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+  }
+  if {$net ni $over} {
+    lappend over $net
+  }
+}
+if {[llength $over]} {
+  set held {}
+  foreach net [$block getNets] {
+    if {![$net isDoNotTouch] && $net ni $over} {
+      $net setDoNotTouch 1
+      lappend held [$net getName]
+    }
+  }
+  global_route -start_incremental
+  repair_design_helper
+  detailed_placement
+  global_route -end_incremental
+  foreach name $held {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 0
+    }
+  }
+}
+utl::info FLW 940 [format "Routes: %d nets over %.0f ps of slew or over their load limit repaired alone" \
+  [llength $over] $slew_aim]
+
+# Timing and hold
+estimate_parasitics -global_routing
 global_route -start_incremental
 set ::env(HOLD_SLACK_MARGIN) $::env(PRS_ROUTE_HOLD_MARGIN)
 repair_timing_helper
@@ -16,8 +77,14 @@ detailed_placement
 global_route -end_incremental
 
 # The incremental routes of the repaired nets can leave a track of overflow
-# where hold buffers went, which a full route spreads out again.
+# where hold buffers went, which a full route spreads out again. That moves
+# other nets too, so hold is mended once more on the new routes.
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_repaired.rpt
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing_helper -hold
+detailed_placement
+global_route -end_incremental
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_1_grt.electrical.txt
 
