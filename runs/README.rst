@@ -25,4 +25,12 @@ engine, macro buffers   global route      +53.9       0.0        +10.0      49  
 engine, scratch         detailed route    +64.3       0.0        +9.8       0         0     3693            engine-route-2.rst
 engine, window 64       placement         +19.3       0.0        -11.4      0.10      --    3804            engine-window-64.rst
 engine, flow 55265bb    sign-off          +74.8       0.0        +8.9       0         0     3639            engine-final-1.rst
+cluster, RTL 79d5684    place, GR probe   -13.6       -46.6      -36.4      23516     --    4709            cluster-place-2.rst
+cluster, aim, no GPL    place, GR probe   -202.4      -5078.6    -41.1      2338      --    2688            cluster-place-2.rst
+cluster, RTL 84d8ebe    place, GR probe   +38.5       0.0        -41.1      751       --    2771            cluster-place-2.rst
+cluster, flow repair    global route      -381.8      not kept   not kept   100990    --    not kept        cluster-route-1.rst
+cluster, own repair     global route      +16.2       0.0        +9.2       1957      --    not kept        cluster-route-1.rst
+cluster, PHV ports      global route      -20.1       not kept   +8.1       859       --    not kept        cluster-route-1.rst
+cluster, RTL 420d0fc    routed, GDS       +33.3       0.0        +5.4       16        0     4735            cluster-route-1.rst
+cluster, final          routed, GDS       +18.1       0.0        +7.1       16        0     5009            cluster-route-1.rst
 ======================  ================  ==========  =========  =========  ========  ====  ==============  ==========================
