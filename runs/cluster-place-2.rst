@@ -39,10 +39,8 @@ Setup repair did the same when a path missed by about 100 ps or more: in one
 step it sized the whole spine again and inserted 26,767 to 36,275 buffers,
 mostly pairs of small inverters, and the overflow went back up to 15,304.
 Limited to sizing and swapping cells (``SETUP_MOVE_SEQUENCE``), it closed the
-same placement with no buffer at all::
-
-    repair_timing -sequence sizeup,swap,vt_swap
-    final |  0 | 13552 | 0 | ... |  28.620 | 0.0 | 0 | u_reorder.g_slice[15] raddr_in[5]
+same placement with no buffer at all, 13,552 cells resized and +28.6 ps left.
+The repair tables are in ``tools/log_excerpts.rst``.
 
 The flow's tie repair gave every write mask pin of the 24 register files a
 tie cell of its own, 1,536 cells in the pin channels. One tie cell now serves

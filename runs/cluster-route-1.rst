@@ -37,12 +37,10 @@ Global route
 
 The first global route overflowed by 1,536 tracks, and the flow's repair on
 the global routes then failed the stage. Its slew repair buffered every net
-that runs into or over an engine, which the layout program asks of nets near
-hardened blocks although no limit of the project does::
-
-    [INFO RSZ-9972] Found 14957 net(s) into or over blocks that need sharper edges.
-    [INFO RSZ-0038] Inserted 45251 buffers in 31819 nets.
-    [ERROR GRT-0232] Routing congestion too high.
+that runs into or over an engine, 14,957 nets, which the layout program asks
+of nets near hardened blocks although no limit of the project does. It put
+45,251 buffers into 31,819 nets, and the route that followed stopped on
+congestion (100,990 tracks over). The lines are in ``tools/log_excerpts.rst``.
 
 On the same routes before that repair the worst setup slack was -9.5 ps, and
 after it -921.6 ps. The cluster's own ``repair_global_route.tcl`` repairs
