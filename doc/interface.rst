@@ -259,7 +259,8 @@ Address   Name         Access Contents
 ========= ============ ====== ==========================================================
 
 Reset values are zero. The four counters count in ``clk``, wrap at 2^32, are
-cleared by a core reset and read as their value at the read. ENGINE_BUSY bit
+cleared by a core reset and read as their value at the read. Each counts its
+event one ``clk`` cycle after the event. ENGINE_BUSY bit
 ``e`` is the busy output of engine ``e`` (0 sw, 1 nw, 2 se, 3 ne). OUTSTANDING
 counts headers opened and not yet delivered as PHVs.
 
