@@ -46,7 +46,7 @@ module prs_cluster_fifo (
   logic [6:0]       count_next;
   logic [6:0]       opened_count_q;
   logic [6:0]       opened_count_next;
-  logic [6:0]       outstanding_q;
+  logic [6:0]       outstanding_count;
   logic             count_full;
   logic             outstanding_full;
   logic             consume;
@@ -104,11 +104,11 @@ module prs_cluster_fifo (
       count_next = count_q - 7'd1;
     end
     opened_count_next = opened ? opened_count_q + 7'd1 : opened_count_q;
-    outstanding_q = opened_count_q - delivered_count;
+    outstanding_count = opened_count_q - delivered_count;
     count_full = ((count_q == 7'(DEPTH)) & (write == consume)) |
                  ((count_q == 7'(DEPTH - 1)) & write & !consume);
-    outstanding_full = ((outstanding_q == 7'd64) & !opened) |
-                       ((outstanding_q == 7'd63) & opened);
+    outstanding_full = ((outstanding_count == 7'd64) & !opened) |
+                       ((outstanding_count == 7'd63) & opened);
   end
 
   always_ff @(posedge clk) begin
@@ -173,7 +173,7 @@ module prs_cluster_fifo (
   assign beat_last = last_q[read_pointer_q];
   assign beat_empty = empty_q[read_pointer_q];
 
-  assign outstanding = outstanding_q;
+  assign outstanding = outstanding_count;
   assign beat_valid = beat_valid_q;
 
 endmodule

@@ -1,9 +1,9 @@
 // PHV output register
 //
 // The output register drives the east edge, and phv_ready only opens its
-// clock gate, lets the reorder buffer move on and counts the delivery. The reorder buffer keeps
-// the next PHV at its register file outputs, reading it again while the
-// output is held, so no separate skid register is needed.
+// clock gate, lets the reorder buffer move on and counts the delivery. The
+// reorder buffer keeps the next PHV at its register file outputs, reading it
+// again while the output is held, so no separate skid register is needed.
 module prs_cluster_output (
   input  logic          clk,
   input  logic          reset_n,
