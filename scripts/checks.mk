@@ -123,28 +123,36 @@ check-idle-power-cluster: $(CELL_MODELS)
 	  --estimate "$(call power_estimate,$(CLUSTER_CHECK_STAGE))" --work $(OWN_CHECKS)/power_cluster \
 	  --simulate $(SIMULATE) --layout $(OPENROAD_EXE) --threads $(THREADS)
 
-# setup and hold across both routed levels, each mode in a session of its own
-FLAT_ENGINE_NETLIST ?= $(ENGINE_BUILD)/results/6_final.v
-FLAT_CLUSTER_NETLIST ?= $(CLUSTER_BUILD)/results/6_final.v
-FLAT_ENGINE_SPEF_SLOW ?= $(ENGINE_BUILD)/results/6_final_slow.spef
-FLAT_ENGINE_SPEF_FAST ?= $(ENGINE_BUILD)/results/6_final_fast.spef
-FLAT_CLUSTER_SPEF_SLOW ?= $(CLUSTER_BUILD)/results/6_final_slow.spef
-FLAT_CLUSTER_SPEF_FAST ?= $(CLUSTER_BUILD)/results/6_final_fast.spef
+# setup and hold across both routed levels, one mode and corner a session, on
+# the netlists and parasitics that the sign-off runs of the two levels wrote
+CLUSTER_SIGNOFF ?= build/signoff/prs_cluster
+FLAT_ENGINE_NETLIST ?= $(ENGINE_SIGNOFF)/layout/final.v
+FLAT_CLUSTER_NETLIST ?= $(CLUSTER_SIGNOFF)/layout/final.v
+FLAT_ENGINE_SPEF_SLOW ?= $(ENGINE_SIGNOFF)/parasitics/SS.spef
+FLAT_ENGINE_SPEF_FAST ?= $(ENGINE_SIGNOFF)/parasitics/FF.spef
+FLAT_CLUSTER_SPEF_SLOW ?= $(CLUSTER_SIGNOFF)/parasitics/SS.spef
+FLAT_CLUSTER_SPEF_FAST ?= $(CLUSTER_SIGNOFF)/parasitics/FF.spef
 FLAT_MODES ?= func shift
+FLAT_CORNERS ?= slow fast
 check-flat-timing:
 	@mkdir -p $(OWN_CHECKS)/flat
-	@status=0; for mode in $(FLAT_MODES); do \
-	  FLAT_MODE=$$mode FLAT_ENGINE_INSTANCES="u_engine_sw u_engine_nw u_engine_se u_engine_ne" \
+	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  if [ $$corner = slow ]; then \
+	    libs="$(SLOW_CELL_LIBS) $(ENGINE_MACRO_LIBS)"; \
+	    cluster_spef=$(FLAT_CLUSTER_SPEF_SLOW); engine_spef=$(FLAT_ENGINE_SPEF_SLOW); \
+	  else \
+	    libs="$(FAST_CELL_LIBS) $(ENGINE_MACRO_LIBS)"; \
+	    cluster_spef=$(FLAT_CLUSTER_SPEF_FAST); engine_spef=$(FLAT_ENGINE_SPEF_FAST); \
+	  fi; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_ENGINE_INSTANCES="u_engine_sw u_engine_nw u_engine_se u_engine_ne" \
 	  FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) FLAT_CLUSTER_NETLIST=$(FLAT_CLUSTER_NETLIST) \
-	  FLAT_ENGINE_SPEF_SLOW=$(FLAT_ENGINE_SPEF_SLOW) FLAT_ENGINE_SPEF_FAST=$(FLAT_ENGINE_SPEF_FAST) \
-	  FLAT_CLUSTER_SPEF_SLOW=$(FLAT_CLUSTER_SPEF_SLOW) FLAT_CLUSTER_SPEF_FAST=$(FLAT_CLUSTER_SPEF_FAST) \
-	  FLAT_SDC=$(CLUSTER_SDC) FLAT_SLOW_LIBS="$(SLOW_CELL_LIBS) $(ENGINE_MACRO_LIBS)" \
-	  FLAT_FAST_LIBS="$(FAST_CELL_LIBS) $(ENGINE_MACRO_LIBS)" FLAT_REPORTS=$(CURDIR)/$(OWN_CHECKS)/flat \
-	  timeout 3600 $(LAYOUT_RUN) scripts/flat_timing.tcl > $(OWN_CHECKS)/flat/$$mode.log 2>&1; \
-	  code=$$?; grep -E "^(PASS|FAIL) flat_timing" $(OWN_CHECKS)/flat/$$mode.log || \
-	    echo "FAIL flat_timing $$mode: ended with code $$code and no verdict, see $(OWN_CHECKS)/flat/$$mode.log"; \
+	  FLAT_CLUSTER_SPEF=$$cluster_spef FLAT_ENGINE_SPEF=$$engine_spef FLAT_LIBS="$$libs" \
+	  FLAT_SDC=$(CLUSTER_SDC) FLAT_REPORTS=$(CURDIR)/$(OWN_CHECKS)/flat \
+	  timeout 3600 $(LAYOUT_RUN) scripts/flat_timing.tcl > $(OWN_CHECKS)/flat/$$mode.$$corner.log 2>&1; \
+	  code=$$?; grep -E "^(PASS|FAIL) flat_timing" $(OWN_CHECKS)/flat/$$mode.$$corner.log || \
+	    echo "FAIL flat_timing $$mode $$corner: ended with code $$code and no verdict, see $(OWN_CHECKS)/flat/$$mode.$$corner.log"; \
 	  [ $$code -eq 0 ] || status=1; \
-	done; exit $$status
+	done; done; exit $$status
 
 # outline: the flow's floorplan check for utilization and aspect ratio, then sizes,
 # channels and the spine
@@ -214,4 +222,7 @@ check-bad-inputs: $(CELL_MODELS)
 	fi
 	$(call expect_fail,an engine moved 2 um east, $(MAKE) --no-print-directory -s check-outline-cluster \
 	  CLUSTER_CHECK_DATABASE=$(BAD)/cluster_moved.odb OWN_CHECKS=$(BAD))
+	sed 's/^set_clock_uncertainty -hold 8 /set_clock_uncertainty -hold 60 /' $(CLUSTER_SDC) > $(BAD)/hold_uncertainty.sdc
+	$(call expect_fail,hold uncertainty raised to 60 ps across the levels, $(MAKE) --no-print-directory -s \
+	  check-flat-timing FLAT_MODES=func FLAT_CORNERS=fast CLUSTER_SDC=$(BAD)/hold_uncertainty.sdc OWN_CHECKS=$(BAD))
 	@echo "every bad input failed"
