@@ -225,4 +225,7 @@ check-bad-inputs: $(CELL_MODELS)
 	sed 's/^set_clock_uncertainty -hold 8 /set_clock_uncertainty -hold 60 /' $(CLUSTER_SDC) > $(BAD)/hold_uncertainty.sdc
 	$(call expect_fail,hold uncertainty raised to 60 ps across the levels, $(MAKE) --no-print-directory -s \
 	  check-flat-timing FLAT_MODES=func FLAT_CORNERS=fast CLUSTER_SDC=$(BAD)/hold_uncertainty.sdc OWN_CHECKS=$(BAD))
+	sed '0,/\["M9", /s//["M9", 1/' signoff/prs_cluster.bumps.toml > $(BAD)/bumps.toml
+	$(call expect_fail,one bump feed point moved, $(MAKE) --no-print-directory -s cluster-check-bumps \
+	  CLUSTER_ENGINE_BUILD=0 CLUSTER_BUMPS=$(BAD)/bumps.toml)
 	@echo "every bad input failed"

@@ -1,4 +1,5 @@
-include = "signoff/prs_cluster.limits.toml"
+# The bump feed points are generated from the floorplan (make cluster-bumps).
+include = ["signoff/prs_cluster.limits.toml", "signoff/prs_cluster.bumps.toml"]
 design = "designs/prs_cluster.json"
 related_clocks = [["clk", "aclk"]]
 
@@ -12,7 +13,8 @@ name = "aclk"
 driver = "BUFx2_ASAP7_75t_L"
 
 # Ports that the locked budgets leave out. The resets are synchronous at the
-# pins and take their clock's interface budget; scan takes the tester's.
+# pins and take their clock's interface budget. Scan takes the part of the
+# engines' scan budget that is left outside the cluster.
 [[timing.port]]
 name = "rst_n"
 input_ns = [0.0, 0.380]
@@ -27,8 +29,8 @@ load_ff = 10
 
 [[timing.port]]
 name = "scan_*"
-input_ns = [0.0, 0.945]
-output_ns = [0.0, 0.945]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 

@@ -7,13 +7,14 @@
 #   make cluster-early      early sign-off run on the placed DEF, into CI_OUT
 #   make cluster-check-floorplan   floorplan and scan targets of the placed cluster
 #   make cluster-bumps      bump feed points for sign-off's [power] sources
+#   make cluster-check-bumps       the committed feed points against the generator's
 #   make cluster-picture    picture of the placed cluster (cluster-final-picture: a small
 #                           one of the final layout)
 
 .PHONY: cluster-synth cluster-floorplan cluster-global-place cluster-place cluster-timing \
   cluster-cts cluster-global-route cluster-route cluster-final cluster-gds cluster-timing-cts \
   cluster-timing-global-route cluster-timing-final cluster-early cluster-check-floorplan \
-  cluster-bumps cluster-picture cluster-final-picture
+  cluster-bumps cluster-check-bumps cluster-picture cluster-final-picture
 
 CLUSTER_BUILD ?= build/prs_cluster
 CLUSTER_FLOW := flow/prs_cluster
@@ -125,7 +126,7 @@ $(CLUSTER_RESULTS)/5_1_grt.odb: $(CLUSTER_RESULTS)/4_cts.odb $(CLUSTER_BUILD)/di
 cluster-global-route: $(CLUSTER_RESULTS)/5_1_grt.odb
 
 $(CLUSTER_BUILD)/digest/route: FORCE | $(CLUSTER_RESULTS)/5_1_grt.odb
-	$(call digest,flow/common/fill_rows.tcl)
+	$(call digest,flow/common/fill_rows.tcl $(CLUSTER_FLOW)/repair_routes.tcl)
 
 $(CLUSTER_RESULTS)/5_route.odb: $(CLUSTER_RESULTS)/5_1_grt.odb $(CLUSTER_BUILD)/digest/route
 	$(CLUSTER_ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -196,6 +197,15 @@ $(CLUSTER_BUILD)/bumps.toml: $(CLUSTER_RESULTS)/2_floorplan.odb $(CLUSTER_FLOW)/
 	@grep "^# V" $@
 
 cluster-bumps: $(CLUSTER_BUILD)/bumps.toml
+
+# signoff/prs_cluster.bumps.toml is committed as the generator wrote it
+CLUSTER_BUMPS ?= signoff/prs_cluster.bumps.toml
+cluster-check-bumps: $(CLUSTER_BUILD)/bumps.toml
+	@if cmp -s $< $(CLUSTER_BUMPS); then \
+	  echo "PASS bumps: $(CLUSTER_BUMPS) is the generator's output"; \
+	else \
+	  echo "FAIL bumps: $(CLUSTER_BUMPS) differs from $<"; exit 1; \
+	fi
 
 # DEF of a stage, and a picture of it; the picture takes the open OpenROAD
 $(CLUSTER_RESULTS)/%.def: $(CLUSTER_RESULTS)/%.odb
