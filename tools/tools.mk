@@ -1,6 +1,8 @@
 # Programs behind each step, and the settings that belong to one program alone
 
-THREADS ?= 4
+# The layout program repeats a run exactly only at the same thread count, and
+# every routed result on record was made with eight.
+THREADS ?= 8
 
 # synthesis: $(call synthesize,TOP,OUT_DIR,FILES,SDC,LIBS,LEFS,DONT_USE[,PARAMETERS])
 SYNTH_VERSION = $(shell gatesyn --version)
