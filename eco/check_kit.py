@@ -1,7 +1,5 @@
 #!/usr/bin/env python3
-"""Check the kit update against the installed kit: the extraction rules and
-layer RC differ only in the capacitance of M1 to M7, by exactly 8%, and the
-cell LEFs lose exactly the banned cells."""
+"""Check the kit update against the installed kit."""
 
 import argparse
 import os

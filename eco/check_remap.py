@@ -1,7 +1,5 @@
 #!/usr/bin/env python3
-"""Check the remap table against the kit's Liberty: every banned function has
-an entry, the new cells are allowed and exist in every Vt, and each entry
-computes the same outputs as the cell it replaces, over all input values."""
+"""Check the remap table against the kit's Liberty, over all input values."""
 
 import argparse
 import glob

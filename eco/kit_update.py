@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Kit update: write the banned cell lists, the cell LEFs without them, and the
-layer RC script and extraction rules with 8% more capacitance on M1 to M7."""
+"""Kit update from the installed ASAP7 kit: xp cells banned, 8% more capacitance on M1 to M7."""
 
 import argparse
 import glob

@@ -1,0 +1,396 @@
+# Kit update ECO of the engine, on a copy of its frozen routed database
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_START)
+
+set common [file join [file dirname [file dirname [file normalize [info script]]]] flow common]
+source [file join $common read_constraints.tcl]
+source $::env(LAYER_PARASITICS_FILE)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set out $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set figures [open $reports/eco_figures.txt w]
+
+proc figure {name value} {
+  puts $::figures "$name $value"
+  flush $::figures
+  utl::info FLW 930 "ECO: $name $value"
+}
+
+# banned cells, on top of the base flow's bar
+set banned {}
+set handle [open $::env(ECO_KIT)/banned_cells.txt]
+foreach name [split [string trim [read $handle]] \n] {
+  lappend banned $name
+}
+close $handle
+set dont_use {}
+foreach pattern $::env(DONT_USE_CELLS) {
+  lappend dont_use $pattern
+}
+set handle [open $::env(ECO_KIT)/dont_use.txt]
+lappend dont_use {*}[split [string trim [read $handle]] \n]
+close $handle
+set_dont_use $dont_use
+
+# routing layers and reserve, as in the base flow
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+
+# timing on extracted wires, one rules model for both corners
+define_process_corner -ext_model_index 0 X
+proc extract_and_time {stage} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$stage.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$stage.spef
+  }
+  figure ${stage}_setup_slow_ps [format %.1f [worst_slack -max -corner slow]]
+  figure ${stage}_setup_tns_slow_ps [format %.1f [total_negative_slack -max -corner slow]]
+  figure ${stage}_hold_fast_ps [format %.1f [worst_slack -min -corner fast]]
+  figure ${stage}_hold_slow_ps [format %.1f [worst_slack -min -corner slow]]
+  figure ${stage}_hold_tns_fast_ps [format %.1f [total_negative_slack -min -corner fast]]
+}
+
+extract_and_time start
+
+# every instance as it stands, to find what the ECO changes
+proc snapshot {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  return $state
+}
+
+proc banned_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $::banned [[$inst getMaster] getName]] >= 0} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set start [snapshot]
+figure start_cells [dict size $start]
+figure start_xp_cells [banned_count]
+
+# Remap table: xp function to a list of {cell {pin net ...}}. A twin with the
+# same pins is swapped in place, anything else is rebuilt from new cells.
+set remap {}
+set handle [open $::env(ECO_REMAP)]
+foreach line [split [read $handle] \n] {
+  set line [string trim [lindex [split $line #] 0]]
+  if {$line eq ""} {
+    continue
+  }
+  set name [lindex $line 0]
+  set cells {}
+  foreach part [split [string range $line [string length $name] end] ";"] {
+    set pins {}
+    foreach pair [lrange $part 1 end] {
+      lappend pins {*}[split $pair =]
+    }
+    lappend cells [list [lindex $part 0] $pins]
+  }
+  dict set remap $name $cells
+}
+close $handle
+
+remove_fillers
+global_route -start_incremental
+
+# nets whose wires must go: those of removed cells, gathered as they go
+set touched_nets {}
+proc touch_net {net} {
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set ::touched_nets [$net getName] 1
+  }
+}
+
+set swapped 0
+set remapped 0
+set remap_cells 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[lsearch -exact $banned $master_name] < 0} {
+    continue
+  }
+  if {![regexp {^(\w+?)_ASAP7_75t_(\w+)$} $master_name -> function flavour]} {
+    utl::error FLW 931 "ECO: $master_name is not a kit cell name"
+  }
+  if {![dict exists $remap $function]} {
+    utl::error FLW 932 "ECO: no entry for $function in $::env(ECO_REMAP)"
+  }
+  set cells [dict get $remap $function]
+  set name [$inst getName]
+
+  # a twin with the same pins goes in place
+  if {[llength $cells] == 1} {
+    lassign [lindex $cells 0] cell pins
+    set identical 1
+    dict for {pin net} $pins {
+      if {$pin ne $net} {
+        set identical 0
+      }
+    }
+    if {$identical} {
+      $inst swapMaster [$db findMaster ${cell}_ASAP7_75t_$flavour]
+      incr swapped
+      continue
+    }
+  }
+
+  # remap: the last cell keeps the name and drives the output
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+    touch_net [$iterm getNet]
+  }
+  lassign [$inst getLocation] x y
+  $inst rename ${name}_xp
+  set index 0
+  foreach entry $cells {
+    lassign $entry cell pins
+    incr index
+    set master [$db findMaster ${cell}_ASAP7_75t_$flavour]
+    if {$master eq "NULL"} {
+      utl::error FLW 933 "ECO: ${cell}_ASAP7_75t_$flavour is not in the library"
+    }
+    set new_name [expr {$index == [llength $cells] ? $name : "${name}_remap$index"}]
+    set new [odb::dbInst_create $block $master $new_name]
+    $new setLocation $x $y
+    $new setPlacementStatus PLACED
+    dict for {pin net_name} $pins {
+      if {[dict exists $nets $net_name]} {
+        set net [dict get $nets $net_name]
+      } else {
+        set net [odb::dbNet_create $block ${name}_remap_$net_name]
+        dict set nets $net_name $net
+      }
+      if {$net ne "NULL"} {
+        [$new findITerm $pin] connect $net
+      }
+    }
+    incr remap_cells
+  }
+  odb::dbInst_destroy $inst
+  incr remapped
+}
+global_connect
+figure swapped $swapped
+figure remapped $remapped
+figure remap_cells $remap_cells
+figure left_xp_cells [banned_count]
+
+# Legalize with every cell that the ECO did not change locked, so that only
+# swapped, remapped and new cells find new sites; the locks go again after.
+proc legalize {reference} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $reference $name]} {
+      continue
+    }
+    set was [dict get $reference $name]
+    if {[lindex $was 3] eq [[$inst getMaster] getName] && [lrange $was 0 1] eq [$inst getLocation]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  return [llength $locked]
+}
+
+set locked [legalize $start]
+utl::info FLW 934 "ECO: legalized with $locked cells locked"
+global_route -end_incremental
+
+# Repair may change the logic and the base flow's repair buffers. Registers,
+# clock gates and buffers, port buffers and taps keep their cells and sites,
+# since the kit update needs nothing of them and the sign-off holds them.
+set repairable {_* hold* rebuffer* remap* load_slew*}
+proc repair {kinds} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst isDoNotTouch] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set free 0
+    foreach pattern $::repairable {
+      if {[string match $pattern $name]} {
+        set free 1
+      }
+    }
+    if {!$free} {
+      $inst setDoNotTouch 1
+      lappend held [list $inst {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  utl::info FLW 935 "ECO: [llength $held] cells held through repair"
+  if {"design" in $kinds} {
+    repair_design
+  }
+  if {"setup" in $kinds} {
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+  }
+  if {"hold" in $kinds} {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  }
+
+  # The repair moves some cells off sagging rails, held ones too: they go back.
+  set returned 0
+  foreach entry $held {
+    lassign $entry inst x y orient
+    if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      incr returned
+    }
+    $inst setDoNotTouch 0
+  }
+  utl::info FLW 936 "ECO: $returned held cells moved by the repair were put back"
+}
+
+# What changed against a reference. Fill is counted apart, since it is
+# removed and placed anew under the same names.
+proc is_fill {master} {
+  expr {[string match FILLER* $master] || [string match DECAP* $master]}
+}
+
+proc changes {reference} {
+  set counts {added 0 removed 0 resized 0 resized_moved 0 moved 0 fill 0}
+  set nets {}
+  set current {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    dict set current $name 1
+    if {[is_fill $master]} {
+      dict incr counts fill
+      continue
+    }
+    set place [list {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $reference $name] || [is_fill [lindex [dict get $reference $name] 3]]} {
+      dict incr counts added
+    } else {
+      set was [dict get $reference $name]
+      if {[lindex $was 3] ne $master} {
+        dict incr counts resized
+        if {[lrange $was 0 2] ne $place} {
+          dict incr counts resized_moved
+        }
+      } elseif {[lrange $was 0 2] ne $place} {
+        dict incr counts moved
+      } else {
+        continue
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  dict for {name was} $reference {
+    if {![dict exists $current $name] && ![is_fill [lindex $was 3]]} {
+      dict incr counts removed
+    }
+  }
+  list $counts $nets
+}
+
+# Refill every gap, none of one site, then new wires for every net whose
+# pins changed or moved since the reference.
+set rerouted {}
+proc refill_and_route {reference stage} {
+  source [file join $::common fill_rows.tcl]
+  set ::one_site_gaps_left $one_site_gaps
+
+  lassign [changes $reference] counts nets
+  set nets [dict merge $::touched_nets $nets]
+  set ::touched_nets {}
+  global_route -start_incremental
+  set count 0
+  dict for {name _} $nets {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    dict set ::rerouted $name 1
+    incr count
+  }
+  global_route -end_incremental
+  figure ${stage}_nets_rerouted $count
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_${stage}_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  global_connect
+}
+
+# first round: repair on the global routes of the changed nets and the
+# routes of the rest
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair {design setup hold}
+legalize $start
+global_route -end_incremental
+estimate_parasitics -global_routing
+figure global_route_setup_slow_ps [format %.1f [worst_slack -max -corner slow]]
+figure global_route_hold_fast_ps [format %.1f [worst_slack -min -corner fast]]
+refill_and_route $start route
+extract_and_time route
+
+# A second round repairs on the extracted wires what the global routes
+# misjudged, and routes what it changed.
+set kinds {}
+if {[worst_slack -max -corner slow] < $::env(SETUP_SLACK_MARGIN)} {
+  lappend kinds setup
+}
+if {[worst_slack -min -corner fast] < $::env(HOLD_SLACK_MARGIN)} {
+  lappend kinds hold
+}
+if {[llength $kinds]} {
+  set routed [snapshot]
+  remove_fillers
+  global_route -start_incremental
+  repair $kinds
+  legalize $routed
+  global_route -end_incremental
+  refill_and_route $routed repair
+}
+extract_and_time final
+
+lassign [changes $start] counts nets
+dict for {kind count} $counts {
+  figure cells_$kind $count
+}
+figure nets_rerouted [dict size $rerouted]
+figure final_xp_cells [banned_count]
+figure final_one_site_gaps $one_site_gaps_left
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew capacitance fanout} -digits 1 \
+  > $reports/eco_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $reports/eco_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
+
+write_db $out/6_final.odb
+write_def $out/6_final.def
+write_verilog $out/6_final.v
+write_sdc $out/6_final.sdc
+close $figures
