@@ -27,10 +27,10 @@ $(ECO_KIT_FILES): $(ECO_KIT)/check.log ;
 eco-kit: $(ECO_KIT)/check.log
 
 # Each own check must fail on its bad input: a rules file scaled on every
-# metal and in the resistance tables, and a remap entry with one input in the
-# wrong group.
+# metal and in the resistance tables, a remap entry with one input in the
+# wrong group, and a table that keeps an xp cell, on which the ECO stops.
 ECO_BAD := $(ECO_BUILD)/bad
-eco-checks-fail: $(ECO_KIT)/check.log
+eco-checks-fail: $(ECO_KIT)/check.log $(ECO_START)/6_final.odb
 	@mkdir -p $(ECO_BAD)
 	awk -f tests/cases/rcx_scaled_everywhere.awk $(KIT)/rcx_patterns.rules > $(ECO_BAD)/rcx_patterns.rules
 	@if python3 eco/check_kit.py --updated $(ECO_KIT) --rules $(ECO_BAD)/rcx_patterns.rules \
@@ -39,6 +39,12 @@ eco-checks-fail: $(ECO_KIT)/check.log
 	@if python3 eco/check_remap.py --table eco/remap.txt --table tests/cases/remap_wrong_group.txt \
 	  > $(ECO_BAD)/check_remap.log; then echo "check_remap passed a wrong entry"; exit 1; fi
 	@tail -2 $(ECO_BAD)/check_remap.log
+	cat eco/remap.txt tests/cases/remap_keeps_xp.txt > $(ECO_BAD)/remap.txt
+	@if $(eco_orfs) RESULTS_DIR=$(CURDIR)/$(ECO_BAD)/results LOG_DIR=$(CURDIR)/$(ECO_BAD)/logs \
+	  REPORTS_DIR=$(CURDIR)/$(ECO_BAD)/reports ECO_REMAP=$(CURDIR)/$(ECO_BAD)/remap.txt \
+	  run RUN_SCRIPT=$(CURDIR)/eco/kit_eco.tcl RUN_LOG_NAME_STEM=eco > /dev/null 2>&1; then \
+	  echo "the ECO passed with xp cells left"; exit 1; fi
+	@grep -h "FLW-0937" $(ECO_BAD)/logs/eco.log
 
 # The frozen database, copied so that nothing is written beside it. The copy
 # names no make target of the base build, which would otherwise be remade

@@ -189,7 +189,11 @@ global_connect
 figure swapped $swapped
 figure remapped $remapped
 figure remap_cells $remap_cells
-figure left_xp_cells [banned_count]
+set left [banned_count]
+figure left_xp_cells $left
+if {$left} {
+  utl::error FLW 937 "ECO: $left xp cells are left after the swap and remap"
+}
 
 # Legalize with every cell that the ECO did not change locked, so that only
 # swapped, remapped and new cells find new sites; the locks go again after.
@@ -382,7 +386,11 @@ dict for {kind count} $counts {
   figure cells_$kind $count
 }
 figure nets_rerouted [dict size $rerouted]
-figure final_xp_cells [banned_count]
+set left [banned_count]
+figure final_xp_cells $left
+if {$left} {
+  utl::error FLW 938 "ECO: repair left $left xp cells"
+}
 figure final_one_site_gaps $one_site_gaps_left
 report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew capacitance fanout} -digits 1 \
   > $reports/eco_setup.txt
