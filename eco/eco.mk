@@ -3,6 +3,7 @@
 #   make -f Makefile -f eco/eco.mk eco-kit          kit update, checked against the installed kit
 #   make -f Makefile -f eco/eco.mk eco-checks-fail  the own checks, each on its bad input
 #   make -f Makefile -f eco/eco.mk eco-engine       the ECO'd database, DEF, netlist and GDS
+#   make -f Makefile -f eco/eco.mk eco-views        its abstract, Liberty, SPEF, netlist and SDC
 #   make -f Makefile -f eco/eco.mk eco-signoff      its whole sign-off run, one at a time
 
 .PHONY: eco-kit eco-checks-fail eco-engine eco-signoff
@@ -86,6 +87,38 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 	$(eco_orfs) do-gds > $(ECO_BUILD)/logs/gds.log
 
 eco-engine: $(ECO_RESULTS)/6_final.gds $(ECO_START)/6_final_open.odb
+
+# parasitics and hand-off views of the ECO'd engine, as the base flow writes
+# them, one corner a session
+$(ECO_RESULTS)/6_final_%.spef: $(ECO_RESULTS)/6_final.odb flow/common/write_spef.tcl
+	$(eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/common/write_spef.tcl RUN_LOG_NAME_STEM=spef_$* \
+	  STAGE=6_final SPEF_CORNER=$* SPEF_FILE=$(CURDIR)/$@ > /dev/null
+
+ECO_VIEWS := $(ECO_BUILD)/views
+$(ECO_VIEWS)/prs_engine_%.lib: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final_%.spef \
+  flow/common/write_views.tcl flow/common/read_constraints.tcl $(ENGINE_SDC)
+	@mkdir -p $(dir $@)
+	PRS_TIMING_VIEW=1 $(eco_orfs) CORNERS=$* VIEWS_DIR=$(CURDIR)/$(ECO_VIEWS) STAGE=6_final \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$* run > /dev/null
+
+$(ECO_VIEWS)/prs_engine.lef: $(ECO_VIEWS)/prs_engine_slow.lib ;
+
+$(ECO_VIEWS)/prs_engine.v: $(ECO_RESULTS)/6_final.v
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(ECO_VIEWS)/prs_engine_%.spef: $(ECO_RESULTS)/6_final_%.spef
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(ECO_VIEWS)/prs_engine.sdc: $(ECO_RESULTS)/6_final.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+.PHONY: eco-views
+eco-views: $(ECO_RESULTS)/6_final.gds $(ECO_VIEWS)/prs_engine.lef $(ECO_VIEWS)/prs_engine.v \
+  $(ECO_VIEWS)/prs_engine.sdc $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/prs_engine_$(corner).lib \
+  $(ECO_VIEWS)/prs_engine_$(corner).spef)
 
 # sign-off of the ECO'd engine, about 20 minutes and 36 GB: one at a time
 ECO_SIGNOFF ?= build/signoff/prs_engine_eco
