@@ -49,11 +49,6 @@ if {$mode eq "func"} {
 } elseif {$mode eq "shift"} {
   # Shift mode holds the chains open for the whole test.
   set_case_analysis 1 [get_ports scan_en]
-} else {
-  # The tester moves scan_en only between shifts 10 ns apart, so its paths get ten
-  # functional cycles in the flow, and hold stays at the launch edge.
-  set_multicycle_path -setup -end 10 -from [get_ports scan_en]
-  set_multicycle_path -hold -end 9 -from [get_ports scan_en]
 }
 
 # Port groups
@@ -99,22 +94,31 @@ set_output_delay {*}$outside -max 425 $phv_outputs
 set_output_delay {*}$outside -min 0 $phv_outputs
 
 # clk: scan chains of the engines and of the cluster
-set scan_delay 3000
-set_input_delay {*}$outside -max $scan_delay $scan_clk_inputs
-set_input_delay {*}$outside -min 0 $scan_clk_inputs
-set_output_delay {*}$outside -max $scan_delay $scan_clk_outputs
-set_output_delay {*}$outside -min 0 $scan_clk_outputs
-set_input_delay {*}$outside -max $scan_delay [get_ports scan_en]
-set_input_delay {*}$outside -min 0 [get_ports scan_en]
-if {$mode ne "shift"} {
-  # The tester shifts the chains at 10 ns in every mode, so in the functional clock the
-  # scan ports get ten clk cycles, and hold stays at the launch edge.
-  set_multicycle_path -setup -end 10 -from $scan_clk_inputs
-  set_multicycle_path -hold -end 9 -from $scan_clk_inputs
-  # The same for the scan outputs.
-  set_multicycle_path -setup -end 10 -to $scan_clk_outputs
-  set_multicycle_path -hold -end 9 -to $scan_clk_outputs
+# Outside the shift mode the scan ports are timed at the functional clock, like
+# the engines' own scan ports. Each engine wants its scan inputs about 130 ps
+# ahead of its clock pin, which the tree reaches some 280 ps before the spine's
+# registers, and the south engines lie 400 um from the ports, so the inputs get
+# 150 ps outside and the outputs 300 ps. The tester shifts at 10 ns in shift mode.
+if {$mode eq "shift"} {
+  set scan_in_delay 3000
+  set scan_out_delay 3000
+} else {
+  set scan_in_delay 150
+  set scan_out_delay 300
 }
+set_input_delay {*}$outside -max $scan_in_delay $scan_clk_inputs
+set_input_delay {*}$outside -min 0 $scan_clk_inputs
+set_output_delay {*}$outside -max $scan_out_delay $scan_clk_outputs
+set_output_delay {*}$outside -min 0 $scan_clk_outputs
+# scan_en is held by case analysis in both sign-off modes. The layout flow
+# leaves it free for hold repair on the shift paths, and takes it as settled at
+# the clock's mean arrival, since the tester moves it between shifts.
+if {$mode eq "flow"} {
+  set_input_delay {*}$outside -max 0 [get_ports scan_en]
+} else {
+  set_input_delay {*}$outside -max $scan_in_delay [get_ports scan_en]
+}
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # aclk: reset and AXI4-Lite table port
 set outside [at_mean_arrival aclk]

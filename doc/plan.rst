@@ -716,6 +716,16 @@ The AXI4-Lite ports are timed on ``aclk`` at the boundary. The inside budgets
 are generous, so the port registers need not stand at the pins, but keeping
 each interface's registers together holds the port skew down.
 
+The scan ports need no exception. In ``func`` they are timed at the functional
+clock, with 150 ps outside for the inputs and 300 ps for the outputs. Each
+engine wants its scan inputs about 130 ps ahead of its clock pin, which the
+tree reaches some 280 ps before the spine's registers, and the south engines
+lie about 400 um from the scan ports on the north edge, so the inputs get the
+smaller share. In ``shift`` the ports get 3 ns outside at the tester's 10 ns,
+and ``scan_en`` is held by case analysis in both modes. The layout flow, which
+leaves ``scan_en`` free so that the shift paths get hold repair, takes it as
+settled at the mean clock arrival.
+
 Engine ports
 ~~~~~~~~~~~~
 

@@ -13,8 +13,9 @@ name = "aclk"
 driver = "BUFx2_ASAP7_75t_L"
 
 # Ports that the locked budgets leave out. The resets are synchronous at the
-# pins and take their clock's interface budget. Scan takes the part of the
-# engines' scan budget that is left outside the cluster.
+# pins and take their clock's interface budget. Scan takes what the engines'
+# scan budget leaves outside the cluster once the wires to the far engines
+# are paid.
 [[timing.port]]
 name = "rst_n"
 input_ns = [0.0, 0.380]
@@ -29,7 +30,7 @@ load_ff = 10
 
 [[timing.port]]
 name = "scan_*"
-input_ns = [0.0, 0.300]
+input_ns = [0.0, 0.150]
 output_ns = [0.0, 0.300]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4

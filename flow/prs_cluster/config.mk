@@ -68,11 +68,15 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_KEEP_OVERFLOW = 0
+export PRE_RESIZE_TCL = $(CLUSTER_FLOW)/before_resize.tcl
+export PRS_SCAN_ENABLE_BUFFER = BUFx12f_ASAP7_75t_L
 export POST_RESIZE_TCL = $(CLUSTER_FLOW)/after_resize.tcl
 
 # Slew and load are repaired on the placement alone (see repair_global_route.tcl),
-# so the estimates keep a margin for the detours of the routes.
-export SLEW_MARGIN = 40
+# so the estimates keep a margin for the detours of the routes. Nets that the
+# router lengthens further are buffered after detailed routing, so 25% serves;
+# 40% put 9,500 buffers into the global routes and crowded the reorder buffer.
+export SLEW_MARGIN = 25
 
 # Setup repair sizes and swaps cells but adds no buffers, which repair_design
 # places for slew and load. Allowed to buffer, it rebuffered the whole spine
