@@ -231,6 +231,7 @@ signoff-engine: $(ENGINE_RESULTS)/6_final.gds $(ENGINE_RESULTS)/6_final.def
 	  -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 include flow/prs_cluster/cluster.mk
+include eco/eco.mk
 
 # floorplan and scan targets of the placed engine
 check-floorplan: $(ENGINE_RESULTS)/3_place.odb

@@ -9,6 +9,8 @@
 .PHONY: eco-kit eco-checks-fail eco-engine eco-signoff
 
 ECO_BUILD ?= build/eco_engine
+# the ECO on record was run on four threads, and repeats exactly only so
+ECO_THREADS ?= 4
 ECO_KIT := $(ECO_BUILD)/kit
 ECO_RESULTS := $(ECO_BUILD)/results
 ECO_START := $(ECO_BUILD)/start
@@ -62,7 +64,7 @@ $(ECO_START)/6_final.odb $(ECO_START)/6_final.def:
 # cells, so it gets the frozen DEF as a database with the kit's library.
 $(ECO_START)/6_final_open.odb: $(ECO_START)/6_final.def eco/start_db.tcl
 	START_LEFS="$(CELL_LEFS) $(ENGINE_MACRO_LEFS)" START_DEF=$< START_DB=$@ \
-	  openroad -exit -no_init -threads $(THREADS) eco/start_db.tcl > $(ECO_START)/start_db.log 2>&1 \
+	  openroad -exit -no_init -threads $(ECO_THREADS) eco/start_db.tcl > $(ECO_START)/start_db.log 2>&1 \
 	  || { tail $(ECO_START)/start_db.log; exit 1; }
 
 # The stock make flow runs the ECO with the engine's own settings, and the
@@ -72,7 +74,7 @@ eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   PRS_NETLIST=$(CURDIR)/$(ENGINE_NETLIST) PRS_CELL_LEFS=$(CURDIR)/$(ECO_KIT) \
   RESULTS_DIR=$(CURDIR)/$(ECO_RESULTS) LOG_DIR=$(CURDIR)/$(ECO_BUILD)/logs \
   REPORTS_DIR=$(CURDIR)/$(ECO_BUILD)/reports OBJECTS_DIR=$(CURDIR)/$(ECO_BUILD)/objects \
-  DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(ECO_THREADS) \
   LAYER_PARASITICS_FILE=$(CURDIR)/$(ECO_KIT)/setRC.tcl RCX_RULES=$(CURDIR)/$(ECO_KIT)/rcx_patterns.rules \
   ECO_KIT=$(CURDIR)/$(ECO_KIT) ECO_START=$(CURDIR)/$(ECO_START)/6_final.odb ECO_REMAP=$(CURDIR)/eco/remap.txt
 
