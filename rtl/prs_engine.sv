@@ -283,18 +283,31 @@ module prs_engine #(
     end
   end
 
-  // Checks. They wait for the pin's reset to reach every register, so that a
-  // random start state does not trip them before the first reset.
+  // Checks. A random start state can show the resets high before any reset
+  // has acted, so the checks are armed by the first low rst_n at the pin and
+  // then wait for it to reach every register.
+`ifndef SYNTHESIS
+  logic checks_armed;
+  initial checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+`else
+  wire checks_armed = 1'b1;
+`endif
+
   // A state that goes on is followed by the packet's next state exactly five
   // cycles later, which is the key-to-key loop of its context.
-  state_loop: assert property (@(posedge clk) disable iff (!(rst_n && reset_sampled_n && reset_n))
+  state_loop: assert property (@(posedge clk) disable iff (!(checks_armed && rst_n && reset_sampled_n && reset_n))
     $past(u_context.proceed, 5) && $past(reset_n, 1) && $past(reset_n, 2) && $past(reset_n, 3) && $past(reset_n, 4)
     |-> u_context.ring_active[5]
         && u_context.ring[5].slot == $past(u_context.ring[5].slot, 5)
         && u_context.ring[5].count == $past(u_context.ring[5].count, 5) + 4'd1);
 
   // A beat never arrives while both beat registers are full.
-  beat_room: assert property (@(posedge clk) disable iff (!(rst_n && reset_sampled_n && reset_n))
+  beat_room: assert property (@(posedge clk) disable iff (!(checks_armed && rst_n && reset_sampled_n && reset_n))
     hdr_ready |-> !(u_input.held_full && u_input.port_full));
 
   // Scan chains are stitched later in the flow.
