@@ -61,7 +61,7 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 [files]
-synth = "build/prs_cluster/results/1_synth.v"
+synth = "build/prs_cluster/synth/prs_cluster.v"
 def = "build/prs_cluster/results/6_final.def"
 gds = "build/prs_cluster/results/6_final.gds"
 
@@ -94,6 +94,13 @@ model = ["models/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
+
+# The table port answers OKAY (0b00) or SLVERR (0b10) and never EXOKAY or
+# DECERR, so bit 0 of each response is always 0.
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "AXI4-Lite responses are OKAY or SLVERR only, whose low bit is 0"
 
 [[inserted]]
 hold = { scan_en = 0 }
