@@ -32,6 +32,11 @@ define_pdn_grid -name engines -macro -cells prs_engine -voltage_domains CORE
 add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch 0.078
 
 # Register files
+# A file draws about 11 mA through its eighteen M4 rails of each net, and with
+# only the core's M5 straps (one or two a file) the drop through the vias was
+# 20 mV. Straps of their own every 1.8 um give each rail four or five vias.
 define_pdn_grid -name regfiles -macro -cells fakeregfile_64x64 -voltage_domains CORE \
   -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.4
 add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
