@@ -286,17 +286,12 @@ module prs_engine #(
   // Checks. A random start state can show the resets high before any reset
   // has acted, so the checks are armed by the first low rst_n at the pin and
   // then wait for it to reach every register.
-`ifndef SYNTHESIS
-  logic checks_armed;
-  initial checks_armed = 1'b0;
+  logic checks_armed = 1'b0;
   always @(posedge clk) begin
     if (!rst_n) begin
       checks_armed <= 1'b1;
     end
   end
-`else
-  wire checks_armed = 1'b1;
-`endif
 
   // A state that goes on is followed by the packet's next state exactly five
   // cycles later, which is the key-to-key loop of its context.
