@@ -28,10 +28,11 @@ export POST_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/repair_global_route.tcl
 
 # fill before detailed routing, so that the router sees the decap cells' M1;
 # nets that come out of it within 15% of the slew limit are buffered and
-# routed again
+# routed again, in up to three rounds
 export PRE_DETAIL_ROUTE_TCL = $(COMMON_FLOW)/fill_rows.tcl
 export POST_DETAIL_ROUTE_TCL = $(CLUSTER_FLOW)/repair_routes.tcl
 export PRS_ROUTED_SLEW_MARGIN = 15
+export PRS_ROUTED_REPAIR_ROUNDS = 3
 export POST_FILLCELL_TCL = $(COMMON_FLOW)/check_rows.tcl
 
 # finishing, with the engine's layout merged into the GDS
