@@ -52,3 +52,39 @@ Each level meets hold alone (+8.9 ps in the engine, +5.4 ps in the cluster),
 so the misses lie on paths across the boundary, where each level's repair
 saw the other through its timing view. The failing paths have not been read
 yet. The item stands in the pending list as ``flat_timing``.
+
+One corner a session, on the sign-off runs' views
+-------------------------------------------------
+
+Both misses above lay on paths from the cluster's input ports, not across the
+boundary. The SDC counts a port's budget from the mean clock arrival at the
+registers that it finds (``at_mean_arrival``). Read flat, that mean takes in
+the engines' 24,000 registers each, which the tree reaches earlier at the fast
+corner than the spine's registers, so the port paths lost up to 42 ps that the
+cluster's own sign-off, which counts from the cluster's registers, does not
+see. The first script also loaded both corners in one session, which sign-off
+never does.
+
+The script now runs one mode and one corner a session, like sign-off, on the
+netlists and parasitics that the sign-off runs of the two levels wrote
+(``build/signoff/NAME/layout/final.v`` and ``parasitics/SS.spef`` or
+``FF.spef``). Port paths go into groups of their own (``ports_in``,
+``ports_out``) and are reported, and the verdict rests on the paths between
+registers and macros, in the clock groups ``clk`` and ``aclk``.
+``make check-bad-inputs`` raises the hold uncertainty to 60 ps in a copy of the
+SDC, and the check then fails in both clock groups::
+
+    FAIL flat_timing func fast: hold clk, hold aclk; ... hold clk -49.8 ps, hold aclk -42.0 ps, ...
+
+On the cluster of route 8 (``runs/cluster-route-2.rst``) and the engine of
+``runs/engine-final-1.rst``, commit 2c4cc00::
+
+    PASS flat_timing func slow: setup clk 40.1 ps, setup aclk 295.1 ps, setup ports_in 44.5 ps, setup ports_out 125.2 ps, hold clk 16.9 ps, hold aclk 30.3 ps, hold ports_in 1.4 ps, hold ports_out 107.2 ps
+    PASS flat_timing func fast: setup clk 346.8 ps, setup aclk 553.2 ps, setup ports_in 195.8 ps, setup ports_out 271.5 ps, hold clk 8.9 ps, hold aclk 11.2 ps, hold ports_in -5.8 ps, hold ports_out 64.5 ps
+    PASS flat_timing shift slow: ... hold clk 16.9 ps, hold aclk 30.3 ps, hold ports_in 1.4 ps, ...
+    PASS flat_timing shift fast: ... hold clk 8.9 ps, hold aclk 11.2 ps, hold ports_in -5.8 ps, ...
+
+Across the boundary the design meets setup and hold in both modes at both
+corners. The input ports show -5.8 ps of hold at the fast corner when counted
+from the flat mean; the cluster's own sign-off, which judges them, passes.
+Each run takes about 5 s.
