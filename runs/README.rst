@@ -33,4 +33,15 @@ cluster, own repair     global route      +16.2       0.0        +9.2       1957
 cluster, PHV ports      global route      -20.1       not kept   +8.1       859       --    not kept        cluster-route-1.rst
 cluster, RTL 420d0fc    routed, GDS       +33.3       0.0        +5.4       16        0     4735            cluster-route-1.rst
 cluster, final          routed, GDS       +18.1       0.0        +7.1       16        0     5009            cluster-route-1.rst
+cluster, scan 300 ps    routed, GDS       -138.7      -484.3     +7.7       4         0     5053            cluster-route-2.rst
+cluster, scan_en free   routed, GDS       -3.3        -3.3       -7.6       4         0     4745            cluster-route-2.rst
+cluster, scan_en split  detailed route    not timed   --         --         15        29    not kept        cluster-route-2.rst
+cluster, slew probe     global route      +12.0       0.0        +9.0       5         --    4509            cluster-route-2.rst
+cluster, route 6        routed, GDS       +3.4        0.0        +10.1      4         0     4622            cluster-route-2.rst
+cluster, route 7        routed, GDS       -12.2       -16.2      +8.6       2         0     5030            cluster-route-2.rst
+cluster, route 8        routed, GDS       -3.1        -3.1       +9.1       2         0     5032            cluster-route-2.rst
+cluster, route 8        sign-off          +9.2        0.0        +9.6       2         0     5032            cluster-signoff-1.rst
+engine, kit update ECO  sign-off          +59.3       0.0        +10.3      18        0     4162            engine-eco-1.rst
+engine ECO, no repair   routed            +36.5       0.0        +10.7      26        0     4154            engine-eco-1.rst
+engine ECO, one round   routed            +15.2       0.0        +10.5      14        0     not kept        engine-eco-1.rst
 ======================  ================  ==========  =========  =========  ========  ====  ==============  ==========================
