@@ -54,3 +54,19 @@ Not checked
 
 Glitches are not counted (zero-delay simulation). The routed netlists have not
 been run.
+
+Final netlists with parasitics
+------------------------------
+
+In a clean clone of commit 1680472, on the final netlists with the sign-off
+runs' slow-corner parasitics::
+
+    engine: idle 0.308 mW, workload 42.640 mW, 0.7%
+    cluster: idle 2.670 mW, workload 15.270 mW, 17.5%
+    PASS idle_power: idle 2.978 mW of workload 57.910 mW is 5.1%, limit 15%
+
+The whole design idles at 5.1% of its sustained standard-cell power. The
+spine alone idles at 17.5% of its own, above the 15% that the whole meets: its
+clock tree, the AXI4-Lite port and the counters run while the engines' root
+gates are closed. The check judges the whole design, as the figure is stated,
+so this passes, and the spine's own figure is listed here as a weakness.

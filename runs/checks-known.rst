@@ -73,3 +73,14 @@ Not checked
 
 Data outputs (``phv_data``, ``s_axi_rdata``, the engines' ``phv_data`` and
 ``phv_seq``) are not judged. The routed netlists have not been simulated.
+
+Final netlists
+--------------
+
+In a clean clone of commit 1680472 the check ran on the RTL, on the cluster
+RTL with the engines' final netlist, and on both final netlists::
+
+    PASS control_known (cluster RTL, engines RTL): unknown cycles cluster aclk 0 of 15279, cluster clk 0 of 30561, u_engine_ne 0 of 30555, ...
+    PASS control_known (cluster netlist, engines netlist): unknown cycles cluster aclk 0 of 15279, cluster clk 0 of 30561, u_engine_ne 0 of 30555, ...
+
+No control output is unknown after reset at either level.

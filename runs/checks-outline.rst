@@ -48,3 +48,19 @@ Not checked
 
 The cluster's utilization and aspect ratio, until its target table exists.
 The routed databases have not been measured.
+
+Final layouts
+-------------
+
+In a clean clone of commit 1680472::
+
+    FAIL outline prs_engine: utilization missed; core 139.5 x 209.5 um (29236 um2), die 142.1 x 211.7 um, utilization 54.2%, aspect_ratio 1.502
+    PASS outline prs_cluster: core 296.2 x 587.2 um (173969 um2), die 298.4 x 589.4 um, channels 11.81 um at most, block rows 163.9 um apart, spine 2.16 um from the blocks, utilization 75.7%, aspect_ratio 1.982
+
+The engine was placed at 52.4%, and the clock tree and hold repair took its
+final utilization to 54.2%, over the target's 50 to 54%. It stays a listed
+miss. At exactly 52% the frozen RTL's placed area (15,311.5 um2, cells, taps
+and macros) gives an engine core of 139.536 x 211.140 um (782 rows), a die of
+142.128 x 213.300 um (30,316 um2), and by the cluster's outline rule a
+cluster core of 296.244 x 590.490 um and a die of 298.404 x 592.650 um
+(176,849 um2).

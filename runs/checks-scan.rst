@@ -70,3 +70,16 @@ between two flops inverts, which holds for the stitch by QN to SI that the
 flow makes. The routed netlists do not exist yet, so the check has run on the
 placed databases only. The check is run on the final database of each level
 as soon as ``6_final.odb`` is there.
+
+Final netlists
+--------------
+
+``make own-checks`` in a clean clone of commit 1680472 ran the shift on the
+final databases of both levels (the engine of ``runs/engine-final-1.rst`` and
+the cluster of route 8, ``runs/cluster-route-2.rst``)::
+
+    PASS scan_shift engine: 8 chains, 6044 flops, 1512 shifts, 0 bits wrong at scan_out, 0 flops out of order
+    PASS scan_shift cluster: 40 chains, 28125 flops, 1512 shifts, 0 bits wrong at scan_out, 0 flops out of order
+
+The cluster's own chains hold 3,949 flops, 16 more than in the placed run
+above, from the RTL changes made between the two.

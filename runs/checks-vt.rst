@@ -39,3 +39,14 @@ Not checked
 
 The routed levels have not been counted yet. The count is by cells, as the
 specification states it, not by area.
+
+Final layouts
+-------------
+
+On the final DEFs, in a clean clone of commit 1680472::
+
+    PASS vt_share engine (6_final.def): SLVT 0.6% of 24012 cells (limit 35%), LVT 99.3%, RVT 0.2%, no cell matches HB*
+    PASS vt_share cluster (6_final.def): SLVT 8.7% of 34324 cells (limit 35%), LVT 90.8%, RVT 0.4%, no cell matches HB*
+
+The cluster's share rose from 3.0% at placement to 8.7% through the repairs
+after the tree and on the routes (``runs/cluster-route-2.rst``).
