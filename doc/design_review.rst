@@ -138,7 +138,9 @@ the cluster testbench (``+test=NAME``) and of the flow.
      - The engine is a hardened block whose power, by default, is its own
        run's power from the cluster workload. The cluster's ir run must
        show each engine's load.
-     - ir at the cluster (not run yet)
+     - ir at the cluster (``runs/cluster-signoff-1.rst``): the power
+       check counts each engine with the 85.66 mW of its own run, and the
+       drop is 2.23% against 2.4%
    * - S4
      - With FILLERxp5 in the base, about half of all gaps are odd, and the
        kit update leaves them unfillable without moving frozen cells.
