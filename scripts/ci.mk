@@ -11,7 +11,7 @@ signoff:
 	@status=0; \
 	$(MAKE) signoff-engine || status=1; \
 	$(MAKE) views || status=1; \
-	$(MAKE) cluster-gds build/prs_cluster/results/6_final.def CLUSTER_ENGINE_BUILD=0 || status=1; \
+	$(MAKE) cluster-views build/prs_cluster/results/6_final.def CLUSTER_ENGINE_BUILD=0 || status=1; \
 	$(MAKE) cluster-check-bumps CLUSTER_ENGINE_BUILD=0 || status=1; \
 	signoff run signoff/prs_cluster.toml --out build/signoff/prs_cluster -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) own-checks || status=1; \
