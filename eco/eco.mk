@@ -1,10 +1,12 @@
-# Kit update ECO of the engine, on a copy of its frozen routed database
+# Kit update ECO of the engine and the cluster, each on a copy of its frozen routed database
 #
-#   make -f Makefile -f eco/eco.mk eco-kit          kit update, checked against the installed kit
-#   make -f Makefile -f eco/eco.mk eco-checks-fail  the own checks, each on its bad input
-#   make -f Makefile -f eco/eco.mk eco-engine       the ECO'd database, DEF, netlist and GDS
-#   make -f Makefile -f eco/eco.mk eco-views        its abstract, Liberty, SPEF, netlist and SDC
-#   make -f Makefile -f eco/eco.mk eco-signoff      its whole sign-off run, one at a time
+#   make eco-kit                  kit update, checked against the installed kit
+#   make eco-checks-fail          the own checks, each on its bad input
+#   make eco-engine               the ECO'd engine's database, DEF, netlist and GDS
+#   make eco-views                its abstract, Liberty, SPEF, netlist and SDC
+#   make eco-signoff              its whole sign-off run, one at a time
+#   make eco-cluster              the ECO'd cluster, on the ECO'd engine's views and GDS
+#   make eco-cluster-signoff      its whole sign-off run, one at a time
 
 .PHONY: eco-kit eco-checks-fail eco-engine eco-signoff
 
@@ -18,9 +20,12 @@ ECO_START := $(ECO_BUILD)/start
 # kit update
 ECO_KIT_FILES := $(ECO_KIT)/rcx_patterns.rules $(ECO_KIT)/setRC.tcl $(ECO_KIT)/banned_cells.txt \
   $(ECO_KIT)/dont_use.txt $(foreach flavour,L R SL,$(ECO_KIT)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
-$(ECO_KIT)/check.log: eco/kit_update.py eco/check_kit.py eco/check_remap.py eco/remap.txt
-	python3 eco/kit_update.py --out $(ECO_KIT)
-	python3 eco/check_kit.py --updated $(ECO_KIT) > $@.new
+ECO_CLUSTER_BUILD ?= build/eco_cluster
+ECO_CLUSTER_KIT := $(ECO_CLUSTER_BUILD)/kit
+$(ECO_KIT)/check.log $(ECO_CLUSTER_KIT)/check.log: %/check.log: eco/kit_update.py eco/check_kit.py \
+  eco/check_remap.py eco/remap.txt
+	python3 eco/kit_update.py --out $*
+	python3 eco/check_kit.py --updated $* > $@.new
 	python3 eco/check_remap.py --table eco/remap.txt >> $@.new
 	mv $@.new $@
 	@cat $@
@@ -126,3 +131,82 @@ eco-views: $(ECO_RESULTS)/6_final.gds $(ECO_VIEWS)/prs_engine.lef $(ECO_VIEWS)/p
 ECO_SIGNOFF ?= build/signoff/prs_engine_eco
 eco-signoff: $(ECO_RESULTS)/6_final.gds $(ECO_START)/6_final_open.odb
 	signoff run signoff/prs_engine_eco.toml --out $(ECO_SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS)
+
+# The cluster's ECO reads the ECO'd engine's views and GDS as they stand:
+# they are no prerequisites here, so that nothing of the engine is rebuilt.
+ECO_CLUSTER_RESULTS := $(ECO_CLUSTER_BUILD)/results
+ECO_CLUSTER_START := $(ECO_CLUSTER_BUILD)/start
+ECO_CLUSTER_FROZEN ?= $(CLUSTER_RESULTS)
+ECO_ENGINE_VIEWS ?= $(ECO_VIEWS)
+ECO_ENGINE_GDS ?= $(ECO_RESULTS)/6_final.gds
+ECO_ENGINE_FILES := $(ECO_ENGINE_VIEWS)/prs_engine.lef $(ECO_ENGINE_GDS) \
+  $(foreach corner,slow typical fast,$(ECO_ENGINE_VIEWS)/prs_engine_$(corner).lib)
+
+.PHONY: eco-cluster-kit eco-cluster eco-cluster-signoff
+eco-cluster-kit: $(ECO_CLUSTER_KIT)/check.log
+
+# frozen database, DEF and synthesized netlist of the cluster, copied once
+ECO_CLUSTER_START_FILES := $(ECO_CLUSTER_START)/6_final.odb $(ECO_CLUSTER_START)/6_final.def \
+  $(ECO_CLUSTER_START)/prs_cluster.v
+$(ECO_CLUSTER_START_FILES):
+	@for file in $(ECO_CLUSTER_FROZEN)/6_final.odb $(ECO_CLUSTER_FROZEN)/6_final.def $(CLUSTER_NETLIST); do \
+	  test -f $$file || { echo "eco: $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(ECO_CLUSTER_START)
+	cp -n $(ECO_CLUSTER_FROZEN)/6_final.odb $(ECO_CLUSTER_FROZEN)/6_final.def $(CLUSTER_NETLIST) $(ECO_CLUSTER_START)/
+
+$(ECO_CLUSTER_START)/6_final_open.odb: $(ECO_CLUSTER_START)/6_final.def eco/start_db.tcl
+	START_LEFS="$(CELL_LEFS) $(KIT)/lef/fakeregfile_64x64.lef $(ECO_ENGINE_VIEWS)/prs_engine.lef" \
+	  START_DEF=$< START_DB=$@ openroad -exit -no_init -threads $(ECO_THREADS) eco/start_db.tcl \
+	  > $(ECO_CLUSTER_START)/start_db.log 2>&1 || { tail $(ECO_CLUSTER_START)/start_db.log; exit 1; }
+
+# The stock make flow runs the ECO with the cluster's settings, the kit
+# update, and the ECO'd engine. Hold is repaired with the 5 ps that the
+# cluster's own repair on the routes keeps, since the base ends at +9 ps.
+# Slew and load are repaired on the nets over the base flow's aims alone:
+# 320 ps less 25% on the global routes and less 15% on the extracted ones.
+# Hold is repaired in the first round only where it misses, and up to three
+# rounds on the extracted wires follow, as in the base flow's repair on the
+# routes. Slew is repaired in those rounds alone, since buffers that the first
+# round put in on the global routes' estimates came out on long slow routes.
+# Cells that only change Vt keep their wires, and the unchanged logic may move
+# a little when the swapped cells are legalized.
+eco_cluster_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(CLUSTER_FLOW)/backend.mk \
+  PRS_NETLIST=$(CURDIR)/$(ECO_CLUSTER_START)/prs_cluster.v PRS_CELL_LEFS=$(CURDIR)/$(ECO_CLUSTER_KIT) \
+  ENGINE_LEF=$(abspath $(ECO_ENGINE_VIEWS)/prs_engine.lef) \
+  ENGINE_SLOW_LIB=$(abspath $(ECO_ENGINE_VIEWS)/prs_engine_slow.lib) \
+  ENGINE_FAST_LIB=$(abspath $(ECO_ENGINE_VIEWS)/prs_engine_fast.lib) \
+  ENGINE_TYPICAL_LIB=$(abspath $(ECO_ENGINE_VIEWS)/prs_engine_typical.lib) \
+  ENGINE_GDS=$(abspath $(ECO_ENGINE_GDS)) CLUSTER_TOOL_SETTINGS=$(CURDIR)/tools/cluster_layout.tcl \
+  RESULTS_DIR=$(CURDIR)/$(ECO_CLUSTER_RESULTS) LOG_DIR=$(CURDIR)/$(ECO_CLUSTER_BUILD)/logs \
+  REPORTS_DIR=$(CURDIR)/$(ECO_CLUSTER_BUILD)/reports OBJECTS_DIR=$(CURDIR)/$(ECO_CLUSTER_BUILD)/objects \
+  DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(ECO_THREADS) HOLD_SLACK_MARGIN=5 \
+  ECO_SLEW_AIM_PS=240 ECO_ROUTED_SLEW_AIM_PS=272 ECO_HOLD_IF_MISSED=1 ECO_ROUNDS=3 ECO_KEEP_VT_WIRES=1 \
+  ECO_FIRST_KINDS="setup hold" ECO_LOCK_HELD_ONLY=1 $(ECO_CLUSTER_ARGS) \
+  LAYER_PARASITICS_FILE=$(CURDIR)/eco/cluster_layer_rc.tcl \
+  RCX_RULES=$(CURDIR)/$(ECO_CLUSTER_KIT)/rcx_patterns.rules ECO_KIT=$(CURDIR)/$(ECO_CLUSTER_KIT) \
+  ECO_START=$(CURDIR)/$(ECO_CLUSTER_START)/6_final.odb ECO_REMAP=$(CURDIR)/eco/remap.txt
+
+eco_engine_check = @for file in $(ECO_ENGINE_FILES); do \
+  test -f $$file || { echo "eco: $$file is missing, make eco-views first"; exit 1; }; done
+
+$(ECO_CLUSTER_RESULTS)/6_final.odb: $(ECO_CLUSTER_START)/6_final.odb $(ECO_CLUSTER_KIT)/check.log \
+  eco/kit_eco.tcl eco/cluster_layer_rc.tcl flow/common/fill_rows.tcl flow/common/check_rows.tcl \
+  flow/common/read_constraints.tcl
+	$(eco_engine_check)
+	$(eco_cluster_orfs) run RUN_SCRIPT=$(CURDIR)/eco/kit_eco.tcl RUN_LOG_NAME_STEM=eco > /dev/null
+	@cat $(ECO_CLUSTER_BUILD)/reports/eco_figures.txt
+
+$(ECO_CLUSTER_RESULTS)/6_final.def $(ECO_CLUSTER_RESULTS)/6_final.v: $(ECO_CLUSTER_RESULTS)/6_final.odb ;
+
+$(ECO_CLUSTER_RESULTS)/6_final.gds: $(ECO_CLUSTER_RESULTS)/6_final.def
+	$(eco_engine_check)
+	$(eco_cluster_orfs) do-gds > $(ECO_CLUSTER_BUILD)/logs/gds.log
+
+eco-cluster: $(ECO_CLUSTER_RESULTS)/6_final.gds $(ECO_CLUSTER_START)/6_final_open.odb
+
+# sign-off of the ECO'd cluster, about 35 minutes: one at a time
+ECO_CLUSTER_SIGNOFF ?= build/signoff/prs_cluster_eco
+eco-cluster-signoff: $(ECO_CLUSTER_RESULTS)/6_final.gds $(ECO_CLUSTER_START)/6_final_open.odb
+	signoff run signoff/prs_cluster_eco.toml --out $(ECO_CLUSTER_SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS)

@@ -1,4 +1,4 @@
-# Kit update ECO of the engine, on a copy of its frozen routed database
+# Kit update ECO of a level, on a copy of its frozen routed database
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -197,11 +197,29 @@ if {$left} {
 
 # Legalize with every cell that the ECO did not change locked, so that only
 # swapped, remapped and new cells find new sites; the locks go again after.
+#
+# In the cluster's spine, with every neighbour locked, a swapped cell that had
+# grown went up to 17 um away and its nets came out long and slow. There the
+# unchanged logic and repair cells stay free too (ECO_LOCK_HELD_ONLY), so that
+# the legalizer can shift them a little instead.
+set repairable {_* hold* rebuffer* remap* load_slew*}
+proc is_repairable {name} {
+  foreach pattern $::repairable {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc legalize {reference} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $reference $name]} {
+      continue
+    }
+    if {[info exists ::env(ECO_LOCK_HELD_ONLY)] && [is_repairable $name]} {
       continue
     }
     set was [dict get $reference $name]
@@ -224,8 +242,74 @@ global_route -end_incremental
 # Repair may change the logic and the base flow's repair buffers. Registers,
 # clock gates and buffers, port buffers and taps keep their cells and sites,
 # since the kit update needs nothing of them and the sign-off holds them.
-set repairable {_* hold* rebuffer* remap* load_slew*}
-proc repair {kinds} {
+# The cluster's setup repair sizes and swaps cells and never buffers, as in
+# its base flow, where buffering for setup rebuffered the whole spine.
+set setup_sequence {}
+if {[info exists ::env(SETUP_MOVE_SEQUENCE)]} {
+  set setup_sequence [list -sequence $::env(SETUP_MOVE_SEQUENCE)]
+}
+# Slew and load on the nets that need them alone, every other net held. On
+# the cluster, repair_design on all nets also buffers every net that runs into
+# or over an engine for sharper edges (43,422 buffers in one try), so there
+# it runs on the nets over the aim or over their load limit only.
+proc nets_over {aim} {
+  set block [ord::get_db_block]
+  set over {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [$net isSpecial]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [get_property [get_pins [$iterm getName]] slew_max] > $aim} {
+        dict set over [$net getName] 1
+        break
+      }
+    }
+  }
+  set report [file join $::env(REPORTS_DIR) eco_capacitance.txt]
+  report_check_types -max_capacitance -violators > $report
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      continue
+    }
+    set slash [string last / $pin]
+    if {$slash < 0} {
+      set net [[$block findBTerm $pin] getNet]
+    } else {
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    }
+    dict set over [$net getName] 1
+  }
+  close $handle
+  return $over
+}
+
+proc repair_nets_alone {aim} {
+  set block [ord::get_db_block]
+  set over [nets_over $aim]
+  utl::info FLW 939 "ECO: [dict size $over] nets over $aim ps of slew or their load limit repaired alone"
+  if {![dict size $over]} {
+    return
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {![$net isDoNotTouch] && ![dict exists $over [$net getName]]} {
+      $net setDoNotTouch 1
+      lappend held [$net getName]
+    }
+  }
+  repair_design
+  foreach name $held {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 0
+    }
+  }
+}
+
+proc repair {kinds {slew_aim ""}} {
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
@@ -244,11 +328,13 @@ proc repair {kinds} {
     }
   }
   utl::info FLW 935 "ECO: [llength $held] cells held through repair"
-  if {"design" in $kinds} {
+  if {"design" in $kinds && $slew_aim ne ""} {
+    repair_nets_alone $slew_aim
+  } elseif {"design" in $kinds} {
     repair_design
   }
   if {"setup" in $kinds} {
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::setup_sequence
   }
   if {"hold" in $kinds} {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
@@ -274,6 +360,15 @@ proc is_fill {master} {
   expr {[string match FILLER* $master] || [string match DECAP* $master]}
 }
 
+# A Vt swap keeps the cell's outline and pins, so its wires can stay. The
+# cluster keeps them, since its setup repair swaps some 2,000 cells that way.
+set keep_vt_wires [info exists ::env(ECO_KEEP_VT_WIRES)]
+proc same_footprint {was is} {
+  regsub {_ASAP7_75t_\w+$} $was {} was
+  regsub {_ASAP7_75t_\w+$} $is {} is
+  expr {$was eq $is}
+}
+
 proc changes {reference} {
   set counts {added 0 removed 0 resized 0 resized_moved 0 moved 0 fill 0}
   set nets {}
@@ -295,6 +390,8 @@ proc changes {reference} {
         dict incr counts resized
         if {[lrange $was 0 2] ne $place} {
           dict incr counts resized_moved
+        } elseif {$::keep_vt_wires && [same_footprint [lindex $was 3] $master]} {
+          continue
         }
       } elseif {[lrange $was 0 2] ne $place} {
         dict incr counts moved
@@ -343,16 +440,70 @@ proc refill_and_route {reference stage} {
   }
   global_route -end_incremental
   figure ${stage}_nets_rerouted $count
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_${stage}_drc.rpt \
+  set report $::env(REPORTS_DIR)/eco_${stage}_drc.rpt
+  detailed_route -output_drc $report \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+
+  # The router ends a call once its count stops falling. In the cluster's
+  # crowded spine a further call on the same wires gained nothing, so the
+  # nets at the violations lose their wires too and are routed again.
+  for {set try 1} {$try <= 3 && [route_violations $report]} {incr try} {
+    set nets [violation_nets $report]
+    utl::warn FLW 942 "ECO: [route_violations $report] routing violations left, [llength $nets] nets at them routed again"
+    global_route -start_incremental
+    foreach name $nets {
+      set net [$::block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      dict set ::rerouted $name 1
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $report \
+      -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  }
+  if {[route_violations $report]} {
+    write_db $::env(RESULTS_DIR)/eco_failed.odb
+    utl::error FLW 943 "ECO: [route_violations $report] routing violations left after the $stage route"
+  }
   global_connect
+}
+
+proc route_violations {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set handle [open $report]
+  set count [llength [regexp -all -inline {violation type:} [read $handle]]]
+  close $handle
+  return $count
+}
+
+proc violation_nets {report} {
+  set nets {}
+  set handle [open $report]
+  foreach {_ name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+    dict set nets $name 1
+  }
+  close $handle
+  return [dict keys $nets]
 }
 
 # first round: repair on the global routes of the changed nets and the
 # routes of the rest
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair {design setup hold}
+set slew_aim [expr {[info exists ::env(ECO_SLEW_AIM_PS)] ? $::env(ECO_SLEW_AIM_PS) : ""}]
+
+# Hold repair pads endpoints that meet hold narrowly. In the cluster those are
+# the register files' write data, whose setup then fell by 60 ps once routed,
+# so there hold is repaired in the first round only where it misses.
+set kinds [expr {[info exists ::env(ECO_FIRST_KINDS)] ? $::env(ECO_FIRST_KINDS) : {design setup hold}}]
+if {[info exists ::env(ECO_HOLD_IF_MISSED)] && [worst_slack -min -corner fast] >= $::env(HOLD_SLACK_MARGIN)} {
+  set kinds [lsearch -all -inline -not -exact $kinds hold]
+}
+repair $kinds $slew_aim
 legalize $start
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -360,24 +511,52 @@ figure global_route_setup_slow_ps [format %.1f [worst_slack -max -corner slow]]
 figure global_route_hold_fast_ps [format %.1f [worst_slack -min -corner fast]]
 refill_and_route $start route
 extract_and_time route
+if {[info exists ::env(ECO_ROUNDS)]} {
+  write_db $out/eco_route.odb
+}
 
-# A second round repairs on the extracted wires what the global routes
-# misjudged, and routes what it changed.
-set kinds {}
-if {[worst_slack -max -corner slow] < $::env(SETUP_SLACK_MARGIN)} {
-  lappend kinds setup
-}
-if {[worst_slack -min -corner fast] < $::env(HOLD_SLACK_MARGIN)} {
-  lappend kinds hold
-}
-if {[llength $kinds]} {
+# Further rounds repair on the extracted wires what the global routes
+# misjudged, and route what they changed: one for the engine, and up to
+# ECO_ROUNDS where set.
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
+for {set round 1} {$round <= $rounds} {incr round} {
+  set kinds {}
+  if {[worst_slack -max -corner slow] < $::env(SETUP_SLACK_MARGIN)} {
+    lappend kinds setup
+  }
+  if {[worst_slack -min -corner fast] < $::env(HOLD_SLACK_MARGIN)} {
+    lappend kinds hold
+  }
+  set slew_aim ""
+  if {[info exists ::env(ECO_ROUTED_SLEW_AIM_PS)]} {
+    set slew_aim $::env(ECO_ROUTED_SLEW_AIM_PS)
+    if {[dict size [nets_over $slew_aim]]} {
+      lappend kinds design
+    }
+  }
+  if {![llength $kinds]} {
+    break
+  }
+  set stage [expr {$round == 1 ? "repair" : "repair$round"}]
+  set before [worst_slack -max -corner slow]
   set routed [snapshot]
   remove_fillers
   global_route -start_incremental
-  repair $kinds
+  repair $kinds $slew_aim
   legalize $routed
   global_route -end_incremental
-  refill_and_route $routed repair
+  refill_and_route $routed $stage
+  if {$round == $rounds} {
+    break
+  }
+
+  # A round that leaves setup worse, with slew buffers on long new routes,
+  # is the last: the next one made it worse still in a trial.
+  extract_and_time $stage
+  if {[worst_slack -max -corner slow] < $before} {
+    utl::warn FLW 944 "ECO: setup fell in round $round, no further round"
+    break
+  }
 }
 extract_and_time final
 
