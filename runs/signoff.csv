@@ -35,3 +35,21 @@ prs_engine,setup_slack_ns,0.074828
 prs_engine,synth_cells,17717
 prs_engine,timed_endpoints,30232
 prs_engine,wire_length_um,319053
+prs_engine_eco,bench_cycles,5677
+prs_engine_eco,bench_idle_from_ns,3028
+prs_engine_eco,bench_idle_to_ns,5857
+prs_engine_eco,bench_mpps,606
+prs_engine_eco,bench_workload_from_ns,3229.8
+prs_engine_eco,bench_workload_to_ns,5210.1
+prs_engine_eco,cell_area_um2,4161.55
+prs_engine_eco,core_area_um2,29235.6
+prs_engine_eco,die_area_um2,30085.7
+prs_engine_eco,excepted_endpoints,0
+prs_engine_eco,exceptions,2
+prs_engine_eco,hold_slack_ns,0.010305
+prs_engine_eco,period_ns,0.943
+prs_engine_eco,power_mw,86.7827
+prs_engine_eco,setup_slack_ns,0.059299
+prs_engine_eco,synth_cells,17717
+prs_engine_eco,timed_endpoints,30232
+prs_engine_eco,wire_length_um,338704
