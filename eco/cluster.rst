@@ -1,0 +1,89 @@
+Kit update ECO of the cluster
+=============================
+
+The cluster takes the kit update the way the engine does (``README.rst``),
+on a copy of its frozen routed database, route 8 of commit 2c4cc00. The four
+engines become the ECO'd engine: its abstract is the base's, so the macros keep
+their sites, and the ECO reads the engine ECO's Liberty views and GDS from
+``build/eco_engine`` as they stand. The cluster's RTL, flow and synthesized
+netlist stay as they are, and ``make cluster-gds`` still rebuilds the base.
+
+Running it
+----------
+
+=========================  ====================================================
+Target                     What it does
+=========================  ====================================================
+``eco-cluster-kit``        writes and checks the kit update in
+                           ``build/eco_cluster/kit``
+``eco-cluster``            copies the frozen database, DEF and synthesized
+                           netlist into ``build/eco_cluster/start`` once, and
+                           writes the ECO'd database, DEF, netlist, SDC and
+                           GDS into ``build/eco_cluster/results``
+``eco-cluster-signoff``    the whole sign-off run with
+                           ``signoff/prs_cluster_eco.toml``
+=========================  ====================================================
+
+Run them with ``THREADS=4 ECO_THREADS=4``. The ECO takes about 25 minutes on
+four threads, most of it in detailed routing. The engine's views are no make
+prerequisites of these targets, so nothing of the engine is rebuilt from here:
+``make eco-views`` comes first.
+
+What differs from the engine
+----------------------------
+
+``kit_eco.tcl`` runs with the cluster's backend settings, and
+``cluster_layer_rc.tcl`` adds the cluster's M8 and M9 resistance to the
+updated layer RC. The names that the repair may change (``_*``, ``hold*``,
+``rebuffer*``, ``load_slew*``) hold for the cluster as well. Its registers,
+clock gates, clock and macro clock buffers (``clkbuf*``, ``clone*``,
+``clock_*``), the ``aclk`` delay chain, the split ``scan_en`` buffers, port
+buffers, the base's ``max_cap*`` buffers, the register files' tie cells and
+the taps are held.
+
+The spine is far more crowded than the engine, and the engine's sequence
+did not serve there. The cluster sets these switches of ``kit_eco.tcl``:
+
+============================  =========  ==========================================
+Setting                       Value      Why
+============================  =========  ==========================================
+``HOLD_SLACK_MARGIN``         5 ps       the base's own repair on the routes keeps
+                                         5 ps, and the base ends at +9 ps
+``ECO_FIRST_KINDS``           setup,     slew buffers on the global routes'
+                              hold       estimates came out on long slow routes
+``ECO_HOLD_IF_MISSED``        set        hold padding in the first round took
+                                         60 ps of setup from the write data
+``ECO_SLEW_AIM_PS``           240        320 ps less the base's 25% on global
+                                         routes
+``ECO_ROUTED_SLEW_AIM_PS``    272        320 ps less the base's 15% on extracted
+                                         routes
+``ECO_ROUNDS``                3          rounds on the extracted wires, ending
+                                         early when setup falls
+``ECO_KEEP_VT_WIRES``         set        about 2,000 Vt swaps keep their wires
+``ECO_LOCK_HELD_ONLY``        set        unchanged logic may shift to make room
+============================  =========  ==========================================
+
+Setup repair keeps the base's ``SETUP_MOVE_SEQUENCE`` (sizing and swaps,
+no buffers). Slew and load are repaired only on the nets over the aim or
+over their load limit, with every other net held. On all nets the repair
+also buffers every net that runs into or over an engine, which put 43,000
+buffers into the spine in a first try and overflowed the global routes.
+
+When a detailed route ends with violations, the nets named at them lose
+their wires and are routed again, three times at most, and the ECO stops
+if any are left. In the reorder buffer's pin channels a plain second call
+on the same wires left some 2,000 violations.
+
+The engine's targets read none of these switches, and its ECO rebuilds to
+the same DEF, byte for byte.
+
+Sign-off
+--------
+
+``signoff/prs_cluster_eco.toml`` takes the cluster's limits and bump feed
+points, the updated extraction rules at every corner, the xp-free cell LEFs
+and the ECO'd engine as the ``prs_engine`` macro. Its ``levels`` check finds
+the engine ECO's own run through the macro's ``report``. The ``[frozen]``
+table keeps ports, pins and their order, the outline, the clock trees and the
+placement of every start cell outside the repairable names, against the start
+DEF read as a database by ``start_db.tcl``.
