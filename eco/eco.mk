@@ -7,6 +7,7 @@
 #   make eco-signoff              its whole sign-off run, one at a time
 #   make eco-cluster              the ECO'd cluster, on the ECO'd engine's views and GDS
 #   make eco-cluster-signoff      its whole sign-off run, one at a time
+#   make eco-cluster-checks-fail  the cluster ECO on a remap table that keeps an xp cell
 
 .PHONY: eco-kit eco-checks-fail eco-engine eco-signoff
 
@@ -210,3 +211,17 @@ eco-cluster: $(ECO_CLUSTER_RESULTS)/6_final.gds $(ECO_CLUSTER_START)/6_final_ope
 ECO_CLUSTER_SIGNOFF ?= build/signoff/prs_cluster_eco
 eco-cluster-signoff: $(ECO_CLUSTER_RESULTS)/6_final.gds $(ECO_CLUSTER_START)/6_final_open.odb
 	signoff run signoff/prs_cluster_eco.toml --out $(ECO_CLUSTER_SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS)
+
+# On the cluster too, the ECO must stop when the remap table keeps an xp cell.
+ECO_CLUSTER_BAD := $(ECO_CLUSTER_BUILD)/bad
+.PHONY: eco-cluster-checks-fail
+eco-cluster-checks-fail: $(ECO_CLUSTER_KIT)/check.log $(ECO_CLUSTER_START)/6_final.odb
+	$(eco_engine_check)
+	@mkdir -p $(ECO_CLUSTER_BAD)
+	cat eco/remap.txt tests/cases/remap_keeps_xp.txt > $(ECO_CLUSTER_BAD)/remap.txt
+	@if $(eco_cluster_orfs) RESULTS_DIR=$(CURDIR)/$(ECO_CLUSTER_BAD)/results \
+	  LOG_DIR=$(CURDIR)/$(ECO_CLUSTER_BAD)/logs REPORTS_DIR=$(CURDIR)/$(ECO_CLUSTER_BAD)/reports \
+	  ECO_REMAP=$(CURDIR)/$(ECO_CLUSTER_BAD)/remap.txt \
+	  run RUN_SCRIPT=$(CURDIR)/eco/kit_eco.tcl RUN_LOG_NAME_STEM=eco > /dev/null 2>&1; then \
+	  echo "the cluster's ECO passed with xp cells left"; exit 1; fi
+	@grep -h "FLW-0937" $(ECO_CLUSTER_BAD)/logs/eco.log
