@@ -218,7 +218,8 @@ netlist as routed held 5,122 xp cells of 37,021. It needs:
   LEFs under ``[platform]``, and a ``[frozen]`` table on the cluster's start
   turned into a database by ``start_db.tcl`` (with the cluster's macro LEFs).
 * Flat timing across the levels again, with the ECO'd engine's netlist and
-  parasitics. The base already misses hold across the boundary, and the later
-  clock-to-output of the engine shifts those paths.
+  parasitics. The base meets hold across the boundary with 8.9 ps at the fast
+  corner (``runs/checks-flat-timing.rst``), and the later clock-to-output of
+  the engine shifts those paths.
 * The engine's own whole run passing in full, ``record`` included, since the
   cluster's ``levels`` check asks for it on this GDS.

@@ -44,4 +44,7 @@ cluster, route 8        sign-off          +9.2        0.0        +9.6       2   
 engine, kit update ECO  sign-off          +59.3       0.0        +10.3      18        0     4162            engine-eco-1.rst
 engine ECO, no repair   routed            +36.5       0.0        +10.7      26        0     4154            engine-eco-1.rst
 engine ECO, one round   routed            +15.2       0.0        +10.5      14        0     not kept        engine-eco-1.rst
+cluster, ECO            sign-off          -23.4       -47.1      +8.5       --        --    --              cluster-eco-1.rst
+cluster ECO, try 4      routed            -88.3       -214.2     +6.6       --        0     --              cluster-eco-1.rst
+cluster ECO, try 6      routed            -20.1       -31.5      +9.2       --        0     --              cluster-eco-1.rst
 ======================  ================  ==========  =========  =========  ========  ====  ==============  ==========================
