@@ -177,7 +177,15 @@ Open
   endpoints) and the slew limit on three pins. It is not signed off. Setup
   repair that may buffer those few paths, or a budget for ``phv_ready``
   that leaves the 12 ps the base had, were not tried.
-* The whole run's DRC, ``levels`` on this GDS, and its verdict were not seen.
+* The whole run ended after this record was first written: DRC (354
+  windows, 76 minutes on four jobs) and ``levels`` passed, and the verdict
+  lists the two misses and the missing ``record`` row, which was not written
+  because the run does not pass::
+
+      SIGNOFF FAIL prs_cluster_eco (not signed off): 28 passed; failed: slack, electrical, record; not applicable: antenna, rebuilt, faults
+
+  It ran before the two misses stood in ``signoff/pending``, so it reads
+  FAIL where a run now would read OPEN with ``record`` still failing.
 * Flat timing passes on paths between registers, but hold at the input ports
   reads -2.5 ps at FF counted from the flat mean.
 * Paths into the register files are timed on their typical-only view, so
