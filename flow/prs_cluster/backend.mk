@@ -6,6 +6,16 @@ include $(PROJECT_ROOT)/tools/repair.mk
 
 export PRS_SDC_FILE = $(PROJECT_ROOT)/constraints/prs_cluster.sdc
 
+# Room for the kit update ECO: the legalizations of the clock tree and global
+# route stages keep one site free on each side of a cell, and the repair on
+# the detailed routes and the ECO legalize without it, so that their new cells
+# and the ECO's wider x1 cells take these gaps where they stand. Without them,
+# the channel between the middle columns of the reorder buffer, 63% filled
+# with the repeaters of the nets that cross the spine, pushed the grown cells
+# up to 36 um away and left the ECO unroutable (run record Cluster ECO 2). With
+# the padding in the repair on the routes too, its new cells went as far.
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+
 # clock tree
 export PRE_CTS_TCL = $(CLUSTER_FLOW)/before_clock_tree.tcl
 export POST_CTS_TCL = $(CLUSTER_FLOW)/after_clock_tree.tcl
