@@ -9,6 +9,7 @@
 #   make eco-cluster-views        its views, as the engine's
 #   make eco-cluster-signoff      its whole sign-off run, one at a time
 #   make eco-cluster-checks-fail  the cluster ECO on a remap table that keeps an xp cell
+#   make eco-cluster-room         the base cluster's room beside its xp cells
 
 .PHONY: eco-kit eco-checks-fail eco-engine eco-signoff
 
@@ -214,6 +215,16 @@ eco-cluster-checks-fail: $(ECO_CLUSTER_KIT)/check.log $(ECO_CLUSTER_START)/6_fin
 	  run RUN_SCRIPT=$(CURDIR)/eco/kit_eco.tcl RUN_LOG_NAME_STEM=eco > /dev/null 2>&1; then \
 	  echo "the cluster's ECO passed with xp cells left"; exit 1; fi
 	@grep -h "FLW-0937" $(ECO_CLUSTER_BAD)/logs/eco.log
+
+# Room for the kit update in the cluster's base: the xp cells whose
+# replacements fit in the free sites beside them, and the cell area in each
+# channel between columns of register files.
+.PHONY: eco-cluster-room
+eco-cluster-room: $(CLUSTER_RESULTS)/6_final.odb
+	@mkdir -p $(CLUSTER_BUILD)/reports
+	ROOM_DATABASE=$< ROOM_REMAP=eco/remap.txt $(LAYOUT_RUN) scripts/eco_room.tcl \
+	  > $(CLUSTER_BUILD)/reports/eco_room.log 2>&1 || { tail -5 $(CLUSTER_BUILD)/reports/eco_room.log; exit 1; }
+	@grep -E "^(xp cells|channel)" $(CLUSTER_BUILD)/reports/eco_room.log
 
 # clock arrival of the ECO'd cluster at each corner, for the integration notes
 .PHONY: eco-cluster-clock-arrivals
