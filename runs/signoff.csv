@@ -5,19 +5,19 @@ prs_cluster,bench_idle_to_ns,5857
 prs_cluster,bench_mpps,606
 prs_cluster,bench_workload_from_ns,3229.8
 prs_cluster,bench_workload_to_ns,5210.1
-prs_cluster,cell_area_um2,4795.76
+prs_cluster,cell_area_um2,4696.79
 prs_cluster,core_area_um2,173969
 prs_cluster,die_area_um2,175882
 prs_cluster,die_aspect,1.97521
 prs_cluster,excepted_endpoints,0
 prs_cluster,exceptions,2
-prs_cluster,hold_slack_ns,0.004842
+prs_cluster,hold_slack_ns,0.005347
 prs_cluster,period_ns,0.943
-prs_cluster,power_mw,539.562
-prs_cluster,setup_slack_ns,0.059276
+prs_cluster,power_mw,539.264
+prs_cluster,setup_slack_ns,0.057525
 prs_cluster,synth_cells,13511
 prs_cluster,timed_endpoints,31718
-prs_cluster,wire_length_um,1.35229e+06
+prs_cluster,wire_length_um,1.36509e+06
 prs_engine,bench_cycles,5677
 prs_engine,bench_idle_from_ns,3028
 prs_engine,bench_idle_to_ns,5857
