@@ -313,8 +313,8 @@ placed count (scan flops and repair buffers in, taps and fill out) is nearer
 
 The specification's 108,000 cells count 24,000 an engine and 12,000 in the
 cluster's own logic. The routed layouts of the re-frozen base hold 24,012
-cells an engine and 33,116 in the cluster, 129,164 in all, taps not counted
-(``make cell-breakdown``, cluster route 9):
+cells an engine and 34,927 in the cluster, 130,975 in all, taps not counted
+(``make cell-breakdown``, cluster route 11 in the record Cluster route 4):
 
 .. list-table:: Placed cells by what they serve (taps and fill left out)
    :header-rows: 1
@@ -334,16 +334,16 @@ cells an engine and 33,116 in the cluster, 129,164 in all, taps not counted
      - 550
    * - Hold padding
      - 2,469
-     - 6,185
+     - 7,640
    * - Port buffers
      - 1,731
      - 1,755
    * - Slew and timing buffers
      - 1,839
-     - 11,265
+     - 11,621
    * - In all
      - 24,012
-     - 33,116
+     - 34,927
 
 The engine meets its estimate. The cluster's logic and registers (13,361) are
 near the 12,000 estimated, the output stage's second entry being most of the
@@ -351,8 +351,11 @@ difference. The rest of the cluster is buffering that the estimate left out:
 the slew and timing buffers on the output stage's pointer copies and on the
 nets that run east over the reorder files to the PHV ports, and the hold
 padding of the register files' write data, whose 50 ps of hold the ``hdr_``
-inputs and the engines' outputs do not cover. The size estimate is therefore
-24,000 an engine and 33,000 for the cluster, about 129,000 in all.
+inputs and the engines' outputs do not cover. Route 11 keeps one free site
+beside every cell of the cluster through the clock tree and global route
+stages, as room for the kit update ECO (below), and that spread costs some
+1,450 hold buffers against route 9. The size estimate is therefore 24,000 an
+engine and 35,000 for the cluster, about 131,000 in all.
 
 Memories
 --------
@@ -1173,6 +1176,16 @@ The ECO runs on the frozen routed databases and keeps outlines, macros and pins.
   one-site gap, so a miss cannot pass unseen.
 * The engine's 48% of free area absorbs the wider x1 cells. The ECO reports
   its area and slack cost at both levels.
+* Free area is not enough where the cells stand packed. In the cluster, the
+  repeaters of the nets that cross the spine at the height of the register
+  files land in the channels between the file columns, and the middle channel
+  was 64% filled on route 9. There two in three xp cells had no free site
+  beside them, the ECO's legalization moved cells up to 36 um, and the ECO
+  did not route (records Cluster ECO 2 and Cluster route 4). The cluster's
+  clock tree and global route stages therefore keep one free site on each
+  side of every cell, and the repair on the routes and the ECO legalize
+  without that padding: on route 11, 4,067 of the 4,943 xp cells can take
+  their x1 replacement where they stand (``make eco-cluster-room``).
 
 Verification
 ------------
