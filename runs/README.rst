@@ -60,4 +60,7 @@ cluster ECO 2, try 4    detailed route   --         --        --         --     
 cluster ECO 2, try 5    detailed route   --         --        --         --        2206   --             cluster-eco-2.rst
 engine, re-frozen base  sign-off         +74.8      0.0       +8.9       0         0      3639           base-2.rst
 engine ECO, rerun       sign-off         +59.3      0.0       +10.3      --        0      4162           base-2.rst
+cluster, padded repair  detailed route   +10.7      0.0       +5.4       --        0      not kept       cluster-route-4.rst
+cluster, route 11       routed, GDS      +44.7      0.0       +5.4       --        0      4697           cluster-route-4.rst
+cluster, route 11       sign-off         +57.5      0.0       +5.3       --        0      4697           cluster-route-4.rst
 ======================  ===============  =========  ========  =========  ========  =====  =============  =====================

@@ -43,8 +43,8 @@ The repair on the detailed routes and the ECO legalize without the padding,
 so that their new cells and the ECO's wider cells take those gaps where they
 stand. A first try kept the padding in the repair on the routes as well:
 there the repair's new cells were moved up to 33 um (102 cells over 12 rows),
-and the flow's setup fell to +4.5 ps in its second round, so that try was
-dropped.
+and the flow's setup, read at the start of each round of that repair, fell
+from +48.7 ps to +4.5 ps and +10.7 ps, so that try was dropped.
 
 Route 11
 --------
