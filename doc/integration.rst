@@ -11,21 +11,26 @@ M8 and M9, and its abstract blocks M1 to M9 over the whole outline, so the
 chip routes nothing across it.
 
 Every measured figure below names the run record that it comes from, by the
-record's title. The cluster's figures are those of route 9, the base that was
-built after the change at the PHV output stage and to the clock plan for hold
-(Cluster route 3) and signed off again with the engine (Base 2). The kit
-update ECO of route 9 does not route (Cluster ECO 2), so the ECO'd cluster
-has no layout and no figures beyond those taken at the start of the ECO.
+record's title. The cluster's figures are those of route 11, the base of
+Cluster route 4. Route 11 has the RTL, floorplan, pins and scan chains of
+route 9 (Cluster route 3), but from the clock tree on its legalizations keep
+one free site beside every cell, so that the wider x1 cells of the kit update
+ECO can grow in place. It passed sign-off with 29 checks (Cluster route 4)
+and a release run with 30. A figure from a run that was not repeated on
+route 11 is route 9's and says so. The kit update ECO of route 9 does not
+route (Cluster ECO 2), so the ECO'd cluster has no layout and no figures
+beyond those taken at the start of the ECO.
 Figures marked (est.) rest on the macros, which have a typical view only.
 
 Pins
 ----
 
-The pin places come from the routed DEF of route 9 (Cluster route 3). They
-are those of route 8 except ``phv_ready``, which now enters at the east edge
-between the two groups of PHV ports. The kit update ECO keeps every port, pin
-and pin order, as it did on route 8 (Cluster ECO 1). Positions are pin
-centres, from the die's lower left corner.
+The pin places come from the routed DEF of route 11 (Cluster route 4) and are
+the same as on route 9. Route 9 kept route 8's pins except ``phv_ready``,
+which it moved to the east edge between the two groups of PHV ports (Cluster
+route 3). The kit update ECO keeps every port, pin and pin order, as it did
+on route 8 (Cluster ECO 1). Positions are pin centres, from the die's lower
+left corner.
 
 =======  ===========================================  =====  ====================  ===================================
 Edge     Ports                                        Pins   Layers                Place (um)
@@ -132,8 +137,9 @@ In the ``shift`` mode the scan ports get 3,000 ps outside at the tester's
 ``aclk`` pins are driven by a BUFx2 as well.
 
 The registers of each interface sit on one branch of the tree, so the budget
-loses only their spread around the mean. On route 9 sign-off measured
-23.7 ps of port skew at the slow corner and 33.9 ps of clock skew (Base 2).
+loses only their spread around the mean. On route 11 sign-off measured
+23.8 ps of port skew at the slow corner and 35.8 ps of clock skew (Cluster
+route 4).
 
 Clocks
 ------
@@ -165,19 +171,22 @@ brings the file nearest an aim ahead of the spine's mean at the fast corner
 (40 ps for the FIFO files, 30 ps for the reorder files), no more than 80 ps
 ahead at the slow corner. Within that limit no tree net brings a reorder file
 ahead, so the reorder files stay on the leaves of the register tree. Timing
-repair pads only the ends that miss hold. Route 9 holds 6,185 hold buffers,
-where route 8 held 12,139 (Cluster route 3).
+repair pads only the ends that miss hold. Route 11 holds 7,640 hold buffers
+(Cluster route 4), where route 9 held 6,185 and route 8 12,139 (Cluster
+route 3). Route 11's clock tree and global route legalizations keep a free
+site on each side of every cell for the kit update ECO, and that padding
+costs 1,455 of its hold buffers.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The table gives the clock arrival at each group of pins of route 9 (Cluster
-route 3, route 9, ``make cluster-clock-arrivals`` on the parasitics of
-Base 2). These are the base's figures. The ECO'd cluster has no layout, so it
+The table gives the clock arrival at each group of pins of route 11 (Cluster
+route 4, ``make cluster-clock-arrivals`` on the parasitics of its sign-off
+run). These are the base's figures. The ECO'd cluster has no layout, so it
 has none of its own. Each cell holds the mean and, in brackets, the earliest
 and the latest pin.
 
-.. list-table:: Clock arrival from the pins on route 9 (ps)
+.. list-table:: Clock arrival from the pins on route 11 (ps)
    :header-rows: 1
    :widths: 34 8 20 19 19
 
@@ -188,58 +197,58 @@ and the latest pin.
      - FF
    * - ``clk``, spine registers
      - 4,841
-     - 492.2 (480.6 to 515.8)
-     - 372.1 (365.4 to 389.0)
-     - 303.8 (296.3 to 316.3)
+     - 491.0 (477.4 to 514.8)
+     - 370.5 (362.1 to 386.2)
+     - 302.1 (292.9 to 314.0)
    * - ``clk``, ``hdr_`` port registers
      - 547
-     - 485.2 (423.0 to 515.8)
-     - 366.2 (319.5 to 389.0)
-     - 297.8 (260.2 to 316.3)
+     - 482.9 (420.7 to 514.8)
+     - 363.8 (317.2 to 386.2)
+     - 295.4 (258.1 to 314.0)
    * - ``clk``, ``phv_ready`` registers
      - 28
-     - 496.0 (487.2 to 502.8)
-     - 376.2 (368.7 to 382.3)
-     - 307.3 (300.8 to 312.9)
+     - 493.2 (485.7 to 497.8)
+     - 373.4 (367.0 to 377.5)
+     - 304.5 (299.0 to 308.3)
    * - ``clk``, ``phv_`` output registers
      - 2,091
-     - 492.1 (486.2 to 502.8)
-     - 371.0 (366.0 to 382.3)
-     - 302.4 (296.3 to 312.9)
+     - 490.6 (485.6 to 499.3)
+     - 369.1 (364.4 to 377.5)
+     - 300.6 (295.1 to 308.3)
    * - ``clk``, register files
      - 48
-     - 485.0 (423.0 to 509.6)
-     - 366.6 (319.5 to 384.6)
-     - 298.8 (260.2 to 313.1)
+     - 484.6 (420.7 to 505.9)
+     - 365.7 (317.2 to 381.5)
+     - 297.7 (258.1 to 310.4)
    * - ``clk``, the four engine clock pins
      - 4
-     - 199.3 (179.7 to 220.0)
-     - 156.8 (140.0 to 174.5)
-     - 132.5 (117.6 to 148.2)
+     - 199.0 (180.7 to 218.0)
+     - 156.1 (140.6 to 172.3)
+     - 131.8 (118.1 to 146.0)
    * - ``aclk``, its registers
      - 187
-     - 530.2 (524.3 to 539.2)
-     - 387.6 (383.4 to 394.2)
-     - 304.3 (300.5 to 309.5)
+     - 536.7 (530.8 to 545.1)
+     - 391.9 (387.9 to 398.1)
+     - 307.2 (303.5 to 312.0)
    * - ``aclk``, ``s_axi_`` port registers
      - 203
-     - 526.6 (476.9 to 539.2)
-     - 385.1 (350.0 to 394.2)
-     - 302.4 (275.3 to 309.5)
+     - 533.0 (483.3 to 545.1)
+     - 389.4 (354.2 to 398.1)
+     - 305.3 (278.1 to 312.0)
 
 The earliest pins of the ``hdr_`` and register file rows are the FIFO files'
 write clocks, which come ahead of the spine for hold. The engine row ends at
 the engines' clock pins, and each engine's own tree adds a mean of 244.4,
 175.8 and 137.8 ps to its port registers at SS, TT and FF (Base 2). The
-``aclk`` registers arrive with the spine's at the fast corner and 38 ps after
-them at the slow one. Clock slew at the registers is 51.5 ps at the typical
-corner, against a limit of 60 ps (Base 2).
+``aclk`` registers arrive 5 ps after the spine's at the fast corner and 46 ps
+after them at the slow one. Clock slew at the registers is 49.7 ps at the
+typical corner, against a limit of 60 ps (Cluster route 4).
 
 The script reads each pin's late arrival. Sign-off's own means over the
-port registers read 6 to 7% lower at every corner: 458.9, 347.5 and 284.2 ps
-for ``clk`` and 494.5, 362.5 and 285.3 ps for ``aclk`` at SS, TT and FF
-(Base 2). The hand-off Liberty views carry the tree's delay on ``clk`` and
-``aclk`` as their minimum and maximum clock tree paths.
+port registers read about 6% lower at every corner: 458.0, 346.1 and 282.8 ps
+for ``clk`` and 500.6, 366.5 and 288.0 ps for ``aclk`` at SS, TT and FF
+(Cluster route 4). The hand-off Liberty views carry the tree's delay on
+``clk`` and ``aclk`` as their minimum and maximum clock tree paths.
 
 The port budgets count from the mean arrival at the port registers, both for
 the outside maximum and for the 0 ps minimum. The chip's tree must therefore
@@ -254,10 +263,11 @@ Crossing margins
 
 Flat timing across both levels reports the least slack of the paths captured
 in each clock group, which includes the crossings between ``clk`` and
-``aclk`` but does not single them out.
+``aclk`` but does not single them out. It was not run again on route 11, so
+the base's figures below were measured on route 9 (Base 2).
 
 ==================================  ===========  ===================  ==========
-Figure, ``func`` mode               Base         ECO                  Run record
+Figure, ``func`` mode               Route 9      ECO                  Run record
 ==================================  ===========  ===================  ==========
 Hold, ``clk`` group, fast corner    +4.4 ps      not run (no layout)  Base 2
 Hold, ``aclk`` group, fast corner   +9.4 ps      not run (no layout)  Base 2
@@ -345,15 +355,17 @@ The static drop on each rail is held within 3% of the supply, split between
 the levels. An engine cell sees the cluster grid's drop over the engine plus
 the engine's own.
 
-=========  ============  =========================================  ===================  ======================
+=========  ============  =========================================  ===================  ===============================
 Level      Share         Base                                       ECO                  Run record
-=========  ============  =========================================  ===================  ======================
-Cluster    2.4%          ``VDD`` 2.23%, ``VSS`` 2.15% (est.)        no routed layout     Base 2, Cluster ECO 2
+=========  ============  =========================================  ===================  ===============================
+Cluster    2.4%          ``VDD`` 2.23% (est.)                       no routed layout     Cluster route 4, Cluster ECO 2
 Engine     0.6%          0.43% (est.)                               0.44% (est.)         Base 2
-=========  ============  =========================================  ===================  ======================
+=========  ============  =========================================  ===================  ===============================
 
-On route 9 the worst ``VDD`` drop, 15.6 mV, lies over engine SE, and the
-worst ``VSS`` drop, 15.0 mV, at a FIFO register file (Base 2).
+On route 11 the worst ``VDD`` drop is 15.6 mV (Cluster route 4). Its place
+and the ``VSS`` drop were read on route 9 only, where the worst ``VDD`` drop
+lay over engine SE and the worst ``VSS`` drop was 15.0 mV (2.15%, est.) at a
+FIFO register file (Base 2).
 
 Power at the workload and at idle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -362,7 +374,8 @@ The workload is the seven-state sustained workload of the testbench at
 606.0 Mpps. Sign-off counts each engine at the power of its own run and each
 register file with the 2.0 mW that the specification adds to it. The idle
 figures are standard cells alone, from the final netlists at the typical
-corner with the slow corner's parasitics.
+corner with the slow corner's parasitics. The idle check was not run again
+on route 11, so its figures were measured on route 9 (Base 2).
 
 .. list-table:: Power
    :header-rows: 1
@@ -373,35 +386,35 @@ corner with the slow corner's parasitics.
      - ECO
      - Run record
    * - Cluster at the workload, macros and engines in
-     - 539.56 mW (est.)
+     - 539.26 mW (est.)
      - no routed layout
-     - Base 2, Cluster ECO 2
+     - Cluster route 4, Cluster ECO 2
    * - Leakage in that figure
-     - 3.35 mW
+     - 3.26 mW
      - no routed layout
-     - Base 2, Cluster ECO 2
+     - Cluster route 4, Cluster ECO 2
    * - One engine at the workload
      - 85.66 mW (est.)
      - 86.78 mW (est.)
      - Base 2, Engine ECO 1
    * - Standard cells at the workload, four engines and spine
-     - 42.640 and 15.000 mW
+     - 42.640 and 15.000 mW on route 9
      - not run
      - Base 2
    * - Standard cells at idle, four engines and spine
-     - 0.308 and 2.828 mW
+     - 0.308 and 2.828 mW on route 9
      - not run
      - Base 2
    * - Idle share, whole design (limit 15%)
-     - 5.4%
+     - 5.4% on route 9
      - not run
      - Base 2
    * - Idle share, the engines
-     - 0.7%
+     - 0.7% on route 9
      - not run
      - Base 2
    * - Idle share, spine alone
-     - 18.9%
+     - 18.9% on route 9
      - not run
      - Base 2
    * - Macros at idle
@@ -471,9 +484,10 @@ odd length shows its bit inverted at ``scan_out``.
      - chain file of route 9, Base 2
 
 Each engine holds 6,044 scan flops and the spine's eight chains 5,004 on
-route 9. The longest chain is 756 flops, so a load takes 756 shift
-cycles, 7.56 us at 10 ns. The flow writes each chain's length, order and
-parity into its chain file for the tester.
+route 9. Route 11 changes the flow only from the clock tree on and keeps the
+same chains (Cluster route 4). The longest chain is 756 flops, so a load
+takes 756 shift cycles, 7.56 us at 10 ns. The flow writes each chain's
+length, order and parity into its chain file for the tester.
 
 In the ``shift`` mode ``scan_en`` is 1, both clocks run in phase at 10 ns,
 and every clock gate is held open through its test enable. In ``func``
@@ -615,39 +629,39 @@ be run.
      - ECO
      - Run record
    * - Placed cells
-     - 33,116
+     - 34,927
      - no routed layout
-     - Base 2
+     - Cluster route 4
    * - Cell area
-     - 4,795.8 um2
+     - 4,696.8 um2
      - no routed layout
-     - Base 2
+     - Cluster route 4
    * - Setup WNS and TNS, SS
-     - +59.3 ps, 0
+     - +57.5 ps, 0
      - no routed layout (+31.7 ps at the start)
-     - Base 2, Cluster ECO 2
+     - Cluster route 4, Cluster ECO 2
    * - Hold WNS and TNS, FF
-     - +4.8 ps, 0
+     - +5.3 ps, 0
      - no routed layout
-     - Base 2
+     - Cluster route 4
    * - Power at the workload
-     - 539.56 mW (est.)
+     - 539.26 mW (est.)
      - no routed layout
-     - Base 2
+     - Cluster route 4
    * - SLVT share of cells (limit 35%)
-     - 25.1%
+     - 18.3%
      - no routed layout
-     - Base 2
+     - Cluster route 4
    * - Pins over the 320 ps slew limit, SS
      - 0
      - no routed layout
-     - Base 2
+     - Cluster route 4
    * - xp cells
-     - 4,933
+     - 4,943
      - 0 placed (all 4,933 replaced)
-     - Cluster ECO 2
+     - Cluster route 4, Cluster ECO 2
    * - Flat timing, ``clk`` setup SS and hold FF
-     - +87.2 ps, +4.4 ps
+     - +87.2 ps, +4.4 ps on route 9
      - not run (no layout)
      - Base 2
 
@@ -682,15 +696,16 @@ Not run and not checked
   counts only the rules that stock blocks do not break. The kit has no
   antenna rules, so antennas are not checked.
 * Counted from the mean clock arrival over the registers of both levels, flat
-  timing reads hold at the input ports as -30.3 ps at the slow corner and
-  -20.3 ps at the fast one, and reports it apart without judging it (Base 2).
-  Each level's own sign-off, which counts from its own registers, passes them.
+  timing on route 9 read hold at the input ports as -30.3 ps at the slow
+  corner and -20.3 ps at the fast one, and reported it apart without judging
+  it (Base 2). Each level's own sign-off, which counts from its own
+  registers, passes them.
 * The hold margin of the ``clk`` and ``aclk`` crossings alone is not
   measured, and the ECO'd cluster has no insertion delay.
-* The cluster's whole sign-off run of route 9 passed 28 checks and failed
-  ``levels``, which read the engine's earlier run. That check passed when run
-  again after the engine's run (Base 2). A whole run with every check passing
-  at once is still to be made.
+* The own checks of the base (scan shift, outputs after reset, idle ratio,
+  flat timing and outline) were run on route 9 (Base 2) and not again on
+  route 11. Route 11 was judged by sign-off, in one whole run that passed
+  29 checks (Cluster route 4) and a release run that passed 30.
 
 Open items
 ~~~~~~~~~~
@@ -704,12 +719,13 @@ These stand in the sign-off pending list.
    * - Item
      - State
    * - ``size_estimate``
-     - 129,164 placed cells in all (4 x 24,012 + 33,116 on route 9) against
+     - 130,975 placed cells in all (4 x 24,012 + 34,927 on route 11) against
        the specification's about 108,000. The engines meet their estimate of
        24,000, and the cluster's logic and registers (13,361 cells) are near
-       its 12,000. The rest is the cluster's slew and timing buffers (11,265)
-       and hold padding (6,185). The plan's estimate is corrected to 24,000
-       an engine and 33,000 for the cluster (Cluster route 3).
+       its 12,000. The rest is the cluster's slew and timing buffers (11,621)
+       and hold padding (7,640, of which some 1,450 come with the free sites
+       kept for the kit update ECO). The plan's estimate is corrected to
+       24,000 an engine and 35,000 for the cluster (Cluster route 4).
    * - ``kit_update_eco``
      - The kit update passes for the engine, with 29 checks, setup +59.3 ps
        at SS and hold +10.3 ps at FF (Base 2). The cluster's ECO on route 9
