@@ -561,9 +561,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 
   # A round that leaves setup worse, with slew buffers on long new routes,
-  # is the last: the next one made it worse still in a trial.
+  # is the last: the next one made it worse still in a trial on the engine.
+  # ECO_ROUND_AFTER_WORSE lets the next round mend such routes.
   extract_and_time $stage
-  if {[worst_slack -max -corner slow] < $before} {
+  if {[worst_slack -max -corner slow] < $before && ![info exists ::env(ECO_ROUND_AFTER_WORSE)]} {
     utl::warn FLW 944 "ECO: setup fell in round $round, no further round"
     break
   }
