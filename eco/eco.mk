@@ -144,19 +144,17 @@ $(ECO_CLUSTER_START)/6_final_open.odb: $(ECO_CLUSTER_START)/6_final.def eco/star
 # The stock make flow runs the ECO with the cluster's settings, the kit
 # update, and the ECO'd engine. Hold is repaired with the 5 ps that the
 # cluster's own repair on the routes keeps, since the base ends at +9 ps.
-# Slew and load are repaired on the nets over the base flow's aims alone:
-# 320 ps less 25% on the global routes and less 15% on the extracted ones.
+# Slew and load are repaired on the nets over an aim alone: 320 ps less the
+# base flow's 25% on the global routes, and 5% less on the extracted ones.
 # Hold is repaired in the first round only where it misses, and up to three
 # rounds on the extracted wires follow. Slew is repaired in those rounds
 # alone, since buffers that the first round put in on the global routes'
-# estimates came out on long slow routes. On route 11 the first of them met
-# the setup and hold margins and routed clean but left 11 pins over the
-# 320 ps limit. A second round on the 19 nets over 272 ps left 958 router
-# violations at the pins of a reorder file column, so the later rounds take
-# only the nets over 304 ps, 5% under the limit. Such a second round routed
-# clean, but one of its new buffers came out on a long route, at -33.7 ps
-# and over the slew limit, so a round that leaves setup worse is followed by
-# another here, which buffers that route (record Cluster ECO 3).
+# estimates came out on long slow routes. With the base flow's 15% on the
+# extracted routes, the first of them took 102 nets on route 11, and a new
+# buffer west of a reorder file column came out on a route round the column,
+# 210 um long for 33 um of distance, and two later rounds left slew misses (record
+# Cluster ECO 3). With 5% it takes 226 nets. A round that leaves setup worse
+# is followed by another here, which buffers such a route again.
 # Cells that only change Vt keep their wires, and the unchanged logic may move
 # a little when the swapped cells are legalized. ECO_CLUSTER_ARGS=ECO_FULL_ROUTE=1
 # routes every net again from a full global route, as tries 2 and 3 of the
@@ -172,7 +170,7 @@ eco_cluster_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   RESULTS_DIR=$(CURDIR)/$(ECO_CLUSTER_RESULTS) LOG_DIR=$(CURDIR)/$(ECO_CLUSTER_BUILD)/logs \
   REPORTS_DIR=$(CURDIR)/$(ECO_CLUSTER_BUILD)/reports OBJECTS_DIR=$(CURDIR)/$(ECO_CLUSTER_BUILD)/objects \
   DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(ECO_CLUSTER_THREADS) HOLD_SLACK_MARGIN=5 \
-  ECO_SLEW_AIM_PS=240 ECO_ROUTED_SLEW_AIM_PS=272 ECO_HOLD_IF_MISSED=1 ECO_ROUNDS=3 ECO_LATER_SLEW_AIM_PS=304 \
+  ECO_SLEW_AIM_PS=240 ECO_ROUTED_SLEW_AIM_PS=304 ECO_HOLD_IF_MISSED=1 ECO_ROUNDS=3 \
   ECO_ROUND_AFTER_WORSE=1 ECO_KEEP_VT_WIRES=1 \
   ECO_FIRST_KINDS="setup hold" ECO_LOCK_HELD_ONLY=1 $(ECO_CLUSTER_ARGS) \
   LAYER_PARASITICS_FILE=$(CURDIR)/eco/cluster_layer_rc.tcl \

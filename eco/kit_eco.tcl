@@ -535,11 +535,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set slew_aim ""
   if {[info exists ::env(ECO_ROUTED_SLEW_AIM_PS)]} {
     set slew_aim $::env(ECO_ROUTED_SLEW_AIM_PS)
-    # Rounds after the first may take only the nets nearer the limit, so that
-    # they change and route again as little as they must.
-    if {$round > 1 && [info exists ::env(ECO_LATER_SLEW_AIM_PS)]} {
-      set slew_aim $::env(ECO_LATER_SLEW_AIM_PS)
-    }
     if {[dict size [nets_over_slew $slew_aim -load_report $load_report]]} {
       lappend kinds design
     }
