@@ -2,8 +2,9 @@ Kit update ECO of the cluster
 =============================
 
 The cluster takes the kit update the way the engine does (``README.rst``),
-on a copy of its frozen routed database, now route 9 (the tree of commit
-fc32971); the first ECO was taken on route 8 of commit 2c4cc00. The four
+on a copy of its frozen routed database, now route 11 (the tree of commit
+896e5bb); earlier ECOs were taken on route 8 of commit 2c4cc00 and route 9 of
+fc32971. The four
 engines become the ECO'd engine: its abstract is the base's, so the macros keep
 their sites, and the ECO reads the engine ECO's Liberty views and GDS from
 ``build/eco_engine`` as they stand. The cluster's RTL, flow and synthesized
@@ -25,17 +26,18 @@ Target                     What it does
                            ``signoff/prs_cluster_eco.toml``
 =========================  ====================================================
 
-The cluster's ECO runs on ``ECO_CLUSTER_THREADS`` (eight). On route 9 it does
-not route: the incremental route of the changed nets stops at FLW-0943
-with some 23,600 violations after about 30 minutes. Three switches, given
-through ``ECO_CLUSTER_ARGS``, were tried against that (record Cluster ECO 2):
-``ECO_FULL_ROUTE=1`` routes every net again from a full global route with the
-base flow's layer reserve, ``ECO_FIRST_KINDS=`` leaves out the repair on the
-global routes' estimates, and ``ECO_ROUTE_AGAIN`` and ``ECO_RIPUP_ROUNDS`` set
-how a route that ends with violations is taken up again. The best of them
-ended at 1,080 violations. The engine's views are no make
-prerequisites of these targets, so nothing of the engine is rebuilt from here:
-``make eco-views`` comes first.
+The cluster's ECO runs on ``ECO_CLUSTER_THREADS`` (eight) and takes about
+ten minutes on route 11 (record Cluster ECO 3). Route 11 keeps a free site
+on each side of its cells from the clock tree on, so the wider cells of the
+update grow where they stand. On route 9, which had no such room, the ECO did
+not route in five tries (record Cluster ECO 2). The switches tried there
+stay, given through ``ECO_CLUSTER_ARGS``: ``ECO_FULL_ROUTE=1`` routes every
+net again from a full global route with the base flow's layer reserve,
+``ECO_FIRST_KINDS=`` leaves out the repair on the global routes' estimates,
+and ``ECO_ROUTE_AGAIN`` and ``ECO_RIPUP_ROUNDS`` set how a route that ends
+with violations is taken up again. The engine's views are no make
+prerequisites of these targets, so nothing of the engine is rebuilt from
+here: ``make eco-views`` comes first.
 
 What differs from the engine
 ----------------------------
@@ -63,10 +65,12 @@ Setting                       Value      Why
                                          60 ps of setup from the write data
 ``ECO_SLEW_AIM_PS``           240        320 ps less the base's 25% on global
                                          routes
-``ECO_ROUTED_SLEW_AIM_PS``    272        320 ps less the base's 15% on extracted
-                                         routes
-``ECO_ROUNDS``                3          rounds on the extracted wires, ending
-                                         early when setup falls
+``ECO_ROUTED_SLEW_AIM_PS``    304        320 ps less 5% on extracted routes;
+                                         at 15% the first round's buffers made
+                                         a route round a file column
+``ECO_ROUNDS``                3          rounds on the extracted wires
+``ECO_ROUND_AFTER_WORSE``     set        a round that leaves setup worse is
+                                         followed by another
 ``ECO_KEEP_VT_WIRES``         set        about 2,000 Vt swaps keep their wires
 ``ECO_LOCK_HELD_ONLY``        set        unchanged logic may shift to make room
 ============================  =========  ==========================================
