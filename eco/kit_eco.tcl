@@ -284,9 +284,16 @@ set ::repair_options [expr {[info exists ::env(PRS_REPAIR_TIMING_ARGS)] ? $::env
 
 proc repair {kinds {slew_aim ""}} {
   set held {}
+  set kept {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[$inst isDoNotTouch] || [$inst getPlacementStatus] ne "PLACED"} {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    # Cells that the base already marks dont_touch, such as the register
+    # files' tie cells, can be moved by the repair too: they go back as well.
+    if {[$inst isDoNotTouch]} {
+      lappend kept [list $inst {*}[$inst getLocation] [$inst getOrient]]
       continue
     }
     set free 0
@@ -315,14 +322,16 @@ proc repair {kinds {slew_aim ""}} {
 
   # The repair moves some cells off sagging rails, held ones too: they go back.
   set returned 0
-  foreach entry $held {
+  foreach entry [concat $held $kept] {
     lassign $entry inst x y orient
     if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
       $inst setOrient $orient
       $inst setLocation $x $y
       incr returned
     }
-    $inst setDoNotTouch 0
+  }
+  foreach entry $held {
+    [lindex $entry 0] setDoNotTouch 0
   }
   utl::info FLW 936 "ECO: $returned held cells moved by the repair were put back"
 }
