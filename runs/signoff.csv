@@ -18,6 +18,25 @@ prs_cluster,setup_slack_ns,0.057525
 prs_cluster,synth_cells,13511
 prs_cluster,timed_endpoints,31718
 prs_cluster,wire_length_um,1.36509e+06
+prs_cluster_eco,bench_cycles,5677
+prs_cluster_eco,bench_idle_from_ns,3028
+prs_cluster_eco,bench_idle_to_ns,5857
+prs_cluster_eco,bench_mpps,606
+prs_cluster_eco,bench_workload_from_ns,3229.8
+prs_cluster_eco,bench_workload_to_ns,5210.1
+prs_cluster_eco,cell_area_um2,4999.98
+prs_cluster_eco,core_area_um2,173969
+prs_cluster_eco,die_area_um2,175882
+prs_cluster_eco,die_aspect,1.97521
+prs_cluster_eco,excepted_endpoints,0
+prs_cluster_eco,exceptions,2
+prs_cluster_eco,hold_slack_ns,0.005243
+prs_cluster_eco,period_ns,0.943
+prs_cluster_eco,power_mw,197.159
+prs_cluster_eco,setup_slack_ns,0.056199
+prs_cluster_eco,synth_cells,13511
+prs_cluster_eco,timed_endpoints,31718
+prs_cluster_eco,wire_length_um,1.37192e+06
 prs_engine,bench_cycles,5677
 prs_engine,bench_idle_from_ns,3028
 prs_engine,bench_idle_to_ns,5857
