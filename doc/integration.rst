@@ -17,9 +17,16 @@ route 9 (Cluster route 3), but from the clock tree on its legalizations keep
 one free site beside every cell, so that the wider x1 cells of the kit update
 ECO can grow in place. It passed sign-off with 29 checks (Cluster route 4)
 and a release run with 30. A figure from a run that was not repeated on
-route 11 is route 9's and says so. The kit update ECO of route 9 does not
-route (Cluster ECO 2), so the ECO'd cluster has no layout and no figures
-beyond those taken at the start of the ECO.
+route 11 is route 9's and says so.
+
+The chip receives the ECO'd cluster, the kit update taken on route 11 with
+the ECO'd engine in place (Cluster ECO 3). It replaced all 4,943 xp cells,
+routed clean and ends at +36.7 ps of setup and +5.3 ps of hold in its own
+timing. Its whole sign-off run in the working tree passed 29 checks, with
+setup +56.2 ps at the slow corner and hold +5.2 ps at the fast one, and
+failed the ``levels`` check against the engine's GDS (see The kit update),
+so it is not signed off until its run from a fresh clone (Release 2). Where
+the ECO'd cluster's figures exist, the tables give them beside the base's.
 Figures marked (est.) rest on the macros, which have a typical view only.
 
 Pins
@@ -28,9 +35,9 @@ Pins
 The pin places come from the routed DEF of route 11 (Cluster route 4) and are
 the same as on route 9. Route 9 kept route 8's pins except ``phv_ready``,
 which it moved to the east edge between the two groups of PHV ports (Cluster
-route 3). The kit update ECO keeps every port, pin and pin order, as it did
-on route 8 (Cluster ECO 1). Positions are pin centres, from the die's lower
-left corner.
+route 3). The kit update ECO keeps every port, pin and pin order, and
+sign-off's frozen check holds it to them on route 11 (Cluster ECO 3).
+Positions are pin centres, from the die's lower left corner.
 
 =======  ===========================================  =====  ====================  ===================================
 Edge     Ports                                        Pins   Layers                Place (um)
@@ -139,7 +146,8 @@ In the ``shift`` mode the scan ports get 3,000 ps outside at the tester's
 The registers of each interface sit on one branch of the tree, so the budget
 loses only their spread around the mean. On route 11 sign-off measured
 23.8 ps of port skew at the slow corner and 35.8 ps of clock skew (Cluster
-route 4).
+route 4). After the kit update ECO they are 23.5 ps and 35.7 ps (Cluster
+ECO 3).
 
 Clocks
 ------
@@ -180,11 +188,12 @@ costs 1,455 of its hold buffers.
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The table gives the clock arrival at each group of pins of route 11 (Cluster
-route 4, ``make cluster-clock-arrivals`` on the parasitics of its sign-off
-run). These are the base's figures. The ECO'd cluster has no layout, so it
-has none of its own. Each cell holds the mean and, in brackets, the earliest
-and the latest pin.
+The tables give the clock arrival at each group of pins, first on route 11
+(Cluster route 4, ``make cluster-clock-arrivals`` on the parasitics of its
+sign-off run) and then on the ECO'd cluster that the chip receives (Cluster
+ECO 3, ``make eco-cluster-clock-arrivals`` on the parasitics of its sign-off
+run). Each cell holds the mean and, in brackets, the earliest and the latest
+pin.
 
 .. list-table:: Clock arrival from the pins on route 11 (ps)
    :header-rows: 1
@@ -236,19 +245,80 @@ and the latest pin.
      - 389.4 (354.2 to 398.1)
      - 305.3 (278.1 to 312.0)
 
+.. list-table:: Clock arrival from the pins after the kit update ECO (ps)
+   :header-rows: 1
+   :widths: 34 8 20 19 19
+
+   * - From the pin to
+     - Pins
+     - SS
+     - TT
+     - FF
+   * - ``clk``, spine registers
+     - 4,841
+     - 506.2 (492.4 to 529.6)
+     - 381.7 (372.5 to 397.3)
+     - 311.2 (301.1 to 323.1)
+   * - ``clk``, ``hdr_`` port registers
+     - 547
+     - 497.2 (434.2 to 529.6)
+     - 374.3 (327.2 to 397.3)
+     - 303.9 (266.2 to 323.1)
+   * - ``clk``, ``phv_ready`` registers
+     - 28
+     - 508.0 (500.3 to 512.9)
+     - 384.3 (377.8 to 388.7)
+     - 313.4 (307.7 to 317.4)
+   * - ``clk``, ``phv_`` output registers
+     - 2,091
+     - 505.9 (500.3 to 515.6)
+     - 380.4 (375.7 to 388.7)
+     - 309.7 (304.2 to 317.4)
+   * - ``clk``, register files
+     - 48
+     - 499.1 (434.2 to 520.9)
+     - 376.4 (327.2 to 392.5)
+     - 306.4 (266.2 to 319.3)
+   * - ``clk``, the four engine clock pins
+     - 4
+     - 206.4 (187.1 to 226.5)
+     - 161.8 (145.4 to 178.9)
+     - 136.5 (122.2 to 151.5)
+   * - ``aclk``, its registers
+     - 187
+     - 543.0 (537.5 to 551.2)
+     - 396.4 (392.3 to 402.3)
+     - 310.6 (306.9 to 315.3)
+   * - ``aclk``, ``s_axi_`` port registers
+     - 203
+     - 539.3 (489.2 to 551.2)
+     - 393.8 (358.4 to 402.3)
+     - 308.7 (281.4 to 315.3)
+
+The ECO keeps the clock trees in place. Read with the updated extraction
+rules, the ``clk`` spine registers arrive 15.2, 11.2 and 9.1 ps later than
+at base at SS, TT and FF, and the ``aclk`` registers 6.3, 4.5 and 3.4 ps
+later. The ``aclk`` registers then arrive 0.6 ps before the spine's mean at
+the fast corner, where at base they came 5 ps after it, and 37 ps after it at
+the slow corner. Sign-off's hold still passes on the ECO'd cluster, at
++5.2 ps at the fast corner (Cluster ECO 3).
+
 The earliest pins of the ``hdr_`` and register file rows are the FIFO files'
 write clocks, which come ahead of the spine for hold. The engine row ends at
 the engines' clock pins, and each engine's own tree adds a mean of 244.4,
 175.8 and 137.8 ps to its port registers at SS, TT and FF (Base 2). The
 ``aclk`` registers arrive 5 ps after the spine's at the fast corner and 46 ps
-after them at the slow one. Clock slew at the registers is 49.7 ps at the
-typical corner, against a limit of 60 ps (Cluster route 4).
+after them at the slow one on route 11. Clock slew at the registers is
+49.7 ps at the typical corner on route 11 (Cluster route 4) and 52.3 ps after
+the ECO (Cluster ECO 3), against a limit of 60 ps.
 
 The script reads each pin's late arrival. Sign-off's own means over the
 port registers read about 6% lower at every corner: 458.0, 346.1 and 282.8 ps
 for ``clk`` and 500.6, 366.5 and 288.0 ps for ``aclk`` at SS, TT and FF
-(Cluster route 4). The hand-off Liberty views carry the tree's delay on
-``clk`` and ``aclk`` as their minimum and maximum clock tree paths.
+(Cluster route 4). After the ECO they read 472.5, 356.8 and 291.4 ps for
+``clk`` and 506.7, 370.8 and 291.3 ps for ``aclk`` (Cluster ECO 3). The
+hand-off Liberty views carry the tree's delay on ``clk`` and ``aclk`` as
+their minimum and maximum clock tree paths.
 
 The port budgets count from the mean arrival at the port registers, both for
 the outside maximum and for the 0 ps minimum. The chip's tree must therefore
@@ -264,16 +334,17 @@ Crossing margins
 Flat timing across both levels reports the least slack of the paths captured
 in each clock group, which includes the crossings between ``clk`` and
 ``aclk`` but does not single them out. It was not run again on route 11, so
-the base's figures below were measured on route 9 (Base 2).
+the base's figures below were measured on route 9 (Base 2). On the ECO'd
+levels it is one of the own checks, which have not finished.
 
-==================================  ===========  ===================  ==========
-Figure, ``func`` mode               Route 9      ECO                  Run record
-==================================  ===========  ===================  ==========
-Hold, ``clk`` group, fast corner    +4.4 ps      not run (no layout)  Base 2
-Hold, ``aclk`` group, fast corner   +9.4 ps      not run (no layout)  Base 2
-Setup, ``clk`` group, slow corner   +87.2 ps     not run (no layout)  Base 2
-Setup, ``aclk`` group, slow corner  +310.7 ps    not run (no layout)  Base 2
-==================================  ===========  ===================  ==========
+==================================  ===========  ==========================================  ==========
+Figure, ``func`` mode               Route 9      ECO                                         Run record
+==================================  ===========  ==========================================  ==========
+Hold, ``clk`` group, fast corner    +4.4 ps      own checks on the ECO'd levels: pending     Base 2
+Hold, ``aclk`` group, fast corner   +9.4 ps      own checks on the ECO'd levels: pending     Base 2
+Setup, ``clk`` group, slow corner   +87.2 ps     own checks on the ECO'd levels: pending     Base 2
+Setup, ``aclk`` group, slow corner  +310.7 ps    own checks on the ECO'd levels: pending     Base 2
+==================================  ===========  ==========================================  ==========
 
 The hold slack of the crossing paths alone, in each direction and at each
 corner, is not measured, because flat timing reports by capture group only.
@@ -358,11 +429,12 @@ the engine's own.
 =========  ============  =========================================  ===================  ===============================
 Level      Share         Base                                       ECO                  Run record
 =========  ============  =========================================  ===================  ===============================
-Cluster    2.4%          ``VDD`` 2.23% (est.)                       no routed layout     Cluster route 4, Cluster ECO 2
+Cluster    2.4%          ``VDD`` 2.23% (est.)                       2.15% (est.)         Cluster route 4, Cluster ECO 3
 Engine     0.6%          0.43% (est.)                               0.44% (est.)         Base 2
 =========  ============  =========================================  ===================  ===============================
 
-On route 11 the worst ``VDD`` drop is 15.6 mV (Cluster route 4). Its place
+On route 11 the worst ``VDD`` drop is 15.6 mV (Cluster route 4), and the
+ECO'd cluster's worst drop is 15.0 mV (Cluster ECO 3). The place
 and the ``VSS`` drop were read on route 9 only, where the worst ``VDD`` drop
 lay over engine SE and the worst ``VSS`` drop was 15.0 mV (2.15%, est.) at a
 FIFO register file (Base 2).
@@ -387,40 +459,51 @@ on route 11, so its figures were measured on route 9 (Base 2).
      - Run record
    * - Cluster at the workload, macros and engines in
      - 539.26 mW (est.)
-     - no routed layout
-     - Cluster route 4, Cluster ECO 2
+     - 197.16 mW (est.)
+     - Cluster route 4, Cluster ECO 3
+   * - Macros, the engines included
+     - 531.3 mW (est.)
+     - 188.7 mW (est.)
+     - Cluster route 4, Cluster ECO 3
    * - Leakage in that figure
      - 3.26 mW
-     - no routed layout
-     - Cluster route 4, Cluster ECO 2
+     - 3.28 mW
+     - Cluster route 4, Cluster ECO 3
    * - One engine at the workload
      - 85.66 mW (est.)
      - 86.78 mW (est.)
      - Base 2, Engine ECO 1
    * - Standard cells at the workload, four engines and spine
      - 42.640 and 15.000 mW on route 9
-     - not run
+     - own checks pending
      - Base 2
    * - Standard cells at idle, four engines and spine
      - 0.308 and 2.828 mW on route 9
-     - not run
+     - own checks pending
      - Base 2
    * - Idle share, whole design (limit 15%)
      - 5.4% on route 9
-     - not run
+     - own checks pending
      - Base 2
    * - Idle share, the engines
      - 0.7% on route 9
-     - not run
+     - own checks pending
      - Base 2
    * - Idle share, spine alone
      - 18.9% on route 9
-     - not run
+     - own checks pending
      - Base 2
    * - Macros at idle
      - not measured
      - not measured
      -
+
+The two cluster figures differ by 342 mW, almost all of it in the macros.
+The standard cells' internal power is about the same (140.6 mW after the
+ECO, 140.5 mW at base). The base's run counts each engine at the power of
+its own run, and the ECO's run reads the engines' power from the ECO'd
+engine's Liberty view. This difference has not been investigated, so both
+figures are estimates and neither should be taken as the cluster's power.
 
 The idle check reports the engines and the whole design. The spine's figures
 are the difference, and the macros are not measured at idle because the check
@@ -562,22 +645,35 @@ the ECO as a whole cost 15.5 ps at sign-off and 522.3 um2 of cell area. The
 ECO'd engine passes sign-off with 29 checks, run again from the base with
 the mended ECO script (Base 2).
 
-The cluster's ECO was taken again on route 9 with the ECO'd engine in place
-(Cluster ECO 2). Read with the updated rules, route 9 starts at +31.7 ps of
-setup at the slow corner, where route 8 started at -10.9 ps, so the output
-stage change removed the setup misses of the first ECO. All 4,933 xp cells
-were replaced, 4,487 swapped in place and 446 rebuilt as 950 cells. None of
-five tries routed. The first, with the ECO script that closed the engine,
-left 23,598 router violations, two full routes of every net were stopped at
-4,259 and 4,173, and two more, with no repair before the route, ended at
-1,080 and 2,206. Seven in ten violations of the first try lie in one 50 um
-square of the spine (x 150 to 200 um, y 250 to 300 um) between the reorder
-buffer's files and the output stage. Route 9 holds 2,692 slew buffers in
-that square, where route 8 held 777, and the ECO's larger cells leave it
-short of tracks. The fix lies in the base, with fewer slew buffers there,
-before the update is taken again. Until then the ECO'd cluster has no
-layout, and its sign-off, flat timing, own checks and hand-off views cannot
-be run.
+The cluster's ECO is taken on route 11 with the ECO'd engine in place
+(Cluster ECO 3). On route 9 it did not route in five tries, because route 9
+left most xp cells no free site to grow into, so the legalization moved
+cells up to 35.9 um out of a crowded channel of the spine and the router
+stalled there (Cluster ECO 2). Route 11 therefore keeps one free site on
+each side of every cell from the clock tree on, which gives 4,067 of its
+4,943 xp cells room to grow in place, against 1,646 of 4,933 on route 9
+(Cluster route 4).
+
+Read with the updated rules, route 11 starts at +26.5 ps of setup at the
+slow corner and +5.3 ps of hold at the fast one. The ECO replaced all 4,943
+xp cells, 4,497 swapped in place and 446 rebuilt from 950 cells, and its
+legalization moved no cell more than 5.6 um. The first route of the changed
+nets closed with no violation. Three repair rounds on the extracted wires
+follow, each on the nets over 304 ps of slew (5% under the 320 ps limit),
+and a round that leaves setup worse is followed by another. The first round
+ends at +36.8 ps of setup, the second left one path at -16.7 ps, and the
+third mended it. The ECO ends at +36.7 ps of setup and +5.3 ps of hold,
+with no pin over the slew or load limits. With the aim at 15% under the
+limit the first round's buffers made a net route round a register file
+column, and the later rounds' buffers did not help that path (Cluster
+ECO 3).
+
+The ECO'd cluster's whole sign-off run (working tree, on the ECO of commit
+76623c0) passed 29 checks. It failed one, ``levels``, because the working
+tree's ECO'd engine GDS had been written again after the engine ECO's own
+run judged it. The engine ECO is being signed off again, and the ECO'd
+cluster's verdict from a fresh clone is pending. Until then the ECO'd
+cluster is not signed off (levels: see Release 2).
 
 .. list-table:: Engine, base against ECO
    :header-rows: 1
@@ -630,56 +726,63 @@ be run.
      - Run record
    * - Placed cells
      - 34,927
-     - no routed layout
-     - Cluster route 4
+     - 35,509
+     - Cluster route 4, Cluster ECO 3
    * - Cell area
      - 4,696.8 um2
-     - no routed layout
-     - Cluster route 4
+     - 4,999.98 um2
+     - Cluster route 4, Cluster ECO 3
    * - Setup WNS and TNS, SS
      - +57.5 ps, 0
-     - no routed layout (+31.7 ps at the start)
-     - Cluster route 4, Cluster ECO 2
+     - +56.2 ps, 0
+     - Cluster route 4, Cluster ECO 3
    * - Hold WNS and TNS, FF
      - +5.3 ps, 0
-     - no routed layout
-     - Cluster route 4
+     - +5.2 ps, 0
+     - Cluster route 4, Cluster ECO 3
    * - Power at the workload
      - 539.26 mW (est.)
-     - no routed layout
-     - Cluster route 4
+     - 197.16 mW (est.), see Power
+     - Cluster route 4, Cluster ECO 3
+   * - IR drop
+     - 2.23% (est.)
+     - 2.15% (est.)
+     - Cluster route 4, Cluster ECO 3
    * - SLVT share of cells (limit 35%)
      - 18.3%
-     - no routed layout
+     - see own checks
      - Cluster route 4
    * - Pins over the 320 ps slew limit, SS
      - 0
-     - no routed layout
-     - Cluster route 4
+     - 0
+     - Cluster route 4, Cluster ECO 3
    * - xp cells
      - 4,943
-     - 0 placed (all 4,933 replaced)
-     - Cluster route 4, Cluster ECO 2
+     - 0
+     - Cluster route 4, Cluster ECO 3
    * - Flat timing, ``clk`` setup SS and hold FF
      - +87.2 ps, +4.4 ps on route 9
-     - not run (no layout)
+     - own checks on the ECO'd levels: pending
      - Base 2
 
-On the global routes of the third try setup read -24.3 ps at the slow corner
-(est.) and hold +4.3 ps at the fast one (Cluster ECO 2). The sign-off table of frozen items counted 2,833 cells added, 644
-removed, 10,628 resized, 6,890 moved and 18,185 nets rerouted in the engine
-(Engine ECO 1).
+Both ECOs keep their frozen items in sign-off (Engine ECO 1, Cluster ECO 3).
+The engine's table of frozen items counted 2,833 cells added, 644 removed, 10,628
+resized, 6,890 moved and 18,185 nets rerouted in the engine (Engine ECO 1).
 
 Not run and not checked
 -----------------------
 
-* The ECO'd cluster has no routed layout (Cluster ECO 2). ``make handoff``
-  and the ECO'd cluster's sign-off, flat timing across both levels and own
-  checks were not run for want of it. Its cell count, cell area, slack, power,
-  SLVT share, IR drop and clock figures do not exist.
-* On the ECO'd engine the scan shift, the check of control outputs after
-  reset, the flavour mix, the idle power ratio and the outline check have not
-  run, nor flat timing with the cluster.
+* The ECO'd cluster's whole sign-off run in the working tree failed its
+  ``levels`` check, because the ECO'd engine GDS there had been written again
+  after the engine ECO's own run judged it (levels: see Release 2). Its other
+  29 checks passed (Cluster ECO 3).
+* The ECO'd cluster's power at the workload, 197.16 mW (est.) against
+  539.26 mW (est.) at base, differs in the macros and engines, and the cause
+  has not been investigated.
+* The own checks on the ECO'd levels (scan shift, control outputs after
+  reset, SLVT share and flavour mix, idle power ratio, flat timing across
+  both levels and outline) have not finished, so no figure of theirs is
+  given for either ECO.
 * The scan test simulates shift only, not capture. The ``scan_en`` path from
   shift to capture is timed by the layout flow alone.
 * The check of outputs after reset judges control outputs only, not
@@ -701,7 +804,7 @@ Not run and not checked
   it (Base 2). Each level's own sign-off, which counts from its own
   registers, passes them.
 * The hold margin of the ``clk`` and ``aclk`` crossings alone is not
-  measured, and the ECO'd cluster has no insertion delay.
+  measured.
 * The own checks of the base (scan shift, outputs after reset, idle ratio,
   flat timing and outline) were run on route 9 (Base 2) and not again on
   route 11. Route 11 was judged by sign-off, in one whole run that passed
@@ -726,14 +829,17 @@ These stand in the sign-off pending list.
        and hold padding (7,640, of which some 1,450 come with the free sites
        kept for the kit update ECO). The plan's estimate is corrected to
        24,000 an engine and 35,000 for the cluster (Cluster route 4).
+       After the kit update ECO the design holds 140,313 cells
+       (4 x 26,201 + 35,509, Engine ECO 1 and Cluster ECO 3).
    * - ``kit_update_eco``
      - The kit update passes for the engine, with 29 checks, setup +59.3 ps
-       at SS and hold +10.3 ps at FF (Base 2). The cluster's ECO on route 9
-       replaces all 4,933 xp cells and starts at +31.7 ps of setup, but its
-       five tries left 23,598, 4,259, 4,173, 1,080 and 2,206 router
-       violations in one
-       crowded square of the spine, so sign-off has no layout to judge
-       (Cluster ECO 2).
+       at SS and hold +10.3 ps at FF (Base 2). The cluster's ECO on route 11
+       replaces all 4,943 xp cells and routes clean. Its sign-off in the
+       working tree passed 29 checks, setup +56.2 ps at SS and hold
+       +5.2 ps at FF, and failed ``levels`` against an engine GDS written
+       again after its own run (Cluster ECO 3). The engine ECO is being
+       signed off again, and the verdict of the ECO'd cluster from a fresh
+       clone is pending (levels: see Release 2).
    * - ``engine_phv_read_ahead``
      - The engine's PHV banks read a PHV's first quarter ahead and rely on
        the register files holding it until the transfer. With read data
@@ -754,10 +860,9 @@ session of its own with one corner loaded, from a copy of the SDC without
 ``set_driving_cell``. ``make handoff-read`` then reads the cluster's LEF and
 Liberty back with the timer and the placer.
 
-The cluster's ECO does not route on route 9 (Cluster ECO 2), so its views
-cannot be built now and ``make handoff`` was not run. The engine's ECO'd
-views were written in its ECO run (Engine ECO 1). The table describes what
-``make handoff`` writes.
+``make handoff`` writes every view below from the ECO'd databases, and its
+run is recorded in Release 2. The engine's ECO'd views were written in its
+ECO run (Engine ECO 1).
 
 .. list-table::
    :header-rows: 1
