@@ -333,18 +333,17 @@ Crossing margins
 
 Flat timing across both levels reports the least slack of the paths captured
 in each clock group, which includes the crossings between ``clk`` and
-``aclk`` but does not single them out. It was not run again on route 11, so
-the base's figures below were measured on route 9 (Base 2). On the ECO'd
-levels it is one of the own checks, which have not finished.
+``aclk`` but does not single them out. It is one of the own checks, run on
+route 11 and on the ECO'd levels in the working tree (Release 2).
 
-==================================  ===========  ==========================================  ==========
-Figure, ``func`` mode               Route 9      ECO                                         Run record
-==================================  ===========  ==========================================  ==========
-Hold, ``clk`` group, fast corner    +4.4 ps      own checks on the ECO'd levels: pending     Base 2
-Hold, ``aclk`` group, fast corner   +9.4 ps      own checks on the ECO'd levels: pending     Base 2
-Setup, ``clk`` group, slow corner   +87.2 ps     own checks on the ECO'd levels: pending     Base 2
-Setup, ``aclk`` group, slow corner  +310.7 ps    own checks on the ECO'd levels: pending     Base 2
-==================================  ===========  ==========================================  ==========
+==================================  ===========  ===========  ==========
+Figure, ``func`` mode               Route 11     ECO          Run record
+==================================  ===========  ===========  ==========
+Hold, ``clk`` group, fast corner    +5.4 ps      +5.3 ps      Release 2
+Hold, ``aclk`` group, fast corner   +9.2 ps      +10.5 ps     Release 2
+Setup, ``clk`` group, slow corner   +60.1 ps     +59.4 ps     Release 2
+Setup, ``aclk`` group, slow corner  +269.3 ps    +233.1 ps    Release 2
+==================================  ===========  ===========  ==========
 
 The hold slack of the crossing paths alone, in each direction and at each
 corner, is not measured, because flat timing reports by capture group only.
@@ -446,8 +445,8 @@ The workload is the seven-state sustained workload of the testbench at
 606.0 Mpps. Sign-off counts each engine at the power of its own run and each
 register file with the 2.0 mW that the specification adds to it. The idle
 figures are standard cells alone, from the final netlists at the typical
-corner with the slow corner's parasitics. The idle check was not run again
-on route 11, so its figures were measured on route 9 (Base 2).
+corner with the slow corner's parasitics, from the own checks of route 11
+and of the ECO'd levels (Release 2).
 
 .. list-table:: Power
    :header-rows: 1
@@ -474,25 +473,25 @@ on route 11, so its figures were measured on route 9 (Base 2).
      - 86.78 mW (est.)
      - Base 2, Engine ECO 1
    * - Standard cells at the workload, four engines and spine
-     - 42.640 and 15.000 mW on route 9
-     - own checks pending
-     - Base 2
+     - 42.640 and 14.440 mW
+     - 52.970 and 15.410 mW
+     - Release 2
    * - Standard cells at idle, four engines and spine
-     - 0.308 and 2.828 mW on route 9
-     - own checks pending
-     - Base 2
+     - 0.308 and 2.729 mW
+     - 0.346 and 2.779 mW
+     - Release 2
    * - Idle share, whole design (limit 15%)
-     - 5.4% on route 9
-     - own checks pending
-     - Base 2
+     - 5.3%
+     - 4.6%
+     - Release 2
    * - Idle share, the engines
-     - 0.7% on route 9
-     - own checks pending
-     - Base 2
+     - 0.7%
+     - 0.7%
+     - Release 2
    * - Idle share, spine alone
-     - 18.9% on route 9
-     - own checks pending
-     - Base 2
+     - 18.9%
+     - 18.0%
+     - Release 2
    * - Macros at idle
      - not measured
      - not measured
@@ -750,8 +749,8 @@ cluster is not signed off (levels: see Release 2).
      - Cluster route 4, Cluster ECO 3
    * - SLVT share of cells (limit 35%)
      - 18.3%
-     - see own checks
-     - Cluster route 4
+     - 19.5%
+     - Release 2
    * - Pins over the 320 ps slew limit, SS
      - 0
      - 0
@@ -761,9 +760,9 @@ cluster is not signed off (levels: see Release 2).
      - 0
      - Cluster route 4, Cluster ECO 3
    * - Flat timing, ``clk`` setup SS and hold FF
-     - +87.2 ps, +4.4 ps on route 9
-     - own checks on the ECO'd levels: pending
-     - Base 2
+     - +60.1 ps, +5.4 ps
+     - +59.4 ps, +5.3 ps
+     - Release 2
 
 Both ECOs keep their frozen items in sign-off (Engine ECO 1, Cluster ECO 3).
 The engine's table of frozen items counted 2,833 cells added, 644 removed, 10,628
@@ -779,10 +778,6 @@ Not run and not checked
 * The ECO'd cluster's power at the workload, 197.16 mW (est.) against
   539.26 mW (est.) at base, differs in the macros and engines, and the cause
   has not been investigated.
-* The own checks on the ECO'd levels (scan shift, control outputs after
-  reset, SLVT share and flavour mix, idle power ratio, flat timing across
-  both levels and outline) have not finished, so no figure of theirs is
-  given for either ECO.
 * The scan test simulates shift only, not capture. The ``scan_en`` path from
   shift to capture is timed by the layout flow alone.
 * The check of outputs after reset judges control outputs only, not
@@ -799,16 +794,14 @@ Not run and not checked
   counts only the rules that stock blocks do not break. The kit has no
   antenna rules, so antennas are not checked.
 * Counted from the mean clock arrival over the registers of both levels, flat
-  timing on route 9 read hold at the input ports as -30.3 ps at the slow
-  corner and -20.3 ps at the fast one, and reported it apart without judging
-  it (Base 2). Each level's own sign-off, which counts from its own
+  timing read hold at the input ports as -29.7 ps at the slow corner and
+  -14.8 ps at the fast one on route 11, and -33.4 and -15.8 ps on the ECO'd
+  levels, and reported it apart without judging it (Release 2). Each level's own sign-off, which counts from its own
   registers, passes them.
 * The hold margin of the ``clk`` and ``aclk`` crossings alone is not
   measured.
-* The own checks of the base (scan shift, outputs after reset, idle ratio,
-  flat timing and outline) were run on route 9 (Base 2) and not again on
-  route 11. Route 11 was judged by sign-off, in one whole run that passed
-  29 checks (Cluster route 4) and a release run that passed 30.
+* The own checks ran in the working tree, on layouts that a fresh clone
+  rebuilt byte for byte, and not in the fresh clone itself (Release 2).
 
 Open items
 ~~~~~~~~~~
