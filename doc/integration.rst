@@ -853,9 +853,11 @@ session of its own with one corner loaded, from a copy of the SDC without
 ``set_driving_cell``. ``make handoff-read`` then reads the cluster's LEF and
 Liberty back with the timer and the placer.
 
-``make handoff`` writes every view below from the ECO'd databases, and its
-run is recorded in Release 2. The engine's ECO'd views were written in its
-ECO run (Engine ECO 1).
+``make handoff`` writes every view below from the ECO'd databases. It ran
+in a fresh clone, where the cluster's LEF and Liberty read back at all three
+corners with 1,759 pins, 2 clocks, 638 setup checks and 1,117
+clock-to-output arcs, and the placer placed one instance in a die
+(Release 2).
 
 .. list-table::
    :header-rows: 1
