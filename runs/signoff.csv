@@ -32,7 +32,7 @@ prs_cluster_eco,excepted_endpoints,0
 prs_cluster_eco,exceptions,2
 prs_cluster_eco,hold_slack_ns,0.005243
 prs_cluster_eco,period_ns,0.943
-prs_cluster_eco,power_mw,197.159
+prs_cluster_eco,power_mw,544.29
 prs_cluster_eco,setup_slack_ns,0.056199
 prs_cluster_eco,synth_cells,13511
 prs_cluster_eco,timed_endpoints,31718
