@@ -24,8 +24,9 @@ the ECO'd engine in place (Cluster ECO 3). It replaced all 4,943 xp cells,
 routed clean and ends at +36.7 ps of setup and +5.3 ps of hold in its own
 timing. Its whole sign-off run in the working tree passed 29 checks, with
 setup +56.2 ps at the slow corner and hold +5.2 ps at the fast one, and
-failed the ``levels`` check against the engine's GDS (see The kit update),
-so it is not signed off until its run from a fresh clone (Release 2). Where
+failed the ``levels`` check against an engine GDS written again after the
+engine's own run. Once the engine ECO was signed off on that GDS, its release
+run gave SIGNOFF PASS with 31 checks (Release 2). Where
 the ECO'd cluster's figures exist, the tables give them beside the base's.
 Figures marked (est.) rest on the macros, which have a typical view only.
 
@@ -670,9 +671,10 @@ ECO 3).
 The ECO'd cluster's whole sign-off run (working tree, on the ECO of commit
 76623c0) passed 29 checks. It failed one, ``levels``, because the working
 tree's ECO'd engine GDS had been written again after the engine ECO's own
-run judged it. The engine ECO is being signed off again, and the ECO'd
-cluster's verdict from a fresh clone is pending. Until then the ECO'd
-cluster is not signed off (levels: see Release 2).
+run judged it. In a fresh clone the same layout passed 30 checks,
+``levels`` included, and failed only ``record``, whose rows were committed
+later. After the engine ECO was signed off again on the working tree's GDS,
+the release run of the ECO'd cluster gave SIGNOFF PASS with 31 checks (Release 2).
 
 .. list-table:: Engine, base against ECO
    :header-rows: 1
@@ -771,10 +773,6 @@ resized, 6,890 moved and 18,185 nets rerouted in the engine (Engine ECO 1).
 Not run and not checked
 -----------------------
 
-* The ECO'd cluster's whole sign-off run in the working tree failed its
-  ``levels`` check, because the ECO'd engine GDS there had been written again
-  after the engine ECO's own run judged it (levels: see Release 2). Its other
-  29 checks passed (Cluster ECO 3).
 * The scan test simulates shift only, not capture. The ``scan_en`` path from
   shift to capture is timed by the layout flow alone.
 * The check of outputs after reset judges control outputs only, not
@@ -821,15 +819,6 @@ These stand in the sign-off pending list.
        24,000 an engine and 35,000 for the cluster (Cluster route 4).
        After the kit update ECO the design holds 140,313 cells
        (4 x 26,201 + 35,509, Engine ECO 1 and Cluster ECO 3).
-   * - ``kit_update_eco``
-     - The kit update passes for the engine, with 29 checks, setup +59.3 ps
-       at SS and hold +10.3 ps at FF (Base 2). The cluster's ECO on route 11
-       replaces all 4,943 xp cells and routes clean. Its sign-off in the
-       working tree passed 29 checks, setup +56.2 ps at SS and hold
-       +5.2 ps at FF, and failed ``levels`` against an engine GDS written
-       again after its own run (Cluster ECO 3). The engine ECO is being
-       signed off again, and the verdict of the ECO'd cluster from a fresh
-       clone is pending (levels: see Release 2).
    * - ``engine_phv_read_ahead``
      - The engine's PHV banks read a PHV's first quarter ahead and rely on
        the register files holding it until the transfer. With read data
