@@ -152,9 +152,10 @@ $(ECO_CLUSTER_START)/6_final_open.odb: $(ECO_CLUSTER_START)/6_final.def eco/star
 # estimates came out on long slow routes. With the base flow's 15% on the
 # extracted routes, the first of them took 102 nets on route 11, and a new
 # buffer west of a reorder file column came out on a route round the column,
-# 210 um long for 33 um of distance, and two later rounds left slew misses (record
-# Cluster ECO 3). With 5% it takes 226 nets. A round that leaves setup worse
-# is followed by another here, which buffers such a route again.
+# 210 um long for 33 um of distance, and two later rounds left slew misses
+# (record Cluster ECO 3). With 5% it takes 226 nets. A round that leaves
+# setup worse is followed by another here, which buffers such a route again.
+# The settings here are inputs of the ECO, so it is made again when they change.
 # Cells that only change Vt keep their wires, and the unchanged logic may move
 # a little when the swapped cells are legalized. ECO_CLUSTER_ARGS=ECO_FULL_ROUTE=1
 # routes every net again from a full global route, as tries 2 and 3 of the
@@ -181,7 +182,7 @@ eco_engine_check = @for file in $(ECO_ENGINE_FILES); do \
   test -f $$file || { echo "eco: $$file is missing, make eco-views first"; exit 1; }; done
 
 $(ECO_CLUSTER_RESULTS)/6_final.odb: $(ECO_CLUSTER_START)/6_final.odb $(ECO_CLUSTER_KIT)/check.log \
-  eco/kit_eco.tcl eco/cluster_layer_rc.tcl tools/repair.mk flow/common/fill_rows.tcl flow/common/check_rows.tcl \
+  eco/kit_eco.tcl eco/eco.mk eco/cluster_layer_rc.tcl tools/repair.mk flow/common/fill_rows.tcl flow/common/check_rows.tcl \
   flow/common/read_constraints.tcl flow/common/nets_over_slew.tcl
 	$(eco_engine_check)
 	$(eco_cluster_orfs) run RUN_SCRIPT=$(CURDIR)/eco/kit_eco.tcl RUN_LOG_NAME_STEM=eco > /dev/null

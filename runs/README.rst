@@ -64,8 +64,10 @@ cluster, padded repair  detailed route   +10.7      0.0       +5.4       --     
 cluster, route 11       routed, GDS      +44.7      0.0       +5.4       --        0      4697           cluster-route-4.rst
 cluster, route 11       sign-off         +57.5      0.0       +5.3       --        0      4697           cluster-route-4.rst
 cluster ECO 3, try 1    detailed route   +35.8      0.0       +5.2       --        12708  --             cluster-eco-3.rst
+cluster ECO 3, try 2    detailed route   --         --        --         --        62     --             cluster-eco-3.rst
 cluster ECO 3, try 3    routed           +35.8      0.0       +5.2       --        0      --             cluster-eco-3.rst
 cluster ECO 3, try 4    routed           -33.7      -33.7     +4.6       --        0      --             cluster-eco-3.rst
+cluster ECO 3, try 5    routed           -33.0      -33.0     +5.5       --        0      --             cluster-eco-3.rst
 cluster ECO 3, try 6    routed           +34.9      0.0       +5.4       --        0      --             cluster-eco-3.rst
 cluster ECO 3, try 7    routed           +37.5      0.0       +5.3       --        0      --             cluster-eco-3.rst
 ======================  ===============  =========  ========  =========  ========  =====  =============  =====================
