@@ -72,12 +72,12 @@
       "+test=errors",
       "+test=framing",
       "+test=random +seed=2",
-      "+test=random +seed=5 +regfile_read_unknown=u_reorder",
+      "+test=random +seed=5",
       "+test=tables",
       "+test=resets",
       "+test=reset_sweep",
       "+test=gate",
-      "+test=phv_port +regfile_read_unknown=u_reorder"
+      "+test=phv_port"
     ],
     "timescale": "1ns/1ps"
   },

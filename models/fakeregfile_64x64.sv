@@ -1,6 +1,20 @@
-// Behavioural model of the two-port register file fakeregfile_64x64.
-// A write changes only the bits that its mask selects, and a read of the
-// word being written on the same edge returns the old word.
+// Behavioural model of the two-port register file fakeregfile_64x64, with the
+// behaviour of the kit's own model and timing view.
+// - An edge of rclk with ren_in high reads the addressed word, which appears on
+//   rdata_out after it; a read of the word written on the same edge returns
+//   the old word.
+// - After an edge of rclk with ren_in low the read data is unknown: the kit's
+//   model drives unknown read data there, and its timing view gives a
+//   clock-to-read-data arc and no hold of the read data.
+// - An edge of wclk with wen_in high changes only the bits that wmask_in
+//   selects.
+// - An unknown enable or address makes unknown what it could reach: the read
+//   data for an unknown ren_in or raddr_in, and the whole array for an unknown
+//   wen_in, or an unknown waddr_in while wen_in is not known low.
+// - A two-state simulator turns an unknown value into a fixed one, often zero,
+//   that can equal the word read, so there the unknown read data is the last
+//   word read, inverted.
+// No setting turns the unknown read data off.
 module fakeregfile_64x64 (
   input  logic        rclk,
   input  logic        ren_in,
@@ -15,42 +29,34 @@ module fakeregfile_64x64 (
 
   logic [63:0] memory [0:63];
   logic [63:0] read_word;
-
-  // Unknown read data as in the kit's model, since the macro's timing view promises no hold
-  string pattern;
-  string name;
-  logic  unknown_bit;
-  bit    read_unknown;
-  bit    four_state;
+  logic        unknown_bit;
+  bit          four_state;
 
   initial begin
-    name = $sformatf("%m");
-    read_unknown = 1'b0;
-    if ($value$plusargs("regfile_read_unknown=%s", pattern)) begin
-      for (int start = 0; start + pattern.len() <= name.len(); start++) begin
-        if (name.substr(start, start + pattern.len() - 1) == pattern) begin
-          read_unknown = 1'b1;
-        end
-      end
-    end
     unknown_bit = 1'bx;
     four_state = $isunknown(unknown_bit);
   end
 
   always_ff @(posedge rclk) begin
-    if (ren_in) begin
+    if (ren_in === 1'b1 && !$isunknown(raddr_in)) begin
       rdata_out <= memory[raddr_in];
       read_word <= memory[raddr_in];
-    end else if (read_unknown) begin
-      // A two-state simulator turns 'x into a fixed value, often zero, that can
-      // equal the word read, so there the last word read is driven inverted.
+    end else if (ren_in === 1'b0) begin
       rdata_out <= four_state ? 'x : ~read_word;
+    end else begin
+      // read enable or read address unknown
+      rdata_out <= 'x;
     end
   end
 
   always_ff @(posedge wclk) begin
-    if (wen_in) begin
+    if (wen_in === 1'b1 && !$isunknown(waddr_in)) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end else if (wen_in !== 1'b0) begin
+      // write enable or write address unknown
+      for (int word = 0; word < 64; word++) begin
+        memory[word] <= 'x;
+      end
     end
   end
 

@@ -282,7 +282,7 @@ check-bad-phv-port:
 # The reorder buffer's files give unknown read data after an edge without a read,
 # as the kit's model does. REORDER_RTL can name a copy of the reorder buffer.
 REORDER_RTL ?= rtl/prs_cluster_reorder.sv
-reorder_read_run = python3 scripts/bench_runs.py --tests $(1) --plusargs $(2) +regfile_read_unknown=u_reorder \
+reorder_read_run = python3 scripts/bench_runs.py --tests $(1) --plusargs $(2) \
   --replace rtl/prs_cluster_reorder.sv=$(REORDER_RTL) --work $(OWN_CHECKS)/reorder_read/$(3) --simulate $(SIMULATE)
 check-reorder-read:
 	@status=0; \
