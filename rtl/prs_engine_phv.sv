@@ -2,8 +2,11 @@
 // bank w mod 4 at address 4s + w/4). An ended packet waits in the done queue
 // with its written flags, and is read four words a cycle into the output
 // register, a quarter at a time behind its own clock gate, with unwritten words
-// cleared. While a PHV is offered, the next one's first quarter is read ahead
-// and taken by the output register at the transfer edge.
+// cleared. While a PHV is offered and the next one waits, the banks read the
+// next one's first quarter again at every edge, since the register files do not
+// hold their read data after an edge without a read; its loading starts at the
+// transfer edge. The banks' read enable and address come from registers alone,
+// so phv_ready reaches no macro pin.
 module prs_engine_phv (
   input  logic          clk,
   input  logic          rst_n,
@@ -61,8 +64,6 @@ module prs_engine_phv (
   // return sequence
   logic       loading;
   logic [1:0] arriving;
-  logic       ahead;
-  logic       resume;
   logic       issue;
   logic [1:0] issue_part;
   logic       transfer;
@@ -72,42 +73,32 @@ module prs_engine_phv (
   assign last_part = loading && arriving == 2'd3;
   assign pop = last_part;
 
+  // A loading PHV reads its next quarter. Otherwise a waiting PHV reads its
+  // first quarter, at every edge while the output register is offered.
   always_comb begin
     issue = 1'b0;
     issue_part = 2'd0;
     if (loading && arriving != 2'd3) begin
       issue = 1'b1;
       issue_part = arriving + 2'd1;
-    end else if (resume) begin
-      issue = 1'b1;
-      issue_part = 2'd1;
-    end else if (!loading && !ahead && head_valid) begin
+    end else if (!loading && head_valid) begin
       issue = 1'b1;
     end
   end
 
-  // A read issued while a PHV is offered is the next PHV's first quarter. It
-  // is taken at the transfer edge, or else loaded as usual once the offer ends.
+  // The first quarter read while a PHV is offered is taken once the offer ends:
+  // the read at the transfer edge starts the loading.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       loading <= 1'b0;
       arriving <= '0;
-      ahead <= 1'b0;
-      resume <= 1'b0;
       phv_valid <= 1'b0;
     end else begin
-      resume <= transfer && ahead;
       if (issue && (!phv_valid || transfer)) begin
         loading <= 1'b1;
         arriving <= issue_part;
       end else if (last_part) begin
         loading <= 1'b0;
-      end
-
-      if (issue && phv_valid && !transfer) begin
-        ahead <= 1'b1;
-      end else if (transfer || !phv_valid) begin
-        ahead <= 1'b0;
       end
 
       if (last_part) begin
@@ -141,12 +132,10 @@ module prs_engine_phv (
   end
 
   // output register, a quarter at a time
-  logic [1:0]   quarter;
   logic [3:0]   quarter_written;
   logic [255:0] quarter_data;
 
-  assign quarter = phv_valid ? 2'd0 : arriving;
-  assign quarter_written = head_written[4*quarter +: 4];
+  assign quarter_written = head_written[4*arriving +: 4];
 
   for (genvar word = 0; word < 4; word++) begin : g_clear
     assign quarter_data[64*word +: 64] = read_data[64*word +: 64] & {64{quarter_written[word]}};
@@ -156,11 +145,7 @@ module prs_engine_phv (
     logic quarter_clk;
     logic load;
 
-    if (part == 0) begin : g_first
-      assign load = (loading && !phv_valid && arriving == 2'd0) || transfer;
-    end else begin : g_later
-      assign load = loading && !phv_valid && arriving == 2'(part);
-    end
+    assign load = loading && !phv_valid && arriving == 2'(part);
 
     prs_clock_gate u_gate (
       .clk         (clk),
