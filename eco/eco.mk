@@ -14,10 +14,7 @@
 .PHONY: eco-kit eco-checks-fail eco-engine eco-signoff
 
 ECO_BUILD ?= build/eco_engine
-# the engine's ECO on record was run on four threads, and repeats exactly only
-# so; the cluster's on eight
-ECO_THREADS ?= 4
-ECO_CLUSTER_THREADS ?= 8
+include eco/engine_settings.mk eco/cluster_settings.mk
 ECO_KIT := $(ECO_BUILD)/kit
 ECO_RESULTS := $(ECO_BUILD)/results
 ECO_START := $(ECO_BUILD)/start
@@ -84,11 +81,11 @@ eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   PRS_NETLIST=$(CURDIR)/$(ENGINE_NETLIST) PRS_CELL_LEFS=$(CURDIR)/$(ECO_KIT) \
   RESULTS_DIR=$(CURDIR)/$(ECO_RESULTS) LOG_DIR=$(CURDIR)/$(ECO_BUILD)/logs \
   REPORTS_DIR=$(CURDIR)/$(ECO_BUILD)/reports OBJECTS_DIR=$(CURDIR)/$(ECO_BUILD)/objects \
-  DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(ECO_THREADS) \
+  DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(ECO_THREADS) $(ECO_ENGINE_SETTINGS) \
   LAYER_PARASITICS_FILE=$(CURDIR)/$(ECO_KIT)/setRC.tcl RCX_RULES=$(CURDIR)/$(ECO_KIT)/rcx_patterns.rules \
   ECO_KIT=$(CURDIR)/$(ECO_KIT) ECO_START=$(CURDIR)/$(ECO_START)/6_final.odb ECO_REMAP=$(CURDIR)/eco/remap.txt
 
-$(ECO_RESULTS)/6_final.odb: $(ECO_START)/6_final.odb $(ECO_KIT)/check.log eco/kit_eco.tcl \
+$(ECO_RESULTS)/6_final.odb: $(ECO_START)/6_final.odb $(ECO_KIT)/check.log eco/kit_eco.tcl eco/engine_settings.mk \
   flow/common/fill_rows.tcl flow/common/check_rows.tcl flow/common/read_constraints.tcl \
   flow/common/nets_over_slew.tcl
 	$(eco_orfs) run RUN_SCRIPT=$(CURDIR)/eco/kit_eco.tcl RUN_LOG_NAME_STEM=eco > /dev/null
@@ -142,24 +139,7 @@ $(ECO_CLUSTER_START)/6_final_open.odb: $(ECO_CLUSTER_START)/6_final.def eco/star
 	  > $(ECO_CLUSTER_START)/start_db.log 2>&1 || { tail $(ECO_CLUSTER_START)/start_db.log; exit 1; }
 
 # The stock make flow runs the ECO with the cluster's settings, the kit
-# update, and the ECO'd engine. Hold is repaired with the 5 ps that the
-# cluster's own repair on the routes keeps, since the base ends at +9 ps.
-# Slew and load are repaired on the nets over an aim alone: 320 ps less the
-# base flow's 25% on the global routes, and 5% less on the extracted ones.
-# Hold is repaired in the first round only where it misses, and up to three
-# rounds on the extracted wires follow. Slew is repaired in those rounds
-# alone, since buffers that the first round put in on the global routes'
-# estimates came out on long slow routes. With the base flow's 15% on the
-# extracted routes, the first of them took 102 nets on route 11, and a new
-# buffer west of a reorder file column came out on a route round the column,
-# 210 um long for 33 um of distance, and two later rounds left slew misses
-# (record Cluster ECO 3). With 5% it takes 226 nets. A round that leaves
-# setup worse is followed by another here, which buffers such a route again.
-# The settings here are inputs of the ECO, so it is made again when they change.
-# Cells that only change Vt keep their wires, and the unchanged logic may move
-# a little when the swapped cells are legalized. ECO_CLUSTER_ARGS=ECO_FULL_ROUTE=1
-# routes every net again from a full global route, as tries 2 and 3 of the
-# record Cluster ECO 2 did on route 9.
+# update, the ECO'd engine, and the ECO settings of eco/cluster_settings.mk.
 eco_cluster_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(CLUSTER_FLOW)/backend.mk \
   PRS_NETLIST=$(CURDIR)/$(ECO_CLUSTER_START)/prs_cluster.v PRS_CELL_LEFS=$(CURDIR)/$(ECO_CLUSTER_KIT) \
@@ -170,10 +150,7 @@ eco_cluster_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   ENGINE_GDS=$(abspath $(ECO_ENGINE_GDS)) CLUSTER_TOOL_SETTINGS=$(CURDIR)/tools/cluster_layout.tcl \
   RESULTS_DIR=$(CURDIR)/$(ECO_CLUSTER_RESULTS) LOG_DIR=$(CURDIR)/$(ECO_CLUSTER_BUILD)/logs \
   REPORTS_DIR=$(CURDIR)/$(ECO_CLUSTER_BUILD)/reports OBJECTS_DIR=$(CURDIR)/$(ECO_CLUSTER_BUILD)/objects \
-  DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(ECO_CLUSTER_THREADS) HOLD_SLACK_MARGIN=5 \
-  ECO_SLEW_AIM_PS=240 ECO_ROUTED_SLEW_AIM_PS=304 ECO_HOLD_IF_MISSED=1 ECO_ROUNDS=3 \
-  ECO_ROUND_AFTER_WORSE=1 ECO_KEEP_VT_WIRES=1 \
-  ECO_FIRST_KINDS="setup hold" ECO_LOCK_HELD_ONLY=1 $(ECO_CLUSTER_ARGS) \
+  DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(ECO_CLUSTER_THREADS) $(ECO_CLUSTER_SETTINGS) $(ECO_CLUSTER_ARGS) \
   LAYER_PARASITICS_FILE=$(CURDIR)/eco/cluster_layer_rc.tcl \
   RCX_RULES=$(CURDIR)/$(ECO_CLUSTER_KIT)/rcx_patterns.rules ECO_KIT=$(CURDIR)/$(ECO_CLUSTER_KIT) \
   ECO_START=$(CURDIR)/$(ECO_CLUSTER_START)/6_final.odb ECO_REMAP=$(CURDIR)/eco/remap.txt
@@ -182,7 +159,7 @@ eco_engine_check = @for file in $(ECO_ENGINE_FILES); do \
   test -f $$file || { echo "eco: $$file is missing, make eco-views first"; exit 1; }; done
 
 $(ECO_CLUSTER_RESULTS)/6_final.odb: $(ECO_CLUSTER_START)/6_final.odb $(ECO_CLUSTER_KIT)/check.log \
-  eco/kit_eco.tcl eco/eco.mk eco/cluster_layer_rc.tcl tools/repair.mk flow/common/fill_rows.tcl flow/common/check_rows.tcl \
+  eco/kit_eco.tcl eco/cluster_settings.mk eco/cluster_layer_rc.tcl tools/repair.mk flow/common/fill_rows.tcl flow/common/check_rows.tcl \
   flow/common/read_constraints.tcl flow/common/nets_over_slew.tcl
 	$(eco_engine_check)
 	$(eco_cluster_orfs) run RUN_SCRIPT=$(CURDIR)/eco/kit_eco.tcl RUN_LOG_NAME_STEM=eco > /dev/null

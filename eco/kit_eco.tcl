@@ -283,31 +283,34 @@ proc repair_nets_alone {aim} {
 set ::repair_options [expr {[info exists ::env(PRS_REPAIR_TIMING_ARGS)] ? $::env(PRS_REPAIR_TIMING_ARGS) : {}}]
 
 proc repair {kinds {slew_aim ""}} {
+  # Each entry: the cell, its place, and whether the repair may not touch it
+  # only for this call.
   set held {}
-  set kept {}
+  set newly_held 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED"} {
       continue
     }
+
     # Cells that the base already marks dont_touch, such as the register
     # files' tie cells, can be moved by the repair too: they go back as well.
-    if {[$inst isDoNotTouch]} {
-      lappend kept [list $inst {*}[$inst getLocation] [$inst getOrient]]
-      continue
-    }
     set free 0
-    foreach pattern $::repairable {
-      if {[string match $pattern $name]} {
-        set free 1
+    if {![$inst isDoNotTouch]} {
+      foreach pattern $::repairable {
+        if {[string match $pattern $name]} {
+          set free 1
+        }
       }
     }
     if {!$free} {
+      set for_repair [expr {![$inst isDoNotTouch]}]
       $inst setDoNotTouch 1
-      lappend held [list $inst {*}[$inst getLocation] [$inst getOrient]]
+      lappend held [list $inst {*}[$inst getLocation] [$inst getOrient] $for_repair]
+      incr newly_held $for_repair
     }
   }
-  utl::info FLW 935 "ECO: [llength $held] cells held through repair"
+  utl::info FLW 935 "ECO: $newly_held cells held through repair, [expr {[llength $held] - $newly_held}] more already dont_touch"
   if {"design" in $kinds && $slew_aim ne ""} {
     repair_nets_alone $slew_aim
   } elseif {"design" in $kinds} {
@@ -322,18 +325,18 @@ proc repair {kinds {slew_aim ""}} {
 
   # The repair moves some cells off sagging rails, held ones too: they go back.
   set returned 0
-  foreach entry [concat $held $kept] {
-    lassign $entry inst x y orient
+  foreach entry $held {
+    lassign $entry inst x y orient for_repair
     if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
       $inst setOrient $orient
       $inst setLocation $x $y
       incr returned
     }
+    if {$for_repair} {
+      $inst setDoNotTouch 0
+    }
   }
-  foreach entry $held {
-    [lindex $entry 0] setDoNotTouch 0
-  }
-  utl::info FLW 936 "ECO: $returned held cells moved by the repair were put back"
+  utl::info FLW 936 "ECO: $returned held or dont_touch cells moved by the repair were put back"
 }
 
 # What changed against a reference. Fill is counted apart, since it is

@@ -1,0 +1,23 @@
+# Settings of the cluster's kit update ECO. Its make rule lists this file, so
+# the ECO is made again when they change.
+#
+# Hold is repaired with the 5 ps that the cluster's own repair on the routes
+# keeps, since the base ends at +9 ps. Slew and load are repaired on the nets
+# over an aim alone: 320 ps less the base flow's 25% on the global routes, and
+# 5% less on the extracted ones. Hold is repaired in the first round only
+# where it misses, and up to three rounds on the extracted wires follow. Slew
+# is repaired in those rounds alone, since buffers that the first round put in
+# on the global routes' estimates came out on long slow routes. With the base
+# flow's 15% on the extracted routes, the first of them took 102 nets on route
+# 11, and a new buffer west of a reorder file column came out on a route round
+# the column, 210 um long for 33 um of distance, and two later rounds left
+# slew misses (record Cluster ECO 3). With 5% it takes 226 nets. A round that
+# leaves setup worse is followed by another here, which buffers such a route
+# again. Cells that only change Vt keep their wires, and the unchanged logic
+# may move a little when the swapped cells are legalized.
+# ECO_CLUSTER_ARGS=ECO_FULL_ROUTE=1 routes every net again from a full global
+# route, as tries 2 and 3 of the record Cluster ECO 2 did on route 9.
+ECO_CLUSTER_THREADS ?= 8
+ECO_CLUSTER_SETTINGS := HOLD_SLACK_MARGIN=5 ECO_SLEW_AIM_PS=240 ECO_ROUTED_SLEW_AIM_PS=304 \
+  ECO_HOLD_IF_MISSED=1 ECO_ROUNDS=3 ECO_ROUND_AFTER_WORSE=1 ECO_KEEP_VT_WIRES=1 \
+  ECO_FIRST_KINDS="setup hold" ECO_LOCK_HELD_ONLY=1
