@@ -27,7 +27,7 @@ proc chain_members {block chain} {
   set members {}
   while 1 {
     # the next SI, also behind the buffers and inverter pairs that repair
-    # put on a QN net
+    # put on a QN net, clock inverters among them where the QN net is the reset
     set next ""
     set pending [list [list $net 0]]
     while {$next eq "" && [llength $pending]} {
@@ -43,10 +43,10 @@ proc chain_members {block chain} {
           set next $inst
         } elseif {[$iterm isOutputSignal]} {
           continue
-        } elseif {[string match BUF* $master]} {
+        } elseif {[string match BUF* $master] || [string match HB* $master]} {
           lappend pending [list [[$inst findITerm Y] getNet] $inverted]
           lappend ::scan_path_cells $inst
-        } elseif {[string match INV* $master]} {
+        } elseif {[string match INV* $master] || [string match CKINV* $master]} {
           lappend pending [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
           lappend ::scan_path_cells $inst
         }
