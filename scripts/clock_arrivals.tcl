@@ -8,6 +8,14 @@ set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $::env(ARRIVAL_SDC)
 set_propagated_clock [all_clocks]
+
+# The constraints' 5% derates are margins on the timing, not delay of the
+# tree. With them the means read 5 to 7% above sign-off's, so they are taken
+# off and the figures are the tree's own late arrivals.
+foreach kind {-cell_delay -net_delay} {
+  set_timing_derate -early 1.0 $kind
+  set_timing_derate -late 1.0 $kind
+}
 read_spef $::env(ARRIVAL_SPEF)
 
 proc clock_pin_of {cell} {
