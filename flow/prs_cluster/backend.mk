@@ -41,10 +41,14 @@ export PRS_ROUTE_HOLD_MARGIN = 5
 export PRS_SLEW_LIMIT = 320
 export POST_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/repair_global_route.tcl
 
-# Nets that come out of detailed routing within 15% of the slew limit are
-# buffered and routed again, in up to three rounds.
+# Nets that come out of detailed routing within 5% of the slew limit are
+# buffered and routed again, in up to three rounds. With 15%, the base on the
+# fixed engine took 93 nets in its first round, and the buffers between the
+# reorder files and the output stage left 830 router violations there, and
+# 610 after a further router call. With 5% it takes 39 and routes clean, as
+# the kit update ECO does with the same aim.
 export POST_DETAIL_ROUTE_TCL = $(CLUSTER_FLOW)/repair_routes.tcl
-export PRS_ROUTED_SLEW_MARGIN = 15
+export PRS_ROUTED_SLEW_MARGIN = 5
 export PRS_ROUTED_REPAIR_ROUNDS = 3
 
 # finishing, with the engine's layout merged into the GDS
