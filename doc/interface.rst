@@ -317,7 +317,7 @@ hdr_data, hdr_sop,  in    Beat, framed as at the cluster input (always well fram
 hdr_eop, hdr_empty
 hdr_seq[5:0]       in    Sequence number, read with the first beat
 phv_valid          out   Registered; a PHV is offered
-phv_ready          in    From a cluster register; enables the engine's phv_ output registers
+phv_ready          in    From a cluster register; the receiver takes the offered PHV
 phv_data[1023:0]   out   Registered PHV
 phv_seq[5:0]       out   Registered sequence number of the PHV
 phv_status[11:0]   out   Registered final state and code
@@ -338,9 +338,11 @@ and offers a first beat only to an engine with a free slot. It offers the
 beats of one header to one engine without interleaving another header on
 that engine.
 
-``phv_ready`` goes straight to the enable of the engine's output registers.
-When ``phv_valid`` and ``phv_ready`` are high at an edge, the registers take
-the next PHV at that edge, or ``phv_valid`` falls.
+When ``phv_valid`` and ``phv_ready`` are high at an edge, the PHV is taken
+and ``phv_valid`` falls. A PHV that waits behind it is offered four edges
+later, after its four quarters are loaded. ``phv_ready`` reaches only the
+engine's return sequence registers and its slot free flags, never a macro pin
+or a clock gate enable.
 
 The engine gates almost its whole clock at the root when it is idle. Only the
 ``hdr_valid``, ``tbl_valid`` and ``rst_n`` port registers and the gate's enable

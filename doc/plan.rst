@@ -981,9 +981,10 @@ Engine ports
 
 Every engine port is registered next to its pin, so a boundary path runs from
 a spine register to an engine register or back. The one exception is
-``phv_ready``, which comes from a cluster register and goes straight into the
-enables of the engine's 1,043 output registers. Registering it again would let
-one PHV be taken twice. Boundary paths see about 30 ps of clock derate,
+``phv_ready``, which comes from a cluster register and reaches the engine's
+four return sequence registers and its sixteen slot free flags, never a macro
+pin or a clock gate enable. Registering it again would let one PHV be taken
+twice. Boundary paths see about 30 ps of clock derate,
 because the spine's and the engine's clocks split at the spine centre with
 about 300 ps of tree on each side.
 
@@ -1014,8 +1015,9 @@ about 300 ps of tree on each side.
      - in
      - 500
      - 443
-     - Inside: four buffer levels to 1,043 enables, select, setup, derates
-       (285)
+     - Inside: a buffer, the transfer gate and the next-state logic of 20
+       registers, setup, derates (401 in the engine's sign-off run on the
+       fixed RTL, +99.0 ps of slack at SS, worst at the slot free flags)
 
 Both sides count the 28 ps uncertainty, so the split holds it twice. Flat
 timing across the two levels counts it once and is the final judge.

@@ -86,8 +86,8 @@ module prs_engine_phv (
     end
   end
 
-  // The first quarter read while a PHV is offered is taken once the offer ends:
-  // the read at the transfer edge starts the loading.
+  // Of the first-quarter reads while a PHV is offered, only the one at the
+  // transfer edge is taken: that edge starts the loading.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       loading <= 1'b0;
