@@ -60,7 +60,7 @@ eco-checks-fail: $(ECO_KIT)/check.log $(ECO_START)/6_final.odb
 # names no make target of the base build, which would otherwise be remade
 # whenever its inputs change.
 ECO_FROZEN := $(ENGINE_RESULTS)
-$(ECO_START)/6_final.odb $(ECO_START)/6_final.def:
+$(ECO_START)/6_final.odb $(ECO_START)/6_final.def &:
 	@for file in 6_final.odb 6_final.def; do \
 	  test -f $(ECO_FROZEN)/$$file || { echo "eco: $(ECO_FROZEN)/$$file is missing"; exit 1; }; \
 	done
@@ -126,7 +126,7 @@ eco-cluster-kit: $(ECO_CLUSTER_KIT)/check.log
 # frozen database, DEF and synthesized netlist of the cluster, copied once
 ECO_CLUSTER_START_FILES := $(ECO_CLUSTER_START)/6_final.odb $(ECO_CLUSTER_START)/6_final.def \
   $(ECO_CLUSTER_START)/prs_cluster.v
-$(ECO_CLUSTER_START_FILES):
+$(ECO_CLUSTER_START_FILES) &:
 	@for file in $(ECO_CLUSTER_FROZEN)/6_final.odb $(ECO_CLUSTER_FROZEN)/6_final.def $(CLUSTER_NETLIST); do \
 	  test -f $$file || { echo "eco: $$file is missing"; exit 1; }; \
 	done
