@@ -42,14 +42,15 @@ export PRS_SLEW_LIMIT = 320
 export POST_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/repair_global_route.tcl
 
 # Nets that come out of detailed routing within 5% of the slew limit are
-# buffered and routed again, in up to three rounds. With 15%, the base on the
+# buffered and routed again, in up to four rounds. With 15%, the base on the
 # fixed engine took 93 nets in its first round, and the buffers between the
 # reorder files and the output stage left 830 router violations there, and
 # 610 after a further router call. With 5% it takes 39 and routes clean, as
-# the kit update ECO does with the same aim.
+# the kit update ECO does with the same aim. Three rounds left one new slew
+# buffer's input at 320.4 ps, which the fourth mends.
 export POST_DETAIL_ROUTE_TCL = $(CLUSTER_FLOW)/repair_routes.tcl
 export PRS_ROUTED_SLEW_MARGIN = 5
-export PRS_ROUTED_REPAIR_ROUNDS = 3
+export PRS_ROUTED_REPAIR_ROUNDS = 4
 
 # finishing, with the engine's layout merged into the GDS
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS) $(ENGINE_TYPICAL_LIB)

@@ -39,7 +39,7 @@ define_process_corner -ext_model_index 0 slow
 # every other one locked, and route the changed nets again. Buffers for slew
 # that a round adds get routes of their own, which can be long and slow again,
 # so the rounds go on until no net is over the aim and no path misses.
-proc repair_round {round} {
+proc repair_round {round {measure_only 0}} {
   set block [ord::get_db_block]
   set spef [file join $::env(RESULTS_DIR) 5_2_route.repair.spef]
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -58,6 +58,10 @@ proc repair_round {round} {
   utl::info FLW 950 [format "Routed, round %d: %d nets over %.0f ps of slew, setup %.1f ps, hold %.1f ps" \
     $round [dict size $over] $slew_aim $setup $hold]
   if {[dict size $over] == 0 && $setup >= 0 && $hold >= 0} {
+    return 0
+  }
+  if {$measure_only} {
+    utl::warn FLW 955 "Routed: [dict size $over] nets over the slew aim after the last round"
     return 0
   }
 
@@ -132,12 +136,13 @@ proc repair_round {round} {
   return 1
 }
 
-for {set round 1} {$round <= $::env(PRS_ROUTED_REPAIR_ROUNDS)} {incr round} {
+# The last round's buffers are measured too, but not repaired again.
+for {set round 1} {$round <= $::env(PRS_ROUTED_REPAIR_ROUNDS) + 1} {incr round} {
   if {[route_violations]} {
     utl::warn FLW 954 "Routed, round $round: [route_violations] violations left after the last round"
     break
   }
-  if {![repair_round $round]} {
+  if {![repair_round $round [expr {$round > $::env(PRS_ROUTED_REPAIR_ROUNDS)}]]} {
     break
   }
 }
