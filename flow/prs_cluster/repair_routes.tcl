@@ -61,7 +61,34 @@ proc repair_round {round {measure_only 0}} {
     return 0
   }
   if {$measure_only} {
-    utl::warn FLW 955 "Routed: [dict size $over] nets over the slew aim after the last round"
+    # A net still over the aim was mostly routed round the congestion of the
+    # last round's reroute: one such net ran 209 um for 23 um between two
+    # register file columns, and 35 um when routed again alone.
+    if {[dict size $over]} {
+      global_route -start_incremental
+      foreach name [dict keys $over] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+      global_route -end_incremental
+      detailed_route {*}$::all_args
+      utl::info FLW 956 "Routed: [dict size $over] nets over the slew aim routed again alone"
+      if {[route_violations]} {
+        utl::warn FLW 954 "Routed: [route_violations] violations left after routing them again"
+      }
+      extract_parasitics -ext_model_file $::env(RCX_RULES)
+      write_spef $spef
+      foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+      }
+      file delete $spef
+      set over [nets_over_slew $slew_aim]
+    }
+    if {[dict size $over]} {
+      utl::warn FLW 955 "Routed: [dict size $over] nets over the slew aim after the last round"
+    }
     return 0
   }
 
