@@ -12,11 +12,16 @@
 #   make check-bad-phv-port             the PHV output runs behind a faulty output port
 #   make check-reorder-read             the reorder buffer's read with its files' read data unknown
 #   make check-bad-reorder-read         the same on a reorder buffer that does not read again
+#   make check-phv-hold                 idle and the engine PHV holds, with the kit's macro models
+#   make check-bad-phv-hold             the same on PHV banks that read a waiting PHV once
+#   make check-macro-models             each macro model on its own bench, in four and two states
+#   make check-bad-macro-models         the same bench on the former holding models
 
 .PHONY: own-checks check-scan-engine check-scan-cluster check-known check-known-engine check-known-cluster \
   check-vt-engine check-vt-cluster check-idle-power check-idle-power-cluster check-flat-timing \
   check-outline-engine check-outline-cluster check-bad-inputs own-checks-eco check-bad-phv-port \
-  check-reorder-read check-bad-reorder-read
+  check-reorder-read check-bad-reorder-read check-phv-hold check-bad-phv-hold check-macro-models \
+  check-bad-macro-models
 
 OWN_CHECKS ?= build/own_checks
 ENGINE_BUILD ?= build/prs_engine
@@ -252,6 +257,8 @@ check-bad-inputs: $(CELL_MODELS)
 	$(call expect_fail,one bump feed point moved, $(MAKE) --no-print-directory -s cluster-check-bumps \
 	  CLUSTER_ENGINE_BUILD=0 CLUSTER_BUMPS=$(BAD)/bumps.toml)
 	$(MAKE) --no-print-directory -s check-bad-reorder-read
+	$(MAKE) --no-print-directory -s check-bad-phv-hold
+	$(MAKE) --no-print-directory -s check-bad-macro-models
 	$(MAKE) --no-print-directory -s check-bad-phv-port
 	$(MAKE) --no-print-directory -s check-bad-handoff
 	@echo "every bad input failed"
@@ -295,3 +302,65 @@ check-bad-reorder-read:
 	cp rtl/prs_cluster_reorder.sv $(BAD)/rtl/ && patch -s -p1 -d $(BAD) < tests/cases/reorder_no_reread.patch
 	$(call expect_fail,a reorder word waiting for the output stage is not read again, \
 	  $(MAKE) --no-print-directory -s check-reorder-read REORDER_RTL=$(BAD)/rtl/prs_cluster_reorder.sv OWN_CHECKS=$(BAD))
+
+# The engine's PHV return with the kit's register file model, whose read data is
+# unknown after an edge without a read. ENGINE_PHV_RTL can name a copy of the PHV banks.
+ENGINE_PHV_RTL ?= rtl/prs_engine_phv.sv
+PHV_HOLD_TESTS ?= idle phv_hold
+check-phv-hold:
+	@python3 scripts/bench_runs.py --tests "$(PHV_HOLD_TESTS)" --replace rtl/prs_engine_phv.sv=$(ENGINE_PHV_RTL) \
+	  --work $(OWN_CHECKS)/phv_hold --simulate $(SIMULATE)
+
+check-bad-phv-hold:
+	@mkdir -p $(BAD)/rtl
+	cp rtl/prs_engine_phv.sv $(BAD)/rtl/ && patch -s -p1 -d $(BAD) < tests/cases/phv_read_once.patch
+	$(call expect_fail,idle with the next PHV's first quarter read once while a PHV is offered, \
+	  $(MAKE) --no-print-directory -s check-phv-hold PHV_HOLD_TESTS=idle \
+	  ENGINE_PHV_RTL=$(BAD)/rtl/prs_engine_phv.sv OWN_CHECKS=$(BAD))
+	$(call expect_fail,phv_hold with the next PHV's first quarter read once while a PHV is offered, \
+	  $(MAKE) --no-print-directory -s check-phv-hold PHV_HOLD_TESTS=phv_hold \
+	  ENGINE_PHV_RTL=$(BAD)/rtl/prs_engine_phv.sv OWN_CHECKS=$(BAD))
+
+# Each macro model on tb/macro_models_tb.sv, which holds all four macros and checks the
+# one that +macro names. A run takes $(2) as the model of macro $(1), the others from
+# models/, and works in $(3).
+MACRO_MODELS := fakeram_256x128 fakeram7_128x64 fakeram7_64x256 fakeregfile_64x64
+MACRO_WORK = $(OWN_CHECKS)/macro_models
+bench_verdict = if [ $$code -eq 0 ] && ! grep -q "BENCH FAIL" $(1) && \
+  [ "$$(grep "^BENCH " $(1) | tail -n 1)" = "BENCH PASS" ]; then echo "  $(2): BENCH PASS"; \
+  else echo "  $(2): failed, see $(1)"; false; fi
+macro_model_run = mkdir -p $(3) && \
+  for model in $(MACRO_MODELS); do \
+    if [ $$model = $(1) ]; then echo $(CURDIR)/$(2); else echo $(CURDIR)/models/$$model.sv; fi; \
+  done > $(3)/$(1).f && echo $(CURDIR)/tb/macro_models_tb.sv >> $(3)/$(1).f && \
+  { $(SIMULATE) $(3)/$(1).log $(3)/$(1).f macro_models_tb +macro=$(1); code=$$?; \
+    $(call bench_verdict,$(3)/$(1).log,$(1)); }
+
+# Verilator's build of the same bench runs in two states, where the unknown read data
+# is the last word read, inverted.
+check-macro-models:
+	@status=0; for macro in $(MACRO_MODELS); do \
+	  $(call macro_model_run,$$macro,models/$$macro.sv,$(MACRO_WORK)) || status=1; \
+	done; \
+	rm -rf $(MACRO_WORK)/two && mkdir -p $(MACRO_WORK)/two; \
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+	  --top-module macro_models_tb --Mdir $(MACRO_WORK)/two -o macro_models \
+	  $(foreach model,$(MACRO_MODELS),models/$(model).sv) tb/macro_models_tb.sv > $(MACRO_WORK)/two/build.log 2>&1 || \
+	  { echo "  two states: no build, see $(MACRO_WORK)/two/build.log"; status=1; }; \
+	for macro in $(MACRO_MODELS); do \
+	  $(MACRO_WORK)/two/macro_models +macro=$$macro > $(MACRO_WORK)/two/$$macro.log 2>&1; code=$$?; \
+	  $(call bench_verdict,$(MACRO_WORK)/two/$$macro.log,$$macro in two states) || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS macro_models: $(words $(MACRO_MODELS)) macros in four and two states"; \
+	else echo "FAIL macro_models"; fi; exit $$status
+
+HOLDING_MODELS = tests/cases/holding_models
+check-bad-macro-models:
+	$(call expect_fail,the former holding model of fakeram_256x128, \
+	  $(call macro_model_run,fakeram_256x128,$(HOLDING_MODELS)/fakeram_256x128.sv,$(BAD)/macro_models))
+	$(call expect_fail,the former holding model of fakeram7_128x64, \
+	  $(call macro_model_run,fakeram7_128x64,$(HOLDING_MODELS)/fakeram7_128x64.sv,$(BAD)/macro_models))
+	$(call expect_fail,the former holding model of fakeram7_64x256, \
+	  $(call macro_model_run,fakeram7_64x256,$(HOLDING_MODELS)/fakeram7_64x256.sv,$(BAD)/macro_models))
+	$(call expect_fail,the former holding model of fakeregfile_64x64, \
+	  $(call macro_model_run,fakeregfile_64x64,$(HOLDING_MODELS)/fakeregfile_64x64.sv,$(BAD)/macro_models))
