@@ -268,10 +268,72 @@ macro's models and against the cluster's first layout with the change.
        losing its read data after an edge without a read, engine nw reads
        ahead at edge 3427 of ``idle``, the files go unknown at 3428, the
        transfer at 3429 loads unknown data into quarter 0, and header 1's
-       PHV leaves at 3438 with words 0 to 2 unknown.
+       PHV leaves at 3438 with words 0 to 2 unknown. Nine of the twelve
+       sign-off bench runs fail the same way once every macro model loses
+       its read data (``runs/macro-models-1.rst``).
      - serious
-     - Open. The quarter can be read again while the PHV is offered, or the
-       macro's hold of its read data can be confirmed. The RTL change was
-       not made after the freeze.
-     - Nothing yet. No run covers it, because the project's model holds the
-       engines' read data in every run.
+     - A waiting PHV's first quarter is read again at every edge while a PHV
+       is offered, and its loading starts at the transfer edge, so quarter 0
+       takes only the read of that edge. The read enable and address still
+       come from registers, and ``phv_ready`` now reaches only the return
+       sequence registers and the slot free flags. A PHV still leaves four
+       edges after the one before it, and the workload keeps 606.0 Mpps. The
+       repeated reads cost about 16% more bank reads across the cluster in
+       the runs with stalls; the register file's Liberty charges every read
+       clock edge alike, so the power figures do not move.
+     - ``idle`` in four states, and ``phv_hold``: each engine's
+       ``phv_ready`` low for one, two and three cycles while its next PHV
+       waits, and a saturating run in which every engine waits one cycle a
+       PHV with up to four of its five contexts finished and waiting. Both
+       in ``make check-phv-hold``;
+       ``phv_hold`` also runs in the sign-off bench within ``phv_port``. Both
+       fail on the RTL without the fix (``make check-bad-phv-hold``). An
+       engine's ``phv_ready`` is the reorder buffer's write grant, which
+       holds an engine for three cycles at most, so a hold until every
+       context of the engine has finished cannot be made from the cluster's
+       ports and is not run.
+
+Review of the PHV read-ahead fix
+--------------------------------
+
+The fix of C4 was read again, apart from its writing, against the interface
+specification and the macros' behaviour. The cases worked through were
+``phv_ready`` low for one cycle and for many while a PHV is offered, with and
+without a PHV waiting and with its done entry arriving during the stall, a
+reset in mid-offer and the first offer after a reset, bank writes and slot
+reuse during a stall, the quarter boundary, and power while stalled. In each
+the transfer carries known, correct data. The header line, slice table,
+action table, FIFO and reorder reads were read as well, and none uses read
+data after an edge without a read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C5
+     - The interface specification said that ``phv_ready`` enables the
+       engine's output registers and that they take the next PHV at the
+       transfer edge, and the plan counted 1,043 enables in the engine's
+       ``phv_ready`` budget. At any transfer of the fixed RTL ``phv_ready``
+       enables no output register, and ``phv_valid`` falls.
+     - minor
+     - Both documents now say what ``phv_ready`` reaches, and the plan gives
+       the engine's sign-off figure for the path (+99.0 ps at SS).
+     - engine sign-off slack check
+   * - C6
+     - The comment on the return sequence said that the reads made during an
+       offer are taken once the offer ends. Only the read at the transfer
+       edge is taken.
+     - minor
+     - The comment says so.
+     - not a run; read in the RTL
+   * - C7
+     - Row C4 still read "Open" after the fix had landed.
+     - minor
+     - Closed above, with its covering runs.
+     - this document
