@@ -15,9 +15,12 @@
 # leaves setup worse is followed by another here, which buffers such a route
 # again. Cells that only change Vt keep their wires, and the unchanged logic
 # may move a little when the swapped cells are legalized.
+# A net that a round's reroute took more than five times its pins' span is
+# routed again alone after the rounds. On the base with the fixed engine one
+# such slew buffer net ran 242 um for 44 um and left setup at -3.5 ps.
 # ECO_CLUSTER_ARGS=ECO_FULL_ROUTE=1 routes every net again from a full global
 # route, as tries 2 and 3 of the record Cluster ECO 2 did on route 9.
 ECO_CLUSTER_THREADS ?= 8
 ECO_CLUSTER_SETTINGS := HOLD_SLACK_MARGIN=5 ECO_SLEW_AIM_PS=240 ECO_ROUTED_SLEW_AIM_PS=304 \
   ECO_HOLD_IF_MISSED=1 ECO_ROUNDS=3 ECO_ROUND_AFTER_WORSE=1 ECO_KEEP_VT_WIRES=1 \
-  ECO_FIRST_KINDS="setup hold" ECO_LOCK_HELD_ONLY=1
+  ECO_FIRST_KINDS="setup hold" ECO_LOCK_HELD_ONLY=1 ECO_DETOUR_RATIO=5

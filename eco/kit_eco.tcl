@@ -576,6 +576,60 @@ for {set round 1} {$round <= $rounds} {incr round} {
     break
   }
 }
+
+# A reroute of many nets in a round can take a net far round the congestion
+# of that moment: on the cluster on the fixed engine, a slew buffer's net ran
+# 242 um for 44 um between its pins and left setup at -3.5 ps. Such nets are
+# routed again alone once the rounds are done.
+proc reroute_detours {ratio} {
+  set nets {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$wire getLength] < 50000} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[$wire getLength] > $ratio * max($span, 10000)} {
+      lappend nets $net
+    }
+  }
+  utl::info FLW 946 "ECO: [llength $nets] nets routed over $ratio times their pins' span, routed again alone"
+  if {![llength $nets]} {
+    return
+  }
+  global_route -start_incremental
+  foreach net $nets {
+    unwire $net
+  }
+  global_route -end_incremental
+  set report $::env(REPORTS_DIR)/eco_detours_drc.rpt
+  detailed_route -output_drc $report \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  if {[route_violations $report]} {
+    write_db $::env(RESULTS_DIR)/eco_failed.odb
+    utl::error FLW 947 "ECO: [route_violations $report] routing violations left after routing the detours again"
+  }
+}
+
+if {[info exists ::env(ECO_DETOUR_RATIO)]} {
+  reroute_detours $::env(ECO_DETOUR_RATIO)
+}
 extract_and_time final
 
 lassign [changes $start] counts nets
