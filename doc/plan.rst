@@ -312,9 +312,9 @@ placed count (scan flops and repair buffers in, taps and fill out) is nearer
 24,000. The interface value of REACH follows the choice.
 
 The specification's 108,000 cells count 24,000 an engine and 12,000 in the
-cluster's own logic. The routed layouts of the re-frozen base hold 24,012
-cells an engine and 34,927 in the cluster, 130,975 in all, taps not counted
-(``make cell-breakdown``, cluster route 11 in the record Cluster route 4):
+cluster's own logic. The routed layouts of the base on the fixed engine hold
+24,843 cells an engine and 37,545 in the cluster, 136,917 in all, taps not
+counted (``make cell-breakdown``, record Base 3):
 
 .. list-table:: Placed cells by what they serve (taps and fill left out)
    :header-rows: 1
@@ -324,38 +324,40 @@ cells an engine and 34,927 in the cluster, 130,975 in all, taps not counted
      - Engine
      - Cluster
    * - Logic
-     - 11,569
-     - 8,357
+     - 11,577
+     - 8,339
    * - Registers (scan flops)
-     - 6,044
+     - 6,042
      - 5,004
    * - Clock gates and clock tree
-     - 360
-     - 550
+     - 491
+     - 571
    * - Hold padding
-     - 2,469
-     - 7,640
+     - 2,763
+     - 10,462
    * - Port buffers
-     - 1,731
+     - 1,730
      - 1,755
    * - Slew and timing buffers
-     - 1,839
-     - 11,621
+     - 2,240
+     - 11,414
    * - In all
-     - 24,012
-     - 34,927
+     - 24,843
+     - 37,545
 
-The engine meets its estimate. The cluster's logic and registers (13,361) are
-near the 12,000 estimated, the output stage's second entry being most of the
-difference. The rest of the cluster is buffering that the estimate left out:
-the slew and timing buffers on the output stage's pointer copies and on the
-nets that run east over the reorder files to the PHV ports, and the hold
-padding of the register files' write data, whose 50 ps of hold the ``hdr_``
-inputs and the engines' outputs do not cover. Route 11 keeps one free site
-beside every cell of the cluster through the clock tree and global route
-stages, as room for the kit update ECO (below), and that spread costs some
-1,450 hold buffers against route 9. The size estimate is therefore 24,000 an
-engine and 35,000 for the cluster, about 131,000 in all.
+The engine is 3.5% over its estimate, in its layout's repairs. The
+cluster's logic and registers (13,343) are near the 12,000 estimated, the
+output stage's second entry being most of the difference. The rest of the
+cluster is buffering that the estimate left out: the slew and timing buffers
+on the output stage's pointer copies and on the nets that run east over the
+reorder files to the PHV ports, and the hold padding of the register files'
+write data, whose 50 ps of hold the ``hdr_`` inputs and the engines' outputs
+do not cover. The cluster keeps one free site beside every cell through the
+clock tree and global route stages, as room for the kit update ECO (below),
+and on the base with the fixed engine its clock tree brings the FIFO files'
+write clocks later against their aim, which costs 920 more hold buffers on
+the ``hdr_`` inputs than route 11 had. The size estimate is therefore 25,000
+an engine and 38,000 for the cluster, about 138,000 in all.
 
 Memories
 --------

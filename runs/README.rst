@@ -70,4 +70,13 @@ cluster ECO 3, try 4    routed           -33.7      -33.7     +4.6       --     
 cluster ECO 3, try 5    routed           -33.0      -33.0     +5.5       --        0      --             cluster-eco-3.rst
 cluster ECO 3, try 6    routed           +34.9      0.0       +5.4       --        0      --             cluster-eco-3.rst
 cluster ECO 3, try 7    routed           +37.5      0.0       +5.3       --        0      --             cluster-eco-3.rst
+engine, fixed PHV       clock tree       --         --        --         --        --     --             base-3.rst
+engine, fixed PHV       sign-off         +62.6      0.0       +8.7       0         0      3712           base-3.rst
+cluster, route 12       detailed route   +40.7      --        +6.2       785       830    not kept       base-3.rst
+cluster, route 13       sign-off         +54.2      0.0       +4.7       --        0      not kept       base-3.rst
+cluster, route 14       routed, GDS      +34.5      0.0       +6.2       --        0      not kept       base-3.rst
+cluster, route 15       sign-off         +54.3      0.0       +4.7       --        0      4889           base-3.rst
+engine ECO 4            sign-off         +41.1      0.0       +9.3       --        0      4214           eco-4.rst
+cluster ECO 4, try 1    routed           -3.5       -3.5      +5.7       --        0      --             eco-4.rst
+cluster ECO 4, try 2    sign-off         +42.4      0.0       +5.3       --        0      5216           eco-4.rst
 ======================  ===============  =========  ========  =========  ========  =====  =============  =====================

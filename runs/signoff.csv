@@ -5,73 +5,73 @@ prs_cluster,bench_idle_to_ns,5857
 prs_cluster,bench_mpps,606
 prs_cluster,bench_workload_from_ns,3229.8
 prs_cluster,bench_workload_to_ns,5210.1
-prs_cluster,cell_area_um2,4696.79
+prs_cluster,cell_area_um2,4889.13
 prs_cluster,core_area_um2,173969
 prs_cluster,die_area_um2,175882
 prs_cluster,die_aspect,1.97521
 prs_cluster,excepted_endpoints,0
 prs_cluster,exceptions,2
-prs_cluster,hold_slack_ns,0.005347
+prs_cluster,hold_slack_ns,0.004666
 prs_cluster,period_ns,0.943
-prs_cluster,power_mw,539.264
-prs_cluster,setup_slack_ns,0.057525
-prs_cluster,synth_cells,13511
+prs_cluster,power_mw,543.207
+prs_cluster,setup_slack_ns,0.054295
+prs_cluster,synth_cells,13487
 prs_cluster,timed_endpoints,31718
-prs_cluster,wire_length_um,1.36509e+06
+prs_cluster,wire_length_um,1.32598e+06
 prs_cluster_eco,bench_cycles,5677
 prs_cluster_eco,bench_idle_from_ns,3028
 prs_cluster_eco,bench_idle_to_ns,5857
 prs_cluster_eco,bench_mpps,606
 prs_cluster_eco,bench_workload_from_ns,3229.8
 prs_cluster_eco,bench_workload_to_ns,5210.1
-prs_cluster_eco,cell_area_um2,4999.98
+prs_cluster_eco,cell_area_um2,5216.46
 prs_cluster_eco,core_area_um2,173969
 prs_cluster_eco,die_area_um2,175882
 prs_cluster_eco,die_aspect,1.97521
 prs_cluster_eco,excepted_endpoints,0
 prs_cluster_eco,exceptions,2
-prs_cluster_eco,hold_slack_ns,0.005243
+prs_cluster_eco,hold_slack_ns,0.005256
 prs_cluster_eco,period_ns,0.943
-prs_cluster_eco,power_mw,544.29
-prs_cluster_eco,setup_slack_ns,0.056199
-prs_cluster_eco,synth_cells,13511
+prs_cluster_eco,power_mw,548.653
+prs_cluster_eco,setup_slack_ns,0.042445
+prs_cluster_eco,synth_cells,13487
 prs_cluster_eco,timed_endpoints,31718
-prs_cluster_eco,wire_length_um,1.37192e+06
+prs_cluster_eco,wire_length_um,1.33329e+06
 prs_engine,bench_cycles,5677
 prs_engine,bench_idle_from_ns,3028
 prs_engine,bench_idle_to_ns,5857
 prs_engine,bench_mpps,606
 prs_engine,bench_workload_from_ns,3229.8
 prs_engine,bench_workload_to_ns,5210.1
-prs_engine,cell_area_um2,3639.31
+prs_engine,cell_area_um2,3712.05
 prs_engine,core_area_um2,29235.6
 prs_engine,die_area_um2,30085.7
 prs_engine,die_aspect,1.48936
 prs_engine,excepted_endpoints,0
 prs_engine,exceptions,2
-prs_engine,hold_slack_ns,0.008941
+prs_engine,hold_slack_ns,0.008729
 prs_engine,period_ns,0.943
-prs_engine,power_mw,85.6569
-prs_engine,setup_slack_ns,0.074828
-prs_engine,synth_cells,17717
-prs_engine,timed_endpoints,30232
-prs_engine,wire_length_um,319053
+prs_engine,power_mw,86.4233
+prs_engine,setup_slack_ns,0.062608
+prs_engine,synth_cells,17739
+prs_engine,timed_endpoints,30224
+prs_engine,wire_length_um,317245
 prs_engine_eco,bench_cycles,5677
 prs_engine_eco,bench_idle_from_ns,3028
 prs_engine_eco,bench_idle_to_ns,5857
 prs_engine_eco,bench_mpps,606
 prs_engine_eco,bench_workload_from_ns,3229.8
 prs_engine_eco,bench_workload_to_ns,5210.1
-prs_engine_eco,cell_area_um2,4161.55
+prs_engine_eco,cell_area_um2,4213.5
 prs_engine_eco,core_area_um2,29235.6
 prs_engine_eco,die_area_um2,30085.7
 prs_engine_eco,die_aspect,1.48936
 prs_engine_eco,excepted_endpoints,0
 prs_engine_eco,exceptions,2
-prs_engine_eco,hold_slack_ns,0.010305
+prs_engine_eco,hold_slack_ns,0.009349
 prs_engine_eco,period_ns,0.943
-prs_engine_eco,power_mw,86.7827
-prs_engine_eco,setup_slack_ns,0.059299
-prs_engine_eco,synth_cells,17717
-prs_engine_eco,timed_endpoints,30232
-prs_engine_eco,wire_length_um,338704
+prs_engine_eco,power_mw,87.6426
+prs_engine_eco,setup_slack_ns,0.041062
+prs_engine_eco,synth_cells,17739
+prs_engine_eco,timed_endpoints,30224
+prs_engine_eco,wire_length_um,332637
