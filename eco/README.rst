@@ -145,6 +145,11 @@ into a database of the open OpenROAD with the kit's full library, which the
 Results
 -------
 
+The figures below are those of the engine's first ECO (record Engine ECO 1).
+The ECO of the engine on the fixed RTL ends at +41.1 ps of setup and +9.3
+ps of hold at sign-off, with 26,865 cells and 4,213.5 um2 (record Kit
+update 4, which also gives the cost table of both levels).
+
 =================================  ==========  =========  ==========  ============
 Stage                              Setup (ps)  Hold (ps)  Cells       Cell area um2
 =================================  ==========  =========  ==========  ============

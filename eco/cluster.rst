@@ -2,9 +2,9 @@ Kit update ECO of the cluster
 =============================
 
 The cluster takes the kit update the way the engine does (``README.rst``),
-on a copy of its frozen routed database, now route 11 (the tree of commit
-896e5bb); earlier ECOs were taken on route 8 of commit 2c4cc00 and route 9 of
-fc32971. The four
+on a copy of its frozen routed database, now route 15 on the fixed engine
+(record Base 3); earlier ECOs were taken on route 8 of commit 2c4cc00, route
+9 of fc32971 and route 11 of 896e5bb. The four
 engines become the ECO'd engine: its abstract is the base's, so the macros keep
 their sites, and the ECO reads the engine ECO's Liberty views and GDS from
 ``build/eco_engine`` as they stand. The cluster's RTL, flow and synthesized
@@ -27,7 +27,9 @@ Target                     What it does
 =========================  ====================================================
 
 The cluster's ECO runs on ``ECO_CLUSTER_THREADS`` (eight) and takes about
-ten minutes on route 11 (record Cluster ECO 3). Route 11 keeps a free site
+ten minutes on route 15 (record Kit update 4). Its settings are in
+``eco/cluster_settings.mk``, which its make rule lists, and the engine's in
+``eco/engine_settings.mk``. The base keeps a free site
 on each side of its cells from the clock tree on, so the wider cells of the
 update grow where they stand. On route 9, which had no such room, the ECO did
 not route in five tries (record Cluster ECO 2). The switches tried there
@@ -73,6 +75,10 @@ Setting                       Value      Why
                                          followed by another
 ``ECO_KEEP_VT_WIRES``         set        about 2,000 Vt swaps keep their wires
 ``ECO_LOCK_HELD_ONLY``        set        unchanged logic may shift to make room
+``ECO_DETOUR_RATIO``          5          a net routed over five times its pins'
+                                         span is routed again alone after the
+                                         rounds; on route 15 one ran 242 um for
+                                         44 um and left setup at -3.5 ps
 ============================  =========  ==========================================
 
 Setup repair keeps the base's ``SETUP_MOVE_SEQUENCE`` (sizing and swaps,
