@@ -11,34 +11,36 @@ M8 and M9, and its abstract blocks M1 to M9 over the whole outline, so the
 chip routes nothing across it.
 
 Every measured figure below names the run record that it comes from, by the
-record's title. The cluster's figures are those of route 11, the base of
-Cluster route 4. Route 11 has the RTL, floorplan, pins and scan chains of
-route 9 (Cluster route 3), but from the clock tree on its legalizations keep
-one free site beside every cell, so that the wider x1 cells of the kit update
-ECO can grow in place. It passed sign-off with 29 checks (Cluster route 4)
-and a release run with 30. A figure from a run that was not repeated on
-route 11 is route 9's and says so.
+record's title. The cluster's figures are those of route 15, the base of
+Base 3. Route 15 is built on the engine with the fixed PHV banks (RTL commit
+d2c5c92). It keeps the outline, floorplan, pins and flow of route 11
+(Cluster route 4), whose legalizations keep one free site beside every cell
+from the clock tree on, so that the wider x1 cells of the kit update ECO can
+grow in place. Only the repair on the detailed routes changed. It now takes
+the nets within 5% of the slew limit, in four rounds, and a net still over
+that aim after the last round is routed again alone. Its whole sign-off run
+passed 28 checks and failed ``levels`` alone, because the engine's run had
+been made before a comment change in the engine's RTL. After the engine's run
+was made again, ``levels`` passed by itself (Base 3). A figure from a run that
+was not repeated on route 15 names the older run it comes from.
 
-The chip receives the ECO'd cluster, the kit update taken on route 11 with
-the ECO'd engine in place (Cluster ECO 3). It replaced all 4,943 xp cells,
-routed clean and ends at +36.7 ps of setup and +5.3 ps of hold in its own
-timing. Its whole sign-off run in the working tree passed 29 checks, with
-setup +56.2 ps at the slow corner and hold +5.2 ps at the fast one, and
-failed the ``levels`` check against an engine GDS written again after the
-engine's own run. Once the engine ECO was signed off on that GDS, its release
-run gave SIGNOFF PASS with 31 checks (Release 2). Where
-the ECO'd cluster's figures exist, the tables give them beside the base's.
-Figures marked (est.) rest on the macros, which have a typical view only.
+The chip receives the ECO'd cluster of Kit update 4, the kit update taken on
+route 15 with the ECO'd engine in place. It replaced all 5,557 xp cells,
+routed clean and gave SIGNOFF PASS with 30 checks, at +42.4 ps of setup at
+the slow corner and +5.3 ps of hold at the fast one. The release runs are in
+Release 3. Where the ECO'd cluster's figures exist, the tables give them
+beside the base's. Figures marked (est.) rest on the macros, which have a
+typical view only.
 
 Pins
 ----
 
-The pin places come from the routed DEF of route 11 (Cluster route 4) and are
-the same as on route 9. Route 9 kept route 8's pins except ``phv_ready``,
-which it moved to the east edge between the two groups of PHV ports (Cluster
-route 3). The kit update ECO keeps every port, pin and pin order, and
-sign-off's frozen check holds it to them on route 11 (Cluster ECO 3).
-Positions are pin centres, from the die's lower left corner.
+The pin places are those of route 11 (Cluster route 4), which route 15 keeps
+(Base 3). Route 11 has the pins of route 9, which kept route 8's pins except
+``phv_ready`` and moved that one to the east edge between the two groups of
+PHV ports (Cluster route 3). The kit update ECO keeps every port, pin and pin
+order, and sign-off's frozen check holds it to them on route 15 (Kit
+update 4). Positions are pin centres, from the die's lower left corner.
 
 =======  ===========================================  =====  ====================  ===================================
 Edge     Ports                                        Pins   Layers                Place (um)
@@ -145,10 +147,10 @@ In the ``shift`` mode the scan ports get 3,000 ps outside at the tester's
 ``aclk`` pins are driven by a BUFx2 as well.
 
 The registers of each interface sit on one branch of the tree, so the budget
-loses only their spread around the mean. On route 11 sign-off measured
-23.8 ps of port skew at the slow corner and 35.8 ps of clock skew (Cluster
-route 4). After the kit update ECO they are 23.5 ps and 35.7 ps (Cluster
-ECO 3).
+loses only their spread around the mean. On route 15 sign-off measured
+25.6 ps of ``clk`` port skew at the slow corner and 38.9 ps of clock skew
+(Base 3). After the kit update ECO they are 25.0 ps and 38.7 ps (Kit
+update 4).
 
 Clocks
 ------
@@ -180,23 +182,33 @@ brings the file nearest an aim ahead of the spine's mean at the fast corner
 (40 ps for the FIFO files, 30 ps for the reorder files), no more than 80 ps
 ahead at the slow corner. Within that limit no tree net brings a reorder file
 ahead, so the reorder files stay on the leaves of the register tree. Timing
-repair pads only the ends that miss hold. Route 11 holds 7,640 hold buffers
-(Cluster route 4), where route 9 held 6,185 and route 8 12,139 (Cluster
-route 3). Route 11's clock tree and global route legalizations keep a free
-site on each side of every cell for the kit update ECO, and that padding
-costs 1,455 of its hold buffers.
+repair pads only the ends that miss hold. Route 15 holds 10,462 hold buffers
+(Base 3), where route 11 held 7,640 (Cluster route 4), route 9 6,185 and
+route 8 12,139 (Cluster route 3). The free site that the clock tree and
+global route legalizations keep on each side of every cell for the kit
+update ECO cost 1,455 hold buffers on route 11 (Cluster route 4).
+
+On route 15 the tree came out shorter on the new placement. The FIFO files'
+aim follows the spine's mean, so it moved from 217.2 ps to 205.5 ps at the
+fast corner. No tree net near the FIFO files arrives that early, and their
+write clocks land 15 to 31 ps after the aim, where on route 11 they came
+4 ps after it. Hold repair then pads the ``hdr_`` inputs'
+paths to the FIFO files' write data with 920 more buffers than on route 11.
+The buffers between slew buffers and gates grew by 1,819 as well. That
+growth was not traced to its registers, so its cause is not known (Base 3).
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The tables give the clock arrival at each group of pins, first on route 11
-(Cluster route 4, ``make cluster-clock-arrivals`` on the parasitics of its
-sign-off run) and then on the ECO'd cluster that the chip receives (Cluster
-ECO 3, ``make eco-cluster-clock-arrivals`` on the parasitics of its sign-off
-run). Each cell holds the mean and, in brackets, the earliest and the latest
-pin.
+The tables give the clock arrival at each group of pins, first on route 15
+(Base 3, ``make cluster-clock-arrivals`` on the parasitics of its sign-off
+run) and then on the ECO'd cluster that the chip receives (Kit update 4,
+``make eco-cluster-clock-arrivals`` on the parasitics of its sign-off run).
+The script takes the constraints' 5% derates off and reads each pin's late
+arrival, so the figures are the tree's own. Each cell holds the mean and, in
+brackets, the earliest and the latest pin.
 
-.. list-table:: Clock arrival from the pins on route 11 (ps)
+.. list-table:: Clock arrival from the pins on route 15 (ps)
    :header-rows: 1
    :widths: 34 8 20 19 19
 
@@ -207,44 +219,44 @@ pin.
      - FF
    * - ``clk``, spine registers
      - 4,841
-     - 491.0 (477.4 to 514.8)
-     - 370.5 (362.1 to 386.2)
-     - 302.1 (292.9 to 314.0)
+     - 452.4 (438.3 to 480.1)
+     - 339.8 (330.5 to 362.3)
+     - 276.6 (267.1 to 295.8)
    * - ``clk``, ``hdr_`` port registers
      - 547
-     - 482.9 (420.7 to 514.8)
-     - 363.8 (317.2 to 386.2)
-     - 295.4 (258.1 to 314.0)
+     - 464.7 (393.7 to 480.0)
+     - 349.2 (301.6 to 362.2)
+     - 283.9 (249.6 to 295.7)
    * - ``clk``, ``phv_ready`` registers
      - 28
-     - 493.2 (485.7 to 497.8)
-     - 373.4 (367.0 to 377.5)
-     - 304.5 (299.0 to 308.3)
+     - 452.3 (445.1 to 461.0)
+     - 340.0 (334.7 to 348.2)
+     - 276.4 (272.0 to 284.3)
    * - ``clk``, ``phv_`` output registers
      - 2,091
-     - 490.6 (485.6 to 499.3)
-     - 369.1 (364.4 to 377.5)
-     - 300.6 (295.1 to 308.3)
+     - 447.5 (443.8 to 461.0)
+     - 336.1 (330.5 to 348.2)
+     - 273.8 (267.1 to 284.3)
    * - ``clk``, register files
      - 48
-     - 484.6 (420.7 to 505.9)
-     - 365.7 (317.2 to 381.5)
-     - 297.7 (258.1 to 310.4)
+     - 450.1 (393.7 to 469.1)
+     - 339.5 (301.6 to 351.5)
+     - 276.8 (249.6 to 285.0)
    * - ``clk``, the four engine clock pins
      - 4
-     - 199.0 (180.7 to 218.0)
-     - 156.1 (140.6 to 172.3)
-     - 131.8 (118.1 to 146.0)
+     - 169.3 (161.1 to 187.2)
+     - 131.9 (123.9 to 148.7)
+     - 111.0 (103.1 to 127.3)
    * - ``aclk``, its registers
      - 187
-     - 536.7 (530.8 to 545.1)
-     - 391.9 (387.9 to 398.1)
-     - 307.2 (303.5 to 312.0)
+     - 469.7 (465.8 to 472.7)
+     - 344.1 (342.3 to 346.2)
+     - 271.1 (269.1 to 273.5)
    * - ``aclk``, ``s_axi_`` port registers
      - 203
-     - 533.0 (483.3 to 545.1)
-     - 389.4 (354.2 to 398.1)
-     - 305.3 (278.1 to 312.0)
+     - 466.3 (415.7 to 472.7)
+     - 341.7 (306.0 to 346.2)
+     - 269.2 (241.7 to 273.5)
 
 .. list-table:: Clock arrival from the pins after the kit update ECO (ps)
    :header-rows: 1
@@ -257,69 +269,108 @@ pin.
      - FF
    * - ``clk``, spine registers
      - 4,841
-     - 506.2 (492.4 to 529.6)
-     - 381.7 (372.5 to 397.3)
-     - 311.2 (301.1 to 323.1)
+     - 464.1 (449.5 to 491.1)
+     - 348.4 (339.0 to 370.5)
+     - 283.4 (273.7 to 302.3)
    * - ``clk``, ``hdr_`` port registers
      - 547
-     - 497.2 (434.2 to 529.6)
-     - 374.3 (327.2 to 397.3)
-     - 303.9 (266.2 to 323.1)
+     - 475.5 (403.7 to 491.1)
+     - 357.3 (309.2 to 370.5)
+     - 290.4 (255.9 to 302.3)
    * - ``clk``, ``phv_ready`` registers
      - 28
-     - 508.0 (500.3 to 512.9)
-     - 384.3 (377.8 to 388.7)
-     - 313.4 (307.7 to 317.4)
+     - 464.6 (456.6 to 475.6)
+     - 348.8 (342.9 to 358.8)
+     - 283.3 (278.5 to 292.6)
    * - ``clk``, ``phv_`` output registers
      - 2,091
-     - 505.9 (500.3 to 515.6)
-     - 380.4 (375.7 to 388.7)
-     - 309.7 (304.2 to 317.4)
+     - 459.2 (455.4 to 475.6)
+     - 344.6 (339.0 to 358.8)
+     - 280.5 (273.7 to 292.6)
    * - ``clk``, register files
      - 48
-     - 499.1 (434.2 to 520.9)
-     - 376.4 (327.2 to 392.5)
-     - 306.4 (266.2 to 319.3)
+     - 462.2 (403.7 to 482.5)
+     - 348.3 (309.2 to 361.2)
+     - 283.9 (255.9 to 292.9)
    * - ``clk``, the four engine clock pins
      - 4
-     - 206.4 (187.1 to 226.5)
-     - 161.8 (145.4 to 178.9)
-     - 136.5 (122.2 to 151.5)
+     - 174.9 (166.3 to 193.5)
+     - 136.2 (127.9 to 153.7)
+     - 114.7 (106.6 to 131.5)
    * - ``aclk``, its registers
      - 187
-     - 543.0 (537.5 to 551.2)
-     - 396.4 (392.3 to 402.3)
-     - 310.6 (306.9 to 315.3)
+     - 474.8 (471.2 to 478.0)
+     - 347.8 (346.0 to 349.9)
+     - 273.9 (271.9 to 276.4)
    * - ``aclk``, ``s_axi_`` port registers
      - 203
-     - 539.3 (489.2 to 551.2)
-     - 393.8 (358.4 to 402.3)
-     - 308.7 (281.4 to 315.3)
+     - 471.4 (420.5 to 478.0)
+     - 345.4 (309.4 to 349.9)
+     - 272.1 (244.3 to 276.4)
 
 The ECO keeps the clock trees in place. Read with the updated extraction
-rules, the ``clk`` spine registers arrive 15.2, 11.2 and 9.1 ps later than
-at base at SS, TT and FF, and the ``aclk`` registers 6.3, 4.5 and 3.4 ps
-later. The ``aclk`` registers then arrive 0.6 ps before the spine's mean at
-the fast corner, where at base they came 5 ps after it, and 37 ps after it at
-the slow corner. Sign-off's hold still passes on the ECO'd cluster, at
-+5.2 ps at the fast corner (Cluster ECO 3).
+rules, the ``clk`` spine registers arrive 11.7, 8.6 and 6.8 ps later than at
+base at SS, TT and FF, and the ``aclk`` registers 5.1, 3.7 and 2.8 ps later.
+On route 15 the ``aclk`` registers arrive 5.5 ps before the spine's mean at
+the fast corner and 17.3 ps after it at the slow one. After the ECO they
+arrive 9.5 ps before it at the fast corner and 10.7 ps after it at the slow
+one. Sign-off's hold passes on both, at +4.7 ps on route 15 (Base 3) and
++5.3 ps after the ECO (Kit update 4) at the fast corner.
 
 The earliest pins of the ``hdr_`` and register file rows are the FIFO files'
 write clocks, which come ahead of the spine for hold. The engine row ends at
-the engines' clock pins, and each engine's own tree adds a mean of 244.4,
-175.8 and 137.8 ps to its port registers at SS, TT and FF (Base 2). The
-``aclk`` registers arrive 5 ps after the spine's at the fast corner and 46 ps
-after them at the slow one on route 11. Clock slew at the registers is
-49.7 ps at the typical corner on route 11 (Cluster route 4) and 52.3 ps after
-the ECO (Cluster ECO 3), against a limit of 60 ps.
+the engines' clock pins. Behind each pin, the engine's own sign-off puts the
+mean arrival at its 1,741 port registers at 256.2, 185.3 and 145.8 ps at SS,
+TT and FF (Base 3), and at 260.8, 188.5 and 148.2 ps after the ECO (Kit
+update 4). Clock slew at the registers is 47.8 ps at the typical corner on
+route 15 (Base 3) and 49.8 ps after the ECO (Kit update 4), against a limit
+of 60 ps.
 
-The script reads each pin's late arrival. Sign-off's own means over the
-port registers read about 6% lower at every corner: 458.0, 346.1 and 282.8 ps
-for ``clk`` and 500.6, 366.5 and 288.0 ps for ``aclk`` at SS, TT and FF
-(Cluster route 4). After the ECO they read 472.5, 356.8 and 291.4 ps for
-``clk`` and 506.7, 370.8 and 291.3 ps for ``aclk`` (Cluster ECO 3). The
-hand-off Liberty views carry the tree's delay on ``clk`` and ``aclk`` as
-their minimum and maximum clock tree paths.
+Sign-off's clock check takes its own means over the port registers of each
+clock.
+
+.. list-table:: Sign-off's mean clock arrival at the port registers (ps)
+   :header-rows: 1
+   :widths: 28 14 14 14 30
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+     - Run record
+   * - ``clk``, route 15
+     - 441.9
+     - 332.6
+     - 271.4
+     - Base 3
+   * - ``aclk``, route 15
+     - 459.7
+     - 337.7
+     - 266.7
+     - Base 3
+   * - ``clk``, after the ECO
+     - 453.7
+     - 341.2
+     - 278.3
+     - Kit update 4
+   * - ``aclk``, after the ECO
+     - 464.8
+     - 341.3
+     - 269.5
+     - Kit update 4
+
+The script used to read its means about 6% above sign-off's. The cause was
+the constraints' 5% late derate, which the script applied to every cell and
+net of the tree, and the script now takes the derates off (commit 53044a8).
+Without them its ``aclk`` means, over the same 187 registers as sign-off's,
+sit about 2% above sign-off's at every corner, for example 469.7 against
+459.7 ps at SS on route 15. A probe on route 11 at SS found sign-off's mean
+(500.6 ps) between the tree's nominal early arrival (489.0 ps) and its late
+one (511.1 ps), so a figure of late arrivals reads a little above it. The
+2,580 ``clk`` port registers of sign-off are not one of the script's groups,
+so the ``clk`` rows are not compared. The hand-off Liberty views carry the
+tree's delay on ``clk`` and ``aclk`` as their minimum and maximum clock tree
+paths.
 
 The port budgets count from the mean arrival at the port registers, both for
 the outside maximum and for the 0 ps minimum. The chip's tree must therefore
@@ -334,17 +385,18 @@ Crossing margins
 
 Flat timing across both levels reports the least slack of the paths captured
 in each clock group, which includes the crossings between ``clk`` and
-``aclk`` but does not single them out. It is one of the own checks, run on
-route 11 and on the ECO'd levels in the working tree (Release 2).
+``aclk`` but does not single them out. It is one of the own checks, run in
+the working tree on route 15 (Base 3) and on the ECO'd levels (Kit
+update 4).
 
-==================================  ===========  ===========  ==========
-Figure, ``func`` mode               Route 11     ECO          Run record
-==================================  ===========  ===========  ==========
-Hold, ``clk`` group, fast corner    +5.4 ps      +5.3 ps      Release 2
-Hold, ``aclk`` group, fast corner   +9.2 ps      +10.5 ps     Release 2
-Setup, ``clk`` group, slow corner   +60.1 ps     +59.4 ps     Release 2
-Setup, ``aclk`` group, slow corner  +269.3 ps    +233.1 ps    Release 2
-==================================  ===========  ===========  ==========
+==================================  ===========  ===========  ====================
+Figure, ``func`` mode               Route 15     ECO          Run record
+==================================  ===========  ===========  ====================
+Hold, ``clk`` group, fast corner    +4.7 ps      +4.5 ps      Base 3, Kit update 4
+Hold, ``aclk`` group, fast corner   +9.5 ps      +9.6 ps      Base 3, Kit update 4
+Setup, ``clk`` group, slow corner   +54.4 ps     +42.4 ps     Base 3, Kit update 4
+Setup, ``aclk`` group, slow corner  +365.4 ps    +361.5 ps    Base 3, Kit update 4
+==================================  ===========  ===========  ====================
 
 The hold slack of the crossing paths alone, in each direction and at each
 corner, is not measured, because flat timing reports by capture group only.
@@ -426,28 +478,30 @@ The static drop on each rail is held within 3% of the supply, split between
 the levels. An engine cell sees the cluster grid's drop over the engine plus
 the engine's own.
 
-=========  ============  =========================================  ===================  ===============================
-Level      Share         Base                                       ECO                  Run record
-=========  ============  =========================================  ===================  ===============================
-Cluster    2.4%          ``VDD`` 2.23% (est.)                       2.15% (est.)         Cluster route 4, Cluster ECO 3
-Engine     0.6%          0.43% (est.)                               0.44% (est.)         Base 2
-=========  ============  =========================================  ===================  ===============================
+=========  ============  ======================  ===================  ====================
+Level      Share         Base                    ECO                  Run record
+=========  ============  ======================  ===================  ====================
+Cluster    2.4%          ``VDD`` 2.25% (est.)    2.28% (est.)         Base 3, Kit update 4
+Engine     0.6%          ``VSS`` 0.40% (est.)    0.40% (est.)         Base 3, Kit update 4
+=========  ============  ======================  ===================  ====================
 
-On route 11 the worst ``VDD`` drop is 15.6 mV (Cluster route 4), and the
-ECO'd cluster's worst drop is 15.0 mV (Cluster ECO 3). The place
-and the ``VSS`` drop were read on route 9 only, where the worst ``VDD`` drop
-lay over engine SE and the worst ``VSS`` drop was 15.0 mV (2.15%, est.) at a
-FIFO register file (Base 2).
+On route 15 the worst ``VDD`` drop is 15.8 mV, over engine SE, and the worst
+``VSS`` drop is 15.1 mV (2.15%, est.), at a FIFO register file (Base 3).
+After the ECO they are 16.0 mV and 15.1 mV (2.15%, est.) at the same places
+(Kit update 4). In the engine the worst drops are 2.61 mV (0.37%, est.) on
+``VDD`` at a PHV bank and 2.78 mV on ``VSS`` at an action table, the same
+before and after the ECO (Base 3, Kit update 4).
 
 Power at the workload and at idle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The workload is the seven-state sustained workload of the testbench at
 606.0 Mpps. Sign-off counts each engine at the power of its own run and each
-register file with the 2.0 mW that the specification adds to it. The idle
+register file with the 2.0 mW that the specification adds to it. The macro
+figure below is sign-off's total less its standard cells. The idle
 figures are standard cells alone, from the final netlists at the typical
-corner with the slow corner's parasitics, from the own checks of route 11
-and of the ECO'd levels (Release 2).
+corner with the slow corner's parasitics, from the own checks of route 15
+(Base 3) and of the ECO'd levels (Kit update 4).
 
 .. list-table:: Power
    :header-rows: 1
@@ -458,52 +512,45 @@ and of the ECO'd levels (Release 2).
      - ECO
      - Run record
    * - Cluster at the workload, macros and engines in
-     - 539.26 mW (est.)
-     - 544.29 mW (est.)
-     - Cluster route 4, Cluster ECO 3
+     - 543.21 mW (est.)
+     - 548.65 mW (est.)
+     - Base 3, Kit update 4
    * - Macros, the engines included
-     - 531.3 mW (est.)
-     - 535.8 mW (est.)
-     - Cluster route 4, Cluster ECO 3
+     - 535.2 mW (est.)
+     - 540.1 mW (est.)
+     - Base 3, Kit update 4
    * - Leakage in that figure
-     - 3.26 mW
-     - 3.28 mW
-     - Cluster route 4, Cluster ECO 3
+     - 3.20 mW
+     - 3.21 mW
+     - Base 3, Kit update 4
    * - One engine at the workload
-     - 85.66 mW (est.)
-     - 86.78 mW (est.)
-     - Base 2, Engine ECO 1
+     - 86.42 mW (est.)
+     - 87.64 mW (est.)
+     - Base 3, Kit update 4
    * - Standard cells at the workload, four engines and spine
-     - 42.640 and 14.440 mW
-     - 52.970 and 15.410 mW
-     - Release 2
+     - 42.720 and 14.050 mW
+     - 52.410 and 15.050 mW
+     - Base 3, Kit update 4
    * - Standard cells at idle, four engines and spine
-     - 0.308 and 2.729 mW
-     - 0.346 and 2.779 mW
-     - Release 2
+     - 0.306 and 2.763 mW
+     - 0.335 and 2.798 mW
+     - Base 3, Kit update 4
    * - Idle share, whole design (limit 15%)
-     - 5.3%
+     - 5.4%
      - 4.6%
-     - Release 2
+     - Base 3, Kit update 4
    * - Idle share, the engines
      - 0.7%
-     - 0.7%
-     - Release 2
+     - 0.6%
+     - Base 3, Kit update 4
    * - Idle share, spine alone
-     - 18.9%
-     - 18.0%
-     - Release 2
+     - 19.7%
+     - 18.6%
+     - Base 3, Kit update 4
    * - Macros at idle
      - not measured
      - not measured
      -
-
-Sign-off counts each engine at the power of the engine's own run, 85.66 mW
-at base and 86.78 mW after the ECO. The ECO'd cluster's first whole run gave
-197.16 mW, because the engine ECO's own run had not yet judged the engine GDS
-in use, so the engines' power was left out. The figure above is from the run
-that followed the engine ECO's sign-off on that GDS (Release 2); the macro
-figure is that total less the standard cells.
 
 The idle check reports the engines and the whole design. The spine's figures
 are the difference, and the macros are not measured at idle because the check
@@ -533,44 +580,54 @@ odd length shows its bit inverted at ``scan_out``.
      - engine SW
      - ``clk``
      - 8
-     - seven of 756 and one of 752
-     - Scan shift through every chain
+     - seven of 756 and one of 750
+     - chain file of Base 3
    * - 15:8
      - engine NW
      - ``clk``
      - 8
      - as SW
-     - Scan shift through every chain
+     - chain file of Base 3
    * - 23:16
      - engine SE
      - ``clk``
      - 8
      - as SW
-     - Scan shift through every chain
+     - chain file of Base 3
    * - 31:24
      - engine NE
      - ``clk``
      - 8
      - as SW
-     - Scan shift through every chain
+     - chain file of Base 3
    * - 38:32
      - spine
      - ``clk``
      - 7
      - six of 689 and one of 683, each inverting
-     - chain file of route 9, Base 2
+     - chain file of route 15, Base 3
    * - 39
      - AXI4-Lite slave and registers
      - ``aclk``
      - 1
      - 187, inverting
-     - chain file of route 9, Base 2
+     - chain file of route 15, Base 3
 
-Each engine holds 6,044 scan flops and the spine's eight chains 5,004 on
-route 9. Route 11 changes the flow only from the clock tree on and keeps the
-same chains (Cluster route 4). The longest chain is 756 flops, so a load
-takes 756 shift cycles, 7.56 us at 10 ns. The flow writes each chain's
-length, order and parity into its chain file for the tester.
+Each engine holds 6,042 scan flops and the spine's eight chains 5,004, and
+the shift check passes through the engine's 8 chains and the cluster's 40
+(29,172 flops) before and after the ECO (Base 3, Kit update 4). The longest
+chain is 756 flops, so a load takes 756 shift cycles, 7.56 us at 10 ns. The
+flow writes each chain's length, order and parity into its chain file for
+the tester.
+
+The output stage's chain costs hold buffers, and they stay. The chain runs
+across the stage's two entries, and the stitch orders its flops by clock leaf
+(scan reordering), so its shift paths link registers behind the two entries'
+own clock gates, whose branches arrive at different times. Hold repair pads
+those paths with 973 buffers on route 15, against 1,001 on route 11 (Base 3),
+in the group ``u_output register -> u_output register/SI`` of
+``make cluster-hold-buffers``. That is 2.6% of the cluster's 37,545 cells. A
+chain order that keeps within one entry was not tried.
 
 In the ``shift`` mode ``scan_en`` is 1, both clocks run in phase at 10 ns,
 and every clock gate is held open through its test enable. In ``func``
@@ -619,7 +676,8 @@ flat timing across both levels is the final judge of the boundary.
 ``phv_valid`` leaves 335, 243 and 192 ps after ``clk`` at the slow, typical
 and fast corners in the base views (Engine final 1). In the ECO'd views it
 leaves 352 ps after ``clk`` at the slow corner and 201 ps at the fast one
-(Kit update ECO of the parse engine, Hand-off views).
+(Kit update ECO of the parse engine, Hand-off views). These figures were not
+read again from the views of Base 3 or Kit update 4.
 
 The kit update
 --------------
@@ -634,47 +692,48 @@ trees, and the registers, clock gates and port buffers in their sites. The
 RTL does not change, and the base's synthesized netlist stays the reference
 for equivalence.
 
-The engine held 10,810 xp cells. 9,089 were swapped in place for a twin of x1
-drive or more and 1,721 rebuilt into 3,831 cells by a remap table proven
+The engine held 11,075 xp cells. 9,361 were swapped in place for a twin of
+x1 drive or more and 1,714 rebuilt into 3,810 cells by a remap table proven
 against the kit's functions. The swapped cells were legalized with every
 unchanged cell locked, slew, load, setup and hold were repaired on the global
 routes of the changed nets, the rows were refilled with no one-site gap, and
 the changed nets were routed again. A second round repaired on the extracted
-wires. The capacitance alone cost the base 5.5 ps of setup in the flow, and
-the ECO as a whole cost 15.5 ps at sign-off and 522.3 um2 of cell area. The
-ECO'd engine passes sign-off with 29 checks, run again from the base with
-the mended ECO script (Base 2).
+wires. The flow read +61.5 ps of setup at the start with the updated rules
+and +46.3 ps at the end. At sign-off the ECO cost 21.5 ps of setup, where it
+cost 15.5 ps on the engine before the fix (Base 2), and 501.4 um2 of
+cell area. Its worst paths run from the action tables' read data into the
+contexts' decision registers. The ECO'd engine passes sign-off with 29
+checks (Kit update 4).
 
-The cluster's ECO is taken on route 11 with the ECO'd engine in place
-(Cluster ECO 3). On route 9 it did not route in five tries, because route 9
-left most xp cells no free site to grow into, so the legalization moved
-cells up to 35.9 um out of a crowded channel of the spine and the router
-stalled there (Cluster ECO 2). Route 11 therefore keeps one free site on
-each side of every cell from the clock tree on, which gives 4,067 of its
-4,943 xp cells room to grow in place, against 1,646 of 4,933 on route 9
-(Cluster route 4).
+The cluster's ECO is taken on route 15 with the ECO'd engine in place (Kit
+update 4). On route 9 it did not route in five tries, because route 9 left
+most xp cells no free site to grow into, so the legalization moved cells up
+to 35.9 um out of a crowded channel of the spine and the router stalled
+there (Cluster ECO 2). Since route 11 the layout therefore keeps one free
+site on each side of every cell from the clock tree stage on. That gives 4,709 of
+the 5,557 xp cells of route 15 room to grow in place (Base 3), against 4,067
+of 4,943 on route 11 and 1,646 of 4,933 on route 9 (Cluster route 4).
 
-Read with the updated rules, route 11 starts at +26.5 ps of setup at the
-slow corner and +5.3 ps of hold at the fast one. The ECO replaced all 4,943
-xp cells, 4,497 swapped in place and 446 rebuilt from 950 cells, and its
-legalization moved no cell more than 5.6 um. The first route of the changed
-nets closed with no violation. Three repair rounds on the extracted wires
-follow, each on the nets over 304 ps of slew (5% under the 320 ps limit),
-and a round that leaves setup worse is followed by another. The first round
-ends at +36.8 ps of setup, the second left one path at -16.7 ps, and the
-third mended it. The ECO ends at +36.7 ps of setup and +5.3 ps of hold,
-with no pin over the slew or load limits. With the aim at 15% under the
-limit the first round's buffers made a net route round a register file
-column, and the later rounds' buffers did not help that path (Cluster
-ECO 3).
+Read with the updated rules, route 15 starts at +14.2 ps of setup and
++6.7 ps of hold in the flow's timing. The ECO
+replaced all 5,557 xp cells, 5,119 swapped in place and 438 rebuilt from 926
+cells, and the first route of the changed nets closed with no violation, at
++22.6 ps of setup and -9.5 ps of hold. Three repair rounds on the extracted
+wires follow, each on the nets over 304 ps of slew (5% under the 320 ps
+limit). The first round took 23 nets and brought hold to +5.7 ps, and setup
+fell to +21.1 and +17.7 ps over the first two. The third round's reroute
+took a slew buffer's net 242 um round the register file columns for 44 um
+between its pins and left setup at -3.5 ps. The ECO therefore routes again
+alone, after its rounds, every net that a round took over five times its
+pins' span. Four nets ran so, and the ECO ends at +19.7 ps of setup with no
+net over 304 ps of slew. The engine's ECO does not take this step. The ECO'd
+cluster's whole sign-off run passed 30 checks, ``levels`` included (Kit
+update 4).
 
-The ECO'd cluster's whole sign-off run (working tree, on the ECO of commit
-76623c0) passed 29 checks. It failed one, ``levels``, because the working
-tree's ECO'd engine GDS had been written again after the engine ECO's own
-run judged it. In a fresh clone the same layout passed 30 checks,
-``levels`` included, and failed only ``record``, whose rows were committed
-later. After the engine ECO was signed off again on the working tree's GDS,
-the release run of the ECO'd cluster gave SIGNOFF PASS with 31 checks (Release 2).
+The ECO costs the cluster 11.9 ps of setup at sign-off, against 1.3 ps on
+route 11. Its worst paths are the reorder files' read enable from the read
+pointer and the write data behind the slew buffer chains, the paths that the
+rounds and the rerouted nets worked on (Kit update 4).
 
 .. list-table:: Engine, base against ECO
    :header-rows: 1
@@ -685,37 +744,37 @@ the release run of the ECO'd cluster gave SIGNOFF PASS with 31 checks (Release 2
      - ECO
      - Run record
    * - Placed cells
-     - 24,012
-     - 26,201
-     - Engine final 1, Engine ECO 1
+     - 24,843
+     - 26,865
+     - Base 3, Kit update 4
    * - Cell area
-     - 3,639.3 um2
-     - 4,161.6 um2
-     - Base 2, Engine ECO 1
+     - 3,712.1 um2
+     - 4,213.5 um2
+     - Base 3, Kit update 4
    * - Setup WNS and TNS, SS
-     - +74.8 ps, 0
-     - +59.3 ps, 0
-     - Base 2
+     - +62.6 ps, 0
+     - +41.1 ps, 0
+     - Base 3, Kit update 4
    * - Hold WNS and TNS, FF
-     - +8.9 ps, 0
-     - +10.3 ps, 0
-     - Base 2
+     - +8.7 ps, 0
+     - +9.3 ps, 0
+     - Base 3, Kit update 4
    * - Power at the workload
-     - 85.66 mW (est.)
-     - 86.78 mW (est.)
-     - Base 2, Engine ECO 1
-   * - IR drop, ``VDD``
-     - 0.43% (est.)
-     - 0.44% (est.)
-     - Base 2
+     - 86.42 mW (est.)
+     - 87.64 mW (est.)
+     - Base 3, Kit update 4
+   * - IR drop
+     - 0.40% (est.)
+     - 0.40% (est.)
+     - Base 3, Kit update 4
    * - SLVT share of cells (limit 35%)
-     - 0.6%
-     - 0.9%
-     - Base 2, Release 1
+     - 0.8%
+     - 1.0%
+     - Base 3, Kit update 4
    * - xp cells
-     - 10,810
+     - 11,075
      - 0
-     - Engine ECO 1, Base 2
+     - Kit update 4
 
 .. list-table:: Cluster, base against ECO
    :header-rows: 1
@@ -726,49 +785,52 @@ the release run of the ECO'd cluster gave SIGNOFF PASS with 31 checks (Release 2
      - ECO
      - Run record
    * - Placed cells
-     - 34,927
-     - 35,509
-     - Cluster route 4, Cluster ECO 3
+     - 37,545
+     - 38,125
+     - Base 3, Kit update 4
    * - Cell area
-     - 4,696.8 um2
-     - 4,999.98 um2
-     - Cluster route 4, Cluster ECO 3
+     - 4,889.1 um2
+     - 5,216.5 um2
+     - Base 3, Kit update 4
    * - Setup WNS and TNS, SS
-     - +57.5 ps, 0
-     - +56.2 ps, 0
-     - Cluster route 4, Cluster ECO 3
+     - +54.3 ps, 0
+     - +42.4 ps, 0
+     - Base 3, Kit update 4
    * - Hold WNS and TNS, FF
+     - +4.7 ps, 0
      - +5.3 ps, 0
-     - +5.2 ps, 0
-     - Cluster route 4, Cluster ECO 3
+     - Base 3, Kit update 4
    * - Power at the workload
-     - 539.26 mW (est.)
-     - 544.29 mW (est.)
-     - Cluster route 4, Cluster ECO 3
+     - 543.21 mW (est.)
+     - 548.65 mW (est.)
+     - Base 3, Kit update 4
    * - IR drop
-     - 2.23% (est.)
-     - 2.15% (est.)
-     - Cluster route 4, Cluster ECO 3
+     - 2.25% (est.)
+     - 2.28% (est.)
+     - Base 3, Kit update 4
    * - SLVT share of cells (limit 35%)
-     - 18.3%
-     - 19.5%
-     - Release 2
+     - 11.6%
+     - 10.8%
+     - Base 3, Kit update 4
    * - Pins over the 320 ps slew limit, SS
      - 0
      - 0
-     - Cluster route 4, Cluster ECO 3
+     - Base 3, Kit update 4
    * - xp cells
-     - 4,943
+     - 5,557
      - 0
-     - Cluster route 4, Cluster ECO 3
+     - Base 3, Kit update 4
    * - Flat timing, ``clk`` setup SS and hold FF
-     - +60.1 ps, +5.4 ps
-     - +59.4 ps, +5.3 ps
-     - Release 2
+     - +54.4 ps, +4.7 ps
+     - +42.4 ps, +4.5 ps
+     - Base 3, Kit update 4
 
-Both ECOs keep their frozen items in sign-off (Engine ECO 1, Cluster ECO 3).
-The engine's table of frozen items counted 2,833 cells added, 644 removed, 10,628
-resized, 6,890 moved and 18,185 nets rerouted in the engine (Engine ECO 1).
+Both ECOs keep their frozen items in sign-off. The frozen check finds no
+change to the ports, pins, pin order, outline, clock tree or frozen
+placement of either level (Kit update 4). The engine's table of frozen items
+counted 2,833 cells added, 644 removed, 10,628 resized, 6,890 moved and
+18,185 nets rerouted in the engine's first ECO (Engine ECO 1), and was not
+counted again.
 
 Not run and not checked
 -----------------------
@@ -789,14 +851,19 @@ Not run and not checked
   counts only the rules that stock blocks do not break. The kit has no
   antenna rules, so antennas are not checked.
 * Counted from the mean clock arrival over the registers of both levels, flat
-  timing read hold at the input ports as -29.7 ps at the slow corner and
-  -14.8 ps at the fast one on route 11, and -33.4 and -15.8 ps on the ECO'd
-  levels, and reported it apart without judging it (Release 2). Each level's own sign-off, which counts from its own
-  registers, passes them.
+  timing read hold at the input ports as -9.3 ps at the slow corner and
+  -12.3 ps at the fast one on route 15 (Base 3), and -16.7 and -14.8 ps on
+  the ECO'd levels (Kit update 4), and reported it apart without judging it.
+  Each level's own sign-off, which counts from its own registers, passes
+  them.
 * The hold margin of the ``clk`` and ``aclk`` crossings alone is not
   measured.
-* The own checks ran in the working tree, on layouts that a fresh clone
-  rebuilt byte for byte, and not in the fresh clone itself (Release 2).
+* An engine's ``phv_ready`` is the reorder buffer's write grant, which holds
+  an engine for three cycles at most. A hold of an engine's ``phv_ready``
+  until every context of the engine has finished therefore cannot be made
+  from the cluster's ports, and it is not run (Design review, row C4).
+* The sign-off runs and own checks of Base 3 and Kit update 4 ran in the
+  working tree, not in a fresh clone.
 
 Open items
 ~~~~~~~~~~
@@ -810,21 +877,16 @@ These stand in the sign-off pending list.
    * - Item
      - State
    * - ``size_estimate``
-     - 130,975 placed cells in all (4 x 24,012 + 34,927 on route 11) against
-       the specification's about 108,000. The engines meet their estimate of
-       24,000, and the cluster's logic and registers (13,361 cells) are near
-       its 12,000. The rest is the cluster's slew and timing buffers (11,621)
-       and hold padding (7,640, of which some 1,450 come with the free sites
-       kept for the kit update ECO). The plan's estimate is corrected to
-       24,000 an engine and 35,000 for the cluster (Cluster route 4).
-       After the kit update ECO the design holds 140,313 cells
-       (4 x 26,201 + 35,509, Engine ECO 1 and Cluster ECO 3).
-   * - ``engine_phv_read_ahead``
-     - The engine's PHV banks read a PHV's first quarter ahead and rely on
-       the register files holding it until the transfer. With read data
-       unknown after an edge without a read, header 1's PHV of the idle run
-       leaves with words 0 to 2 unknown (Design review, row C4). No RTL
-       change was made after the freeze, and no run covers it.
+     - 136,917 placed cells in all at base (4 x 24,843 + 37,545 on route 15,
+       Base 3) against the specification's about 108,000. The engines are 3.5% over
+       their estimate of 24,000, and the cluster's logic and registers
+       (13,343 cells) are near its 12,000. The rest is the cluster's slew and
+       timing buffers (11,414) and hold padding (10,462, of which some 1,450
+       come with the free sites kept for the kit update ECO and 920 with the
+       FIFO files' write clocks arriving late against their aim). The plan
+       now estimates 25,000 cells an engine and 38,000 for the cluster. After
+       the kit update ECO the design holds 145,585 cells (4 x 26,865 +
+       38,125, Kit update 4).
 
 Hand-off views
 --------------
@@ -839,11 +901,12 @@ session of its own with one corner loaded, from a copy of the SDC without
 ``set_driving_cell``. ``make handoff-read`` then reads the cluster's LEF and
 Liberty back with the timer and the placer.
 
-``make handoff`` writes every view below from the ECO'd databases. It ran
-in a fresh clone, where the cluster's LEF and Liberty read back at all three
-corners with 1,759 pins, 2 clocks, 638 setup checks and 1,117
+``make handoff`` writes every view below from the ECO'd databases, which
+are now the layouts of Kit update 4. It last ran in a fresh clone on the
+earlier ECO of route 11, where the cluster's LEF and Liberty read back at all
+three corners with 1,759 pins, 2 clocks, 638 setup checks and 1,117
 clock-to-output arcs, and the placer placed one instance in a die
-(Release 2).
+(Release 2). It has not been run on the layouts of Kit update 4.
 
 .. list-table::
    :header-rows: 1
@@ -853,10 +916,10 @@ clock-to-output arcs, and the placer placed one instance in a die
      - What it holds
      - Written by
    * - ``prs_cluster.gds``
-     - Layout of the ECO'd cluster, with the ECO'd engine's GDS merged in
+     - Layout of the ECO'd cluster of Kit update 4, with the ECO'd engine's GDS merged in
      - ``make eco-cluster-views``
    * - ``prs_cluster.v``
-     - Routed netlist of the ECO'd cluster, the four engines as ``prs_engine`` instances
+     - Routed netlist of the ECO'd cluster of Kit update 4, the four engines as ``prs_engine`` instances
      - ``make eco-cluster-views``
    * - ``prs_cluster.lef``
      - Abstract: outline, pins and obstructions
@@ -871,10 +934,10 @@ clock-to-output arcs, and the placer placed one instance in a die
      - Constraints of the functional and shift modes, port budgets at the tree's mean arrival
      - ``make eco-cluster-views``
    * - ``prs_engine.gds``
-     - Layout of the ECO'd engine
+     - Layout of the ECO'd engine of Kit update 4
      - ``make eco-views``
    * - ``prs_engine.v``
-     - Routed netlist of the ECO'd engine
+     - Routed netlist of the ECO'd engine of Kit update 4
      - ``make eco-views``
    * - ``prs_engine.lef``
      - Abstract: outline, pins and obstructions
