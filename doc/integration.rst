@@ -901,12 +901,11 @@ session of its own with one corner loaded, from a copy of the SDC without
 ``set_driving_cell``. ``make handoff-read`` then reads the cluster's LEF and
 Liberty back with the timer and the placer.
 
-``make handoff`` writes every view below from the ECO'd databases, which
-are now the layouts of Kit update 4. It last ran in a fresh clone on the
-earlier ECO of route 11, where the cluster's LEF and Liberty read back at all
-three corners with 1,759 pins, 2 clocks, 638 setup checks and 1,117
-clock-to-output arcs, and the placer placed one instance in a die
-(Release 2). It has not been run on the layouts of Kit update 4.
+``make handoff`` writes every view below from the ECO'd databases, the
+layouts of Kit update 4. It ran in the fresh clone of the release commit,
+where the cluster's LEF and Liberty read back at all three corners with
+1,759 pins, 2 clocks, 638 setup checks and 1,117 clock-to-output arcs, and
+the placer placed one instance in a die (Release 3).
 
 .. list-table::
    :header-rows: 1
