@@ -42,7 +42,8 @@ Verdict lines
     own checks: 9 passed, 0 failed
     signoff: PASS own-checks-eco
 
-``make signoff`` exited with status 0.
+Every part passed, so by its own rule the target ends with status 0; its
+exit code itself was not captured.
 
 Layouts
 -------
@@ -85,13 +86,14 @@ Hand-off
 ``make handoff`` ran in the same clone at 07:09, while ``make signoff`` ran
 its last parts (the ECO'd cluster's sign-off and the own checks after it)
 and the ECO'd cluster's release run went on. It read their layouts, wrote
-only views that those runs do not read, and ended with no error. It wrote the views
-of both ECO'd levels into ``build/handoff`` and read the cluster's back::
+only views that those runs do not read. Its log holds no error line (its
+exit code was not captured). It wrote the views of both ECO'd levels into
+``build/handoff`` and read the cluster's back::
 
     PASS handoff_timing slow: 1759 pins, 2 clocks, 638 setup checks, 1117 clock-to-output arcs, paths both ways
     PASS handoff_timing typical: 1759 pins, 2 clocks, 638 setup checks, 1117 clock-to-output arcs, paths both ways
     PASS handoff_timing fast: 1759 pins, 2 clocks, 638 setup checks, 1117 clock-to-output arcs, paths both ways
     PASS handoff_placement: prs_cluster 298.404 x 589.410 um, 1759 pins, 15 obstructions, placed in a die
 
-CI (``.ci/run``) on a clean clone of be042bf with an empty ``HOME``: 11
-passed, 0 failed.
+CI (``.ci/run``) on a clean clone with an empty ``HOME``: 11 passed, 0
+failed, at be042bf and again at b0e8fbe.
