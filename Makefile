@@ -247,4 +247,5 @@ check-global-place: $(ENGINE_RESULTS)/3_3_place_gp.odb flow/common/check_stage.t
 ci-engine: check-global-place check-floorplan equiv timing-place $(ENGINE_RESULTS)/3_place.def
 include scripts/ci.mk
 include scripts/checks.mk
+include scripts/trace.mk
 include scripts/handoff.mk

@@ -79,4 +79,6 @@ cluster, route 15       sign-off         +54.3      0.0       +4.7       --     
 engine ECO 4            sign-off         +41.1      0.0       +9.3       --        0      4214           eco-4.rst
 cluster ECO 4, try 1    routed           -3.5       -3.5      +5.7       --        0      --             eco-4.rst
 cluster ECO 4, try 2    sign-off         +42.4      0.0       +5.3       --        0      5216           eco-4.rst
+cluster, trace 1        sign-off         +54.3      0.0       +4.7       --        0      4889           trace-1.rst
+engine, trace 1         sign-off         +62.6      0.0       +8.7       0         0      3712           trace-1.rst
 ======================  ===============  =========  ========  =========  ========  =====  =============  =====================
