@@ -15,6 +15,9 @@
 //   that can equal the word read, so there the unknown read data is the last
 //   word read, inverted.
 // No setting turns the unknown read data off.
+// The kit's Verilog of this macro has the single-port pins of its SRAM models,
+// not the two ports of its timing view, so this model takes the timing view's
+// pins and treats unknown pins as fakeram_model.sv does, each port on its own.
 module fakeregfile_64x64 (
   input  logic        rclk,
   input  logic        ren_in,

@@ -5,8 +5,8 @@ import os
 import subprocess
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-MODELS = ["models/ICGx2_ASAP7_75t_R.sv", "models/fakeram7_128x64.sv", "models/fakeram7_64x256.sv",
-          "models/fakeram_256x128.sv", "models/fakeregfile_64x64.sv"]
+MODELS = ["models/ICGx2_ASAP7_75t_R.sv", "models/fakeram_model.sv", "models/fakeram7_128x64.sv",
+          "models/fakeram7_64x256.sv", "models/fakeram_256x128.sv", "models/fakeregfile_64x64.sv"]
 
 
 def design(name):
@@ -48,6 +48,9 @@ def run(simulate, log, file_list, tops, plusargs, timeout, environment=None):
     """Runs the simulator; gives its exit code (None on a time-out) and its log."""
     command = simulate.split() + [log, file_list] + list(tops) + list(plusargs)
     env = dict(os.environ, **(environment or {}))
+    # A log left by an earlier run must not be read as this run's.
+    if os.path.isfile(log):
+        os.remove(log)
     try:
         code = subprocess.run(command, timeout=timeout, env=env).returncode
     except subprocess.TimeoutExpired:

@@ -61,8 +61,8 @@ TYPICAL_CELL_LIBS = $(foreach flavour,LVT RVT SLVT, \
   $(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(flavour)_TT_nldm_211120.lib.gz)
 FAST_CELL_LIBS = $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
 CELL_MODELS = $(OWN_CHECKS)/cells.v
-SIM_MODELS = $(CELL_MODELS) models/ICGx2_ASAP7_75t_R.sv models/fakeram_256x128.sv models/fakeram7_128x64.sv \
-  models/fakeram7_64x256.sv models/fakeregfile_64x64.sv
+SIM_MODELS = $(CELL_MODELS) models/ICGx2_ASAP7_75t_R.sv models/fakeram_model.sv models/fakeram_256x128.sv \
+  models/fakeram7_128x64.sv models/fakeram7_64x256.sv models/fakeregfile_64x64.sv
 
 $(CELL_MODELS): scripts/cell_models.py
 	@mkdir -p $(dir $@)
@@ -217,30 +217,47 @@ own-checks-eco:
 	  OWN_CHECKS=$(OWN_CHECKS)/eco CHECK_ENGINE_BUILD=$(ECO_BUILD) CHECK_CLUSTER_BUILD=$(ECO_CLUSTER_BUILD) \
 	  CHECK_ENGINE_SIGNOFF=$(ECO_SIGNOFF) CHECK_CLUSTER_SIGNOFF=$(ECO_CLUSTER_SIGNOFF) BANNED_CELLS="HB* *xp*"
 
-# Each check on an input made bad on purpose, from the files in tests/cases; every one
-# of them must fail.
+# Each check on an input made bad on purpose, from the files in tests/cases. Every one
+# of them must fail with the message of its fault:
+# $(call expect_fail,FAULT,PATTERN,COMMAND), where PATTERN is an extended regular
+# expression that a line of the command's output must match. A pass, a crash, a
+# missing program or another message fails the bad input's check. Make reads a
+# pattern as a call argument, so its parentheses must pair and a comma is
+# written $(comma).
 BAD := $(OWN_CHECKS)/bad
-expect_fail = @echo "bad input: $(1)"; if $(2); then echo "BAD INPUT PASSED: $(1)"; exit 1; fi
+comma := ,
+expect_fail = @echo "bad input: $(1)"; \
+  output=$$({ $(3); } 2>&1); code=$$?; printf '%s\n' "$$output"; \
+  if [ $$code -eq 0 ]; then echo "BAD INPUT PASSED: $(1)"; exit 1; fi; \
+  if ! grep -qE -- '$(2)' <<< "$$output"; then \
+    echo "BAD INPUT FAILED WITHOUT ITS MESSAGE: $(1): code $$code, no line matches '$(2)'"; exit 1; fi; \
+  echo "bad input failed with its message: $(1)"
 check-bad-inputs: $(CELL_MODELS)
 	$(call export_design,scan_shift engine,$(ENGINE_CHECK_DATABASE),$(ENGINE_CHECK_NETLIST))
 	@mkdir -p $(BAD)/rtl
 	python3 tests/cases/swap_scan_links.py $(ENGINE_CHECK_NETLIST) $(ENGINE_CHAINS) 2 100 300 $(BAD)/swapped.v
-	$(call expect_fail,two scan links swapped, python3 scripts/scan_shift.py --level engine \
+	$(call expect_fail,two scan links swapped,order: [0-9]+ flops checked$(comma) [1-9][0-9]* wrong$(comma) first .*\(chain 2$(comma) flop (100|300)\), \
+	  python3 scripts/scan_shift.py --level engine \
 	  --netlist $(BAD)/swapped.v --chains $(ENGINE_CHAINS) --models $(SIM_MODELS) --work $(BAD)/scan_swapped \
 	  --simulate $(SIMULATE))
 	awk -v chain=3 -f tests/cases/flip_scan_parity.awk $(ENGINE_CHAINS) > $(BAD)/scan_chains_parity.txt
-	$(call expect_fail,one chain parity inverted, python3 scripts/scan_shift.py --level engine \
+	$(call expect_fail,one chain parity inverted,chain 3 scan bit [0-9]+: .* ([0-9]+) bits compared$(comma) \1 wrong, \
+	  python3 scripts/scan_shift.py --level engine \
 	  --netlist $(ENGINE_CHECK_NETLIST) --chains $(BAD)/scan_chains_parity.txt --models $(SIM_MODELS) \
 	  --work $(BAD)/scan_parity --simulate $(SIMULATE))
 	cp rtl/prs_cluster_output.sv $(BAD)/rtl/ && patch -s -p1 -d $(BAD) < tests/cases/output_valid_reset.patch
-	$(call expect_fail,output valid without reset, python3 scripts/control_known.py --tests resets \
+	$(call expect_fail,output valid without reset,^FAIL control_known .*cluster clk [1-9][0-9]* of [0-9]+, \
+	  python3 scripts/control_known.py --tests resets \
 	  --replace rtl/prs_cluster_output.sv=$(BAD)/rtl/prs_cluster_output.sv --work $(BAD)/known \
 	  --simulate $(SIMULATE))
-	$(call expect_fail,half the cells SLVT, python3 scripts/vt_share.py tests/cases/slvt_heavy.def \
+	$(call expect_fail,half the cells SLVT,^FAIL vt_share slvt_heavy.def: SLVT 50.0% of 4 cells .limit $(SLVT_LIMIT_PCT)%, \
+	  python3 scripts/vt_share.py tests/cases/slvt_heavy.def \
 	  --limit-pct $(SLVT_LIMIT_PCT) --banned "$(BANNED_CELLS)")
-	$(call expect_fail,kit update bans every xp cell, python3 scripts/vt_share.py \
+	$(call expect_fail,kit update bans every xp cell,^FAIL vt_share engine .* [1-9][0-9]* banned instances of [0-9]+ cells matching \*xp\*, \
+	  python3 scripts/vt_share.py \
 	  $(basename $(ENGINE_CHECK_NETLIST)).def --level engine --limit-pct $(SLVT_LIMIT_PCT) --banned "*xp*")
-	$(call expect_fail,idle activity swapped with the workload, python3 scripts/idle_power.py \
+	$(call expect_fail,idle activity swapped with the workload,^FAIL idle_power: idle [0-9.]+ mW of workload [0-9.]+ mW is [0-9.]+%, \
+	  python3 scripts/idle_power.py \
 	  --engine-netlist $(ENGINE_CHECK_NETLIST) --cell-models $(CELL_MODELS) --libs $(TYPICAL_CELL_LIBS) \
 	  $(ENGINE_MACRO_LIBS) --limit-pct $(IDLE_LIMIT_PCT) --swap --work $(BAD)/power --simulate $(SIMULATE) \
 	  --layout $(OPENROAD_EXE) --threads $(THREADS))
@@ -248,13 +265,15 @@ check-bad-inputs: $(CELL_MODELS)
 	  CHECK_DATABASE=$(CLUSTER_CHECK_DATABASE) MOVE_INSTANCE=u_engine_se MOVE_X_UM=2 \
 	    MOVE_OUTPUT=$(CURDIR)/$(BAD)/cluster_moved.odb $(LAYOUT_RUN) tests/cases/move_block.tcl > $(BAD)/move.log 2>&1; \
 	fi
-	$(call expect_fail,an engine moved 2 um east, $(MAKE) --no-print-directory -s check-outline-cluster \
+	$(call expect_fail,an engine moved 2 um east,^  FAIL channel u_engine_sw to u_engine_se: [0-9.]+ um$(comma) at most, \
+	  $(MAKE) --no-print-directory -s check-outline-cluster \
 	  CLUSTER_CHECK_DATABASE=$(BAD)/cluster_moved.odb OWN_CHECKS=$(BAD))
 	sed 's/^set_clock_uncertainty -hold 8 /set_clock_uncertainty -hold 60 /' $(CLUSTER_SDC) > $(BAD)/hold_uncertainty.sdc
-	$(call expect_fail,hold uncertainty raised to 60 ps across the levels, $(MAKE) --no-print-directory -s \
-	  check-flat-timing FLAT_MODES=func FLAT_CORNERS=fast CLUSTER_SDC=$(BAD)/hold_uncertainty.sdc OWN_CHECKS=$(BAD))
+	$(call expect_fail,hold uncertainty raised to 60 ps across the levels,^FAIL flat_timing func fast: [^;]*hold clk, \
+	  $(MAKE) --no-print-directory -s check-flat-timing FLAT_MODES=func FLAT_CORNERS=fast CLUSTER_SDC=$(BAD)/hold_uncertainty.sdc OWN_CHECKS=$(BAD))
 	sed '0,/\["M9", /s//["M9", 1/' signoff/prs_cluster.bumps.toml > $(BAD)/bumps.toml
-	$(call expect_fail,one bump feed point moved, $(MAKE) --no-print-directory -s cluster-check-bumps \
+	$(call expect_fail,one bump feed point moved,^FAIL bumps: $(BAD)/bumps.toml differs from, \
+	  $(MAKE) --no-print-directory -s cluster-check-bumps \
 	  CLUSTER_ENGINE_BUILD=0 CLUSTER_BUMPS=$(BAD)/bumps.toml)
 	$(MAKE) --no-print-directory -s check-bad-reorder-read
 	$(MAKE) --no-print-directory -s check-bad-phv-hold
@@ -275,15 +294,15 @@ check-bad-phv-port:
 	@grep -q '^module prs_cluster_core\b' $(BAD)/rtl/prs_cluster_core.sv || \
 	  { echo "FAIL phv_port: rtl/prs_cluster.sv has no module prs_cluster to rename"; exit 1; }
 	$(call phv_port_run,none,"phv_toggle phv_stall phv_wrap phv_reset")
-	$(call expect_fail,phv_ready low between two transfers of a toggling stretch reaches the core as high, \
+	$(call expect_fail,phv_ready low between two transfers of a toggling stretch reaches the core as high,^  phv_toggle: BENCH FAIL cycle [0-9]+: phv_valid$(comma) phv_data or phv_status changed before the transfer, \
 	  $(call phv_port_run,toggle_hold,phv_toggle))
-	$(call expect_fail,the PHV taken after a stall of 64 cycles or more is delivered twice, \
+	$(call expect_fail,the PHV taken after a stall of 64 cycles or more is delivered twice,^  phv_stall: BENCH FAIL cycle [0-9]+: PHV of header [0-9]+ .*; word 0 [0-9a-f]{16}$(comma) expected [0-9a-f]{16}, \
 	  $(call phv_port_run,stall_twice,phv_stall))
-	$(call expect_fail,phv_ready low after the transfer of sequence number 63 reaches the core as high, \
+	$(call expect_fail,phv_ready low after the transfer of sequence number 63 reaches the core as high,^  phv_wrap: BENCH FAIL cycle [0-9]+: phv_valid$(comma) phv_data or phv_status changed before the transfer, \
 	  $(call phv_port_run,wrap_hold,phv_wrap))
-	$(call expect_fail,phv_ready falling before the core reset state reaches the core as high, \
+	$(call expect_fail,phv_ready falling before the core reset state reaches the core as high,^  phv_reset: BENCH FAIL cycle [0-9]+: phv_valid$(comma) phv_data or phv_status changed before the transfer, \
 	  $(call phv_port_run,reset_hold,phv_reset))
-	$(call expect_fail,a PHV held at the core reset is offered again after it, \
+	$(call expect_fail,a PHV held at the core reset is offered again after it,^  phv_reset: BENCH FAIL cycle [0-9]+: phv_valid high after the core reset \(offset -?[0-9]+\) with no header offered, \
 	  $(call phv_port_run,reset_keep,phv_reset))
 
 # The reorder buffer's files give unknown read data after an edge without a read,
@@ -300,7 +319,7 @@ check-reorder-read:
 check-bad-reorder-read:
 	@mkdir -p $(BAD)/rtl
 	cp rtl/prs_cluster_reorder.sv $(BAD)/rtl/ && patch -s -p1 -d $(BAD) < tests/cases/reorder_no_reread.patch
-	$(call expect_fail,a reorder word waiting for the output stage is not read again, \
+	$(call expect_fail,a reorder word waiting for the output stage is not read again,^  phv_port: BENCH FAIL cycle [0-9]+: PHV of header [0-9]+ .*; word 0 x{16}$(comma) expected, \
 	  $(MAKE) --no-print-directory -s check-reorder-read REORDER_RTL=$(BAD)/rtl/prs_cluster_reorder.sv OWN_CHECKS=$(BAD))
 
 # The engine's PHV return with the kit's register file model, whose read data is
@@ -314,53 +333,69 @@ check-phv-hold:
 check-bad-phv-hold:
 	@mkdir -p $(BAD)/rtl
 	cp rtl/prs_engine_phv.sv $(BAD)/rtl/ && patch -s -p1 -d $(BAD) < tests/cases/phv_read_once.patch
-	$(call expect_fail,idle with the next PHV's first quarter read once while a PHV is offered, \
+	$(call expect_fail,idle with the next PHV's first quarter read once while a PHV is offered,^  idle: BENCH FAIL cycle [0-9]+: PHV of header [0-9]+ .*; word 0 x{16}$(comma) expected, \
 	  $(MAKE) --no-print-directory -s check-phv-hold PHV_HOLD_TESTS=idle \
 	  ENGINE_PHV_RTL=$(BAD)/rtl/prs_engine_phv.sv OWN_CHECKS=$(BAD))
-	$(call expect_fail,phv_hold with the next PHV's first quarter read once while a PHV is offered, \
+	$(call expect_fail,phv_hold with the next PHV's first quarter read once while a PHV is offered,^  phv_hold: BENCH FAIL cycle [0-9]+: PHV of header [0-9]+ .*; word 0 x{16}$(comma) expected, \
 	  $(MAKE) --no-print-directory -s check-phv-hold PHV_HOLD_TESTS=phv_hold \
 	  ENGINE_PHV_RTL=$(BAD)/rtl/prs_engine_phv.sv OWN_CHECKS=$(BAD))
 
 # Each macro model on tb/macro_models_tb.sv, which holds all four macros and checks the
-# one that +macro names. A run takes $(2) as the model of macro $(1), the others from
-# models/, and works in $(3).
+# one that +macro names, in four states and in two. A file list takes MODEL as the model
+# of MACRO and the others from models/: $(call macro_model_list,MACRO,MODEL,LIST)
 MACRO_MODELS := fakeram_256x128 fakeram7_128x64 fakeram7_64x256 fakeregfile_64x64
 MACRO_WORK = $(OWN_CHECKS)/macro_models
 bench_verdict = if [ $$code -eq 0 ] && ! grep -q "BENCH FAIL" $(1) && \
   [ "$$(grep "^BENCH " $(1) | tail -n 1)" = "BENCH PASS" ]; then echo "  $(2): BENCH PASS"; \
-  else echo "  $(2): failed, see $(1)"; false; fi
-macro_model_run = mkdir -p $(3) && \
+  else grep -s -m 3 "BENCH FAIL" $(1) | sed "s/^/    /"; echo "  $(2): failed, see $(1)"; false; fi
+macro_model_list = mkdir -p $(dir $(3)) && { \
   for model in $(MACRO_MODELS); do \
     if [ $$model = $(1) ]; then echo $(CURDIR)/$(2); else echo $(CURDIR)/models/$$model.sv; fi; \
-  done > $(3)/$(1).f && echo $(CURDIR)/tb/macro_models_tb.sv >> $(3)/$(1).f && \
-  { $(SIMULATE) $(3)/$(1).log $(3)/$(1).f macro_models_tb +macro=$(1); code=$$?; \
-    $(call bench_verdict,$(3)/$(1).log,$(1)); }
+  done; echo $(CURDIR)/models/fakeram_model.sv; echo $(CURDIR)/tb/macro_models_tb.sv; } > $(3)
 
-# Verilator's build of the same bench runs in two states, where the unknown read data
-# is the last word read, inverted.
+# four states: $(call macro_four_states,MACRO,LIST,LOG)
+macro_four_states = rm -f $(3); $(SIMULATE) $(3) $(2) macro_models_tb +macro=$(1); code=$$?; \
+  $(call bench_verdict,$(3),$(1) in four states)
+
+# Verilator's build of the bench runs in two states, where the unknown read data is the
+# last word read, inverted: $(call macro_two_state_build,LIST,FOLDER), then
+# $(call macro_two_states,MACRO,FOLDER)
+macro_two_state_build = rm -rf $(2) && mkdir -p $(2) && \
+  { verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+      --top-module macro_models_tb --Mdir $(2) -o macro_models -f $(1) > $(2)/build.log 2>&1 || \
+    { echo "  two states: no build, see $(2)/build.log"; false; }; }
+macro_two_states = $(2)/macro_models +macro=$(1) > $(2)/$(1).log 2>&1; code=$$?; \
+  $(call bench_verdict,$(2)/$(1).log,$(1) in two states)
+
 check-macro-models:
-	@status=0; for macro in $(MACRO_MODELS); do \
-	  $(call macro_model_run,$$macro,models/$$macro.sv,$(MACRO_WORK)) || status=1; \
-	done; \
-	rm -rf $(MACRO_WORK)/two && mkdir -p $(MACRO_WORK)/two; \
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
-	  --top-module macro_models_tb --Mdir $(MACRO_WORK)/two -o macro_models \
-	  $(foreach model,$(MACRO_MODELS),models/$(model).sv) tb/macro_models_tb.sv > $(MACRO_WORK)/two/build.log 2>&1 || \
-	  { echo "  two states: no build, see $(MACRO_WORK)/two/build.log"; status=1; }; \
+	@status=0; $(call macro_model_list,none,,$(MACRO_WORK)/models.f); \
 	for macro in $(MACRO_MODELS); do \
-	  $(MACRO_WORK)/two/macro_models +macro=$$macro > $(MACRO_WORK)/two/$$macro.log 2>&1; code=$$?; \
-	  $(call bench_verdict,$(MACRO_WORK)/two/$$macro.log,$$macro in two states) || status=1; \
+	  { $(call macro_four_states,$$macro,$(MACRO_WORK)/models.f,$(MACRO_WORK)/$$macro.log); } || status=1; \
 	done; \
+	if $(call macro_two_state_build,$(MACRO_WORK)/models.f,$(MACRO_WORK)/two); then \
+	  for macro in $(MACRO_MODELS); do \
+	    { $(call macro_two_states,$$macro,$(MACRO_WORK)/two); } || status=1; \
+	  done; \
+	else status=1; fi; \
 	if [ $$status -eq 0 ]; then echo "PASS macro_models: $(words $(MACRO_MODELS)) macros in four and two states"; \
 	else echo "FAIL macro_models"; fi; exit $$status
 
+# A former holding model keeps its read data while the enable is low, which both states
+# see. Only four states see it read data for an unknown enable or address, or keep its
+# array after an unknown write enable or write address: two states have no unknown
+# value, and the bench leaves those checks out there.
 HOLDING_MODELS = tests/cases/holding_models
+define bad_macro_model
+@$(call macro_model_list,$(1),$(HOLDING_MODELS)/$(1).sv,$(BAD)/macro_models/$(1).f)
+$(call expect_fail,the former holding model of $(1) in four states,^    BENCH FAIL $(1): edge 1 with the enable low reads [0-9a-f]+$(comma) expected every bit unknown, \
+  $(call macro_four_states,$(1),$(BAD)/macro_models/$(1).f,$(BAD)/macro_models/$(1).log))
+$(call expect_fail,the former holding model of $(1) in two states,^    BENCH FAIL $(1): edge 1 with the enable low reads [0-9a-f]+$(comma) expected the last word read inverted, \
+  $(call macro_two_state_build,$(BAD)/macro_models/$(1).f,$(BAD)/macro_models/two_$(1)) && \
+  $(call macro_two_states,$(1),$(BAD)/macro_models/two_$(1)))
+endef
+
 check-bad-macro-models:
-	$(call expect_fail,the former holding model of fakeram_256x128, \
-	  $(call macro_model_run,fakeram_256x128,$(HOLDING_MODELS)/fakeram_256x128.sv,$(BAD)/macro_models))
-	$(call expect_fail,the former holding model of fakeram7_128x64, \
-	  $(call macro_model_run,fakeram7_128x64,$(HOLDING_MODELS)/fakeram7_128x64.sv,$(BAD)/macro_models))
-	$(call expect_fail,the former holding model of fakeram7_64x256, \
-	  $(call macro_model_run,fakeram7_64x256,$(HOLDING_MODELS)/fakeram7_64x256.sv,$(BAD)/macro_models))
-	$(call expect_fail,the former holding model of fakeregfile_64x64, \
-	  $(call macro_model_run,fakeregfile_64x64,$(HOLDING_MODELS)/fakeregfile_64x64.sv,$(BAD)/macro_models))
+	$(call bad_macro_model,fakeram_256x128)
+	$(call bad_macro_model,fakeram7_128x64)
+	$(call bad_macro_model,fakeram7_64x256)
+	$(call bad_macro_model,fakeregfile_64x64)

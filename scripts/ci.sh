@@ -9,6 +9,8 @@ cd "$(dirname "$0")/.."
 
 out=build/ci
 mkdir -p "$out"
+# sign-off jobs at a time; make ci THREADS=N sets it
+jobs=${THREADS:-8}
 passed=0
 failed=0
 failures=()
@@ -40,16 +42,16 @@ verdict() {
 
 step lock signoff lock
 step cluster-function verdict "$out/cluster-function.txt" run signoff/prs_cluster.toml \
-  --only lock,design,bench,coverage,mutants -j 8 --out "$out/signoff-cluster-function"
+  --only lock,design,bench,coverage,mutants -j "$jobs" --out "$out/signoff-cluster-function"
 step engine-function verdict "$out/engine-function.txt" run signoff/prs_engine.toml \
-  --only lock,design,bench -j 8 --out "$out/signoff-engine-function"
+  --only lock,design,bench -j "$jobs" --out "$out/signoff-engine-function"
 step phv-hold make -s check-phv-hold OWN_CHECKS="$out/own_checks"
 step bad-phv-hold make -s check-bad-phv-hold OWN_CHECKS="$out/own_checks"
 step macro-models make -s check-macro-models OWN_CHECKS="$out/own_checks"
 step bad-macro-models make -s check-bad-macro-models OWN_CHECKS="$out/own_checks"
 step engine-flow make -s ci-engine
 step engine-early verdict "$out/engine-early.txt" run signoff/prs_engine.toml \
-  --early build/prs_engine/results/3_place.def -j 8 --out "$out/signoff-engine-early"
+  --early build/prs_engine/results/3_place.def -j "$jobs" --out "$out/signoff-engine-early"
 step engine-views make -s views
 step cluster-early make -s cluster-early CI_OUT="$out/signoff-cluster-early"
 

@@ -79,9 +79,11 @@ check-bad-handoff:
 	@mkdir -p $(HANDOFF_BAD)
 	$(MAKE) --no-print-directory -s handoff-read HANDOFF_READ_WORK=$(HANDOFF_BAD)/views
 	awk -v pin=phv_valid -f tests/cases/drop_lef_pin.awk $(HANDOFF_READ_LEF) > $(HANDOFF_BAD)/prs_cluster.lef
-	$(call expect_fail,phv_valid left out of the cluster's LEF, $(MAKE) --no-print-directory -s handoff-read \
+	$(call expect_fail,phv_valid left out of the cluster's LEF,^  FAULT [a-z]+: pins not in the LEF: 1 \(phv_valid\), \
+	  $(MAKE) --no-print-directory -s handoff-read \
 	  HANDOFF_READ_LEF=$(HANDOFF_BAD)/prs_cluster.lef HANDOFF_READ_WORK=$(HANDOFF_BAD)/no_pin)
 	awk -f tests/cases/truncate_liberty.awk $(HANDOFF_CLUSTER)/prs_cluster_fast.lib \
 	  $(HANDOFF_CLUSTER)/prs_cluster_fast.lib > $(HANDOFF_BAD)/prs_cluster_fast.lib
-	$(call expect_fail,the cluster's fast Liberty cut off halfway, $(MAKE) --no-print-directory -s handoff-read \
+	$(call expect_fail,the cluster's fast Liberty cut off halfway,^  \[ERROR STA-0164\] [^ ]*prs_cluster_fast\.lib line [0-9]+$(comma) syntax error, \
+	  $(MAKE) --no-print-directory -s handoff-read \
 	  HANDOFF_READ_LIBS=$(HANDOFF_BAD)/prs_cluster_fast.lib HANDOFF_READ_WORK=$(HANDOFF_BAD)/truncated)

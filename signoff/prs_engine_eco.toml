@@ -81,15 +81,15 @@ sdc = ["constraints/prs_engine.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["models/fakeram_256x128.sv"]
+model = ["models/fakeram_256x128.sv", "models/fakeram_model.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
-model = ["models/fakeram7_128x64.sv"]
+model = ["models/fakeram7_128x64.sv", "models/fakeram_model.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["models/fakeram7_64x256.sv"]
+model = ["models/fakeram7_64x256.sv", "models/fakeram_model.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
