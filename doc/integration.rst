@@ -855,7 +855,9 @@ Not run and not checked
   -12.3 ps at the fast one on route 15 (Base 3), and -16.7 and -14.8 ps on
   the ECO'd levels (Kit update 4), and reported it apart without judging it.
   Each level's own sign-off, which counts from its own registers, passes
-  them.
+  them. Flat timing now counts the port budgets from the mean over the
+  cluster's own registers, as the cluster's sign-off does, and fails a port
+  group below 0. That has not been run on either pair of levels yet.
 * The hold margin of the ``clk`` and ``aclk`` crossings alone is not
   measured.
 * An engine's ``phv_ready`` is the reorder buffer's write grant, which holds

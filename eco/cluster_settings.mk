@@ -1,5 +1,5 @@
-# Settings of the cluster's kit update ECO. Its make rule lists this file, so
-# the ECO is made again when they change.
+# Settings of the cluster's kit update ECO. Its make rule takes this file's
+# digest, so the ECO is made again when they change.
 #
 # Hold is repaired with the 5 ps that the cluster's own repair on the routes
 # keeps, since the base ends at +9 ps. Slew and load are repaired on the nets
@@ -8,13 +8,14 @@
 # where it misses, and up to three rounds on the extracted wires follow. Slew
 # is repaired in those rounds alone, since buffers that the first round put in
 # on the global routes' estimates came out on long slow routes. With the base
-# flow's 15% on the extracted routes, the first of them took 102 nets on route
-# 11, and a new buffer west of a reorder file column came out on a route round
-# the column, 210 um long for 33 um of distance, and two later rounds left
-# slew misses (record Cluster ECO 3). With 5% it takes 226 nets. A round that
-# leaves setup worse is followed by another here, which buffers such a route
-# again. Cells that only change Vt keep their wires, and the unchanged logic
-# may move a little when the swapped cells are legalized.
+# flow's 15% on the extracted routes, the first of them repaired 102 nets on
+# route 11 and routed 1,195 again, and a new buffer west of a reorder file
+# column came out on a route round the column, 210 um long for 33 um of
+# distance, and two later rounds left slew misses (record Cluster ECO 3). With
+# 5% it repairs 15 nets and routes 226 again. A round that leaves setup worse
+# is followed by another here, which buffers such a route again. Cells that
+# only change Vt keep their wires, and the unchanged logic may move a little
+# when the swapped cells are legalized.
 # A net that a round's reroute took more than five times its pins' span is
 # routed again alone after the rounds. On the base with the fixed engine one
 # such slew buffer net ran 242 um for 44 um and left setup at -3.5 ps.

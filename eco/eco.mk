@@ -85,9 +85,18 @@ eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   LAYER_PARASITICS_FILE=$(CURDIR)/$(ECO_KIT)/setRC.tcl RCX_RULES=$(CURDIR)/$(ECO_KIT)/rcx_patterns.rules \
   ECO_KIT=$(CURDIR)/$(ECO_KIT) ECO_START=$(CURDIR)/$(ECO_START)/6_final.odb ECO_REMAP=$(CURDIR)/eco/remap.txt
 
-$(ECO_RESULTS)/6_final.odb: $(ECO_START)/6_final.odb $(ECO_KIT)/check.log eco/kit_eco.tcl eco/engine_settings.mk \
-  flow/common/fill_rows.tcl flow/common/check_rows.tcl flow/common/read_constraints.tcl \
-  flow/common/nets_over_slew.tcl
+# Every file that holds a setting or script of an ECO, by content as the base
+# flow's stages. The digest is also written under make -n, so that a dry run
+# shows whether the ECO would be made again.
+ECO_COMMON_INPUTS = eco/eco.mk eco/kit_eco.tcl flow/common/backend.mk flow/common/asap7.mk \
+  flow/common/cell_lefs.mk flow/common/fill_rows.tcl flow/common/check_rows.tcl \
+  flow/common/read_constraints.tcl flow/common/nets_over_slew.tcl
+ECO_INPUTS = $(ECO_COMMON_INPUTS) eco/engine_settings.mk $(ENGINE_FLOW)/backend.mk $(ENGINE_FLOW)/config.mk \
+  $(ENGINE_FLOW)/before_global_route.tcl $(ENGINE_SDC)
+$(ECO_BUILD)/digest/eco: FORCE
+	+$(call digest,$(ECO_INPUTS),$(LAYOUT_VERSION) $(DONT_USE_CELLS) $(ECO_THREADS) $(ECO_ENGINE_SETTINGS))
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_START)/6_final.odb $(ECO_KIT)/check.log $(ECO_BUILD)/digest/eco
 	$(eco_orfs) run RUN_SCRIPT=$(CURDIR)/eco/kit_eco.tcl RUN_LOG_NAME_STEM=eco > /dev/null
 	@cat $(ECO_BUILD)/reports/eco_figures.txt
 
@@ -158,9 +167,13 @@ eco_cluster_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 eco_engine_check = @for file in $(ECO_ENGINE_FILES); do \
   test -f $$file || { echo "eco: $$file is missing, make eco-views first"; exit 1; }; done
 
+ECO_CLUSTER_INPUTS = $(ECO_COMMON_INPUTS) eco/cluster_settings.mk eco/cluster_layer_rc.tcl tools/repair.mk \
+  $(CLUSTER_FLOW)/backend.mk $(CLUSTER_FLOW)/config.mk $(CLUSTER_FLOW)/before_global_route.tcl $(CLUSTER_SDC)
+$(ECO_CLUSTER_BUILD)/digest/eco: FORCE
+	+$(call digest,$(ECO_CLUSTER_INPUTS),$(LAYOUT_VERSION) $(DONT_USE_CELLS) $(ECO_CLUSTER_THREADS) $(ECO_CLUSTER_SETTINGS) $(ECO_CLUSTER_ARGS))
+
 $(ECO_CLUSTER_RESULTS)/6_final.odb: $(ECO_CLUSTER_START)/6_final.odb $(ECO_CLUSTER_KIT)/check.log \
-  eco/kit_eco.tcl eco/cluster_settings.mk eco/cluster_layer_rc.tcl tools/repair.mk flow/common/fill_rows.tcl flow/common/check_rows.tcl \
-  flow/common/read_constraints.tcl flow/common/nets_over_slew.tcl
+  $(ECO_CLUSTER_BUILD)/digest/eco
 	$(eco_engine_check)
 	$(eco_cluster_orfs) run RUN_SCRIPT=$(CURDIR)/eco/kit_eco.tcl RUN_LOG_NAME_STEM=eco > /dev/null
 	@cat $(ECO_CLUSTER_BUILD)/reports/eco_figures.txt

@@ -32,16 +32,75 @@ foreach engine $engines {
   read_spef -path $engine $::env(FLAT_ENGINE_SPEF)
 }
 
+# Port budgets count from the register nearest the mean clock arrival. In the
+# cluster's own sign-off the engines are macros, so the mean is the spine's
+# alone, while read flat here the SDC's at_mean_arrival would take the
+# engines' registers too. The constraints are therefore read with
+# spine_arrival in its place, which takes the same mean, midway between the
+# early and late arrival of each rising-edge register, over the registers
+# outside the engines, leaving out macros and clock gates as it does.
+proc spine_arrival {name} {
+  set clock [lindex [get_clocks $name] 0]
+  set_propagated_clock [all_clocks]
+  set rise [sta::time_sta_ui [lindex [$clock waveform] 0]]
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set pin_name [get_full_name $pin]
+    set inside 0
+    foreach engine $::engines {
+      if {[string match $engine/* $pin_name]} {
+        set inside 1
+      }
+    }
+    set cell [$pin instance]
+    if {$inside || [get_property $cell is_macro]} {
+      continue
+    }
+    set gate 0
+    foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+      if {[sta::is_clock $out]} {
+        set gate 1
+      }
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$gate || $early eq "" || $late eq "" || abs($late) > 1e6} {
+      continue
+    }
+    dict set arrivals $pin_name [list [expr {($early + $late) / 2.0 - $rise}] $pin]
+  }
+  if {![dict size $arrivals]} {
+    puts "FAIL flat_timing $::mode $::corner: no spine register on $name"
+    exit 1
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap {_ entry} $arrivals {lindex $entry 0}]] / [dict size $arrivals]}]
+  set ranked [lmap {pin_name entry} $arrivals {list [expr {abs([lindex $entry 0] - $mean)}] $pin_name}]
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] gap nearest
+  puts [format "flat_timing: %s port budgets from %s, %.1f ps off the mean of %d spine registers" \
+    $name $nearest $gap [dict size $arrivals]]
+  return [list -clock $name -reference_pin [lindex [dict get $arrivals $nearest] 1]]
+}
+
 # constraints of the mode, with the built trees
+set reports $::env(FLAT_REPORTS)
+file mkdir $reports
+set handle [open $::env(FLAT_SDC)]
+set constraints [read $handle]
+close $handle
+if {![regsub -all {\mat_mean_arrival\M} $constraints spine_arrival constraints]} {
+  puts "FAIL flat_timing $mode $corner: $::env(FLAT_SDC) calls no at_mean_arrival"
+  exit 1
+}
+set spine_sdc $reports/$mode.$corner.sdc
+set handle [open $spine_sdc w]
+puts -nonewline $handle $constraints
+close $handle
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+read_sdc $spine_sdc
 set_propagated_clock [all_clocks]
 
-# Port paths count from the mean clock arrival over every register read here,
-# the engines' too, while the cluster's own sign-off counts them from the
-# cluster's registers and judges them. They are grouped apart and reported,
-# and the verdict rests on the paths between registers and macros.
+# port paths, judged as the paths between registers and macros
 group_path -name ports_in -from [all_inputs]
 group_path -name ports_out -to [all_outputs]
 
@@ -53,8 +112,6 @@ proc group_slack {group side} {
   return [get_property [lindex $paths 0] slack]
 }
 
-set reports $::env(FLAT_REPORTS)
-file mkdir $reports
 set failures {}
 set figures {}
 foreach {check side} {setup max hold min} {
@@ -67,7 +124,7 @@ foreach {check side} {setup max hold min} {
       continue
     }
     lappend figures [format "%s %s %.1f ps" $check $group $slack]
-    if {$slack < 0 && $group in {clk aclk}} {
+    if {$slack < 0} {
       lappend failures "$check $group"
     }
   }

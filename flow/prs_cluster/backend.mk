@@ -47,7 +47,10 @@ export POST_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/repair_global_route.tcl
 # reorder files and the output stage left 830 router violations there, and
 # 610 after a further router call. With 5% it takes 39 and routes clean, as
 # the kit update ECO does with the same aim. Three rounds left one new slew
-# buffer's input at 320.4 ps, which the fourth mends.
+# buffer's input at 320.4 ps, and a fourth round left it at 334.2 ps, on a
+# route round the register file columns (routes 13 and 14 of the record
+# Base 3). The step after the last round, which routes the nets still over
+# the aim again alone, mended it.
 export POST_DETAIL_ROUTE_TCL = $(CLUSTER_FLOW)/repair_routes.tcl
 export PRS_ROUTED_SLEW_MARGIN = 5
 export PRS_ROUTED_REPAIR_ROUNDS = 4

@@ -35,12 +35,8 @@ if {[route_violations]} {
 }
 define_process_corner -ext_model_index 0 slow
 
-# One round: extract, repair slew, setup and hold, place the changed cells with
-# every other one locked, and route the changed nets again. Buffers for slew
-# that a round adds get routes of their own, which can be long and slow again,
-# so the rounds go on until no net is over the aim and no path misses.
-proc repair_round {round {measure_only 0}} {
-  set block [ord::get_db_block]
+# parasitics of the routes at both corners, from one extraction
+proc read_route_parasitics {} {
   set spef [file join $::env(RESULTS_DIR) 5_2_route.repair.spef]
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
@@ -48,6 +44,15 @@ proc repair_round {round {measure_only 0}} {
     read_spef -corner $corner $spef
   }
   file delete $spef
+}
+
+# One round: extract, repair slew, setup and hold, place the changed cells with
+# every other one locked, and route the changed nets again. Buffers for slew
+# that a round adds get routes of their own, which can be long and slow again,
+# so the rounds go on until no net is over the aim and no path misses.
+proc repair_round {round {last 0}} {
+  set block [ord::get_db_block]
+  read_route_parasitics
   source [file join $::common_flow read_constraints.tcl]
 
   # nets over the aim
@@ -60,10 +65,12 @@ proc repair_round {round {measure_only 0}} {
   if {[dict size $over] == 0 && $setup >= 0 && $hold >= 0} {
     return 0
   }
-  if {$measure_only} {
-    # A net still over the aim was mostly routed round the congestion of the
-    # last round's reroute: one such net ran 209 um for 23 um between two
-    # register file columns, and 35 um when routed again alone.
+  if {$last} {
+    # After the last round nothing is repaired. A net still over the aim was
+    # mostly routed round the congestion of that round's reroute: one such net
+    # ran 209 um for 23 um between two register file columns, and 35 um when
+    # routed again alone. Such nets are routed again alone, and after that
+    # only their slew is measured again, not setup and hold.
     if {[dict size $over]} {
       global_route -start_incremental
       foreach name [dict keys $over] {
@@ -76,14 +83,9 @@ proc repair_round {round {measure_only 0}} {
       detailed_route {*}$::all_args
       utl::info FLW 956 "Routed: [dict size $over] nets over the slew aim routed again alone"
       if {[route_violations]} {
-        utl::warn FLW 954 "Routed: [route_violations] violations left after routing them again"
+        utl::warn FLW 957 "Routed: [route_violations] violations left after routing them again"
       }
-      extract_parasitics -ext_model_file $::env(RCX_RULES)
-      write_spef $spef
-      foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $spef
-      }
-      file delete $spef
+      read_route_parasitics
       set over [nets_over_slew $slew_aim]
     }
     if {[dict size $over]} {
@@ -163,7 +165,8 @@ proc repair_round {round {measure_only 0}} {
   return 1
 }
 
-# The last round's buffers are measured too, but not repaired again.
+# A pass after the last round times its changes, repairs nothing, and routes
+# the nets still over the slew aim again alone.
 for {set round 1} {$round <= $::env(PRS_ROUTED_REPAIR_ROUNDS) + 1} {incr round} {
   if {[route_violations]} {
     utl::warn FLW 954 "Routed, round $round: [route_violations] violations left after the last round"
