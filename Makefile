@@ -98,7 +98,7 @@ $(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/3_3_place_gp.odb
 place: $(ENGINE_RESULTS)/3_place.odb
 
 # clock tree, routing and finishing, with the settings of backend.mk
-CTS_INPUTS = $(ENGINE_FLOW)/backend.mk flow/common/backend.mk $(ENGINE_FLOW)/before_clock_tree.tcl \
+CTS_INPUTS = $(ENGINE_FLOW)/backend.mk flow/common/backend.mk tools/repair.mk $(ENGINE_FLOW)/before_clock_tree.tcl \
   $(ENGINE_FLOW)/after_clock_tree.tcl flow/common/check_rows.tcl flow/common/read_constraints.tcl \
   flow/common/scan_reorder.tcl
 $(ENGINE_BUILD)/digest/cts: FORCE | $(ENGINE_RESULTS)/3_place.odb
@@ -110,7 +110,7 @@ $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb $(ENGINE_BUILD)/diges
 cts: $(ENGINE_RESULTS)/4_cts.odb
 
 $(ENGINE_BUILD)/digest/global-route: FORCE | $(ENGINE_RESULTS)/4_cts.odb
-	$(call digest,flow/common/repair_global_route.tcl $(ENGINE_FLOW)/before_global_route.tcl)
+	$(call digest,flow/common/repair_global_route.tcl flow/common/recover_hold.tcl $(ENGINE_FLOW)/before_global_route.tcl)
 
 $(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb $(ENGINE_BUILD)/digest/global-route
 	$(ORFS_BACKEND) do-5_1_grt

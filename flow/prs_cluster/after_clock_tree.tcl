@@ -145,10 +145,10 @@ foreach entry [tree_nets $clock_net] {
   if {$level < 2 || [string match clknet_clock_* [$net getName]]} {
     continue
   }
-  lappend candidates_all [list $net [net_driver_arrival $net] [net_driver_arrival $net arrival_max_rise]]
+  lappend candidates_all [list $net [net_driver_arrival $net]]
 }
-set reach [expr {40 * $dbu}]
 set feeder_master [[ord::get_db] findMaster $::env(PRS_MACRO_CLOCK_BUFFER)]
+
 # The tree builder copies some of the file buffers, so the drivers are read
 # off the files' write clock pins. The read clocks stay with the spine, whose
 # registers take the read data. Both buffers keep a file's read and write
@@ -165,86 +165,102 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {name file} $file_buffers {
-  set buffer [$block findInst $name]
-  if {[string match *u_fifo* $file]} {
-    set aim [expr {$clk_mean - $::env(PRS_FIFO_CLOCK_EARLY)}]
-  } else {
-    set aim [expr {$clk_mean - $::env(PRS_REORDER_CLOCK_EARLY)}]
+
+# Each write clock buffer gets a feeder of its own, placed at the nearest pin
+# of a tree net that arrives well before the aim, and delay buffers beside the
+# file make up the rest. Taken from the tree net alone, the FIFO files landed
+# 13 to 39 ps after their aim at the fast corner on route 15.
+#
+# The reorder files stay on their leaves. Their write data are the PHV
+# returns, whose setup at the slow corner had 54 ps on route 15, and a write
+# clock taken early at the fast corner comes some 1.7 times as early at the
+# slow one.
+foreach name [lsort [dict keys $file_buffers]] {
+  set file [dict get $file_buffers $name]
+  if {![string match *u_fifo* $file]} {
+    continue
   }
+  set buffer [$block findInst $name]
+  set aim [expr {$clk_mean - $::env(PRS_FIFO_CLOCK_EARLY)}]
   lassign [$buffer getLocation] x y
   set old_net [[$buffer findITerm A] getNet]
 
-  # nets that arrive before the aim, the eight nearest
-  # Nets high in the tree carry long wires, which the slow corner does not
-  # slow down as it does the cells, so a file fed from there comes far earlier
-  # at the slow corner than at the fast one and takes that from the write
-  # side's setup. The files stay within PRS_FILE_CLOCK_SLOW_LIMIT of the
-  # spine's mean at the slow corner.
+  # tree nets early enough for the feeder's wire, the eight nearest
   set near {}
   foreach entry $candidates_all {
-    lassign $entry net arrival slow_arrival
-    if {$arrival ne "" && $arrival < $aim - 10 && $slow_arrival > $slow_floor - 60} {
-      lappend near [list {*}[nearest_pin $net $x $y] $net]
+    lassign $entry net arrival
+    if {$arrival ne "" && $arrival < $aim - $::env(PRS_FILE_CLOCK_ROOM)} {
+      lappend near [list {*}[nearest_pin $net $x $y] [$net getName]]
     }
+  }
+  if {![llength $near]} {
+    utl::warn FLW 937 "Clock: no tree net arrives before the aim of $name, left on [$old_net getName]"
+    continue
   }
   set feeder [odb::dbInst_create $block $feeder_master ${name}_feed]
   set feeder_net [odb::dbNet_create $block clknet_${name}_feed]
   $feeder_net setSigType CLOCK
   [$feeder findITerm Y] connect $feeder_net
   $feeder setPlacementStatus PLACED
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $feeder_net
+
+  # the nearest net that lands before the aim, or the least late one
   set best ""
-  foreach candidate [lrange [lsort -integer -index 0 $near] 0 7] {
-    lassign $candidate distance pin_x pin_y net
-    [$buffer findITerm A] disconnect
+  foreach candidate [lrange [lsort -integer -index 0 [lsort -dictionary -index 3 $near]] 0 7] {
+    lassign $candidate distance pin_x pin_y net_name
+    set net [$block findNet $net_name]
     [$feeder findITerm A] disconnect
-    if {$distance > $reach} {
-      $feeder setLocation $pin_x $pin_y
-      [$feeder findITerm A] connect $net
-      [$buffer findITerm A] connect $feeder_net
-    } else {
-      [$buffer findITerm A] connect $net
-    }
-    lassign [file_arrivals $buffer] fast slow
-    set miss [expr {abs($fast - $aim)}]
-    set slow_early [expr {$slow_floor - $slow}]
-    if {$slow_early > 0} {
-      set miss [expr {$miss + 1000 + $slow_early}]
-    }
+    $feeder setLocation $pin_x $pin_y
+    [$feeder findITerm A] connect $net
+    set late [expr {[lindex [file_arrivals $buffer] 0] - $aim}]
+    set miss [expr {max($late, 0)}]
     if {$best eq "" || $miss < $best_miss} {
       set best $candidate
       set best_miss $miss
     }
   }
-  [$buffer findITerm A] disconnect
+  lassign $best distance pin_x pin_y net_name
+  set net [$block findNet $net_name]
   [$feeder findITerm A] disconnect
-  if {$best eq ""} {
-    [$buffer findITerm A] connect $old_net
-    odb::dbInst_destroy $feeder
-    odb::dbNet_destroy $feeder_net
-    utl::warn FLW 937 "Clock: no tree net arrives before the aim of $name, left on [$old_net getName]"
-    continue
+  $feeder setLocation $pin_x $pin_y
+  [$feeder findITerm A] connect $net
+
+  # delay beside the file until the next buffer would overshoot the aim
+  lassign [file_arrivals $buffer] fast slow
+  set step 15.0
+  set delays 0
+  while {$aim - $fast > $step / 2 && $delays < $::env(PRS_FILE_CLOCK_DELAYS)} {
+    set input_net [[$buffer findITerm A] getNet]
+    insert_buffer -buffer_cell $::env(PRS_FILE_CLOCK_DELAY_BUFFER) -net [$input_net getName] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name ${name}_delay -net_name clknet_${name}_delay
+    incr delays
+    set before $fast
+    lassign [file_arrivals $buffer] fast slow
+    set step [expr {max($fast - $before, 1.0)}]
   }
-  lassign $best distance pin_x pin_y net
-  if {$distance > $reach} {
-    $feeder setLocation $pin_x $pin_y
-    [$feeder findITerm A] connect $net
-    [$buffer findITerm A] connect $feeder_net
-  } else {
-    odb::dbInst_destroy $feeder
-    odb::dbNet_destroy $feeder_net
-    [$buffer findITerm A] connect $net
+
+  # Timing repair would otherwise clone the buffers back onto a leaf.
+  set chain_net [[$buffer findITerm A] getNet]
+  while {$chain_net ne $net} {
+    $chain_net setDoNotTouch 1
+    foreach iterm [$chain_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    $driver setDoNotTouch 1
+    set chain_net [[$driver findITerm A] getNet]
   }
-  # Timing repair would otherwise clone the buffer back onto a leaf.
   $buffer setDoNotTouch 1
   [[$buffer findITerm Y] getNet] setDoNotTouch 1
-  if {$distance > $reach} {
-    $feeder setDoNotTouch 1
-    $feeder_net setDoNotTouch 1
+  if {$slow < $slow_floor} {
+    utl::warn FLW 948 [format "Clock: %s lands %.1f ps before the spine's mean at the slow corner" \
+      $name [expr {[mean $clk_arrivals] - $slow}]]
   }
-  lassign [file_arrivals $buffer] fast slow
-  utl::info FLW 938 [format "Clock: %s from %s, %.1f um away, %.1f ps at the fast corner for an aim of %.1f, %.1f ps at the slow one" \
-    $name [$net getName] [expr {double($distance) / $dbu}] $fast $aim $slow]
+  utl::info FLW 938 [format "Clock: %s from %s, %.1f um away, %d delay buffers, %.1f ps at the fast corner for an aim of %.1f, %.1f ps at the slow one" \
+    $name [$net getName] [expr {double($distance) / $dbu}] $delays $fast $aim $slow]
 }
 estimate_parasitics -placement
 
@@ -258,6 +274,14 @@ utl::info FLW 933 [format "Clock: %d register file buffers drive at %.1f to %.1f
 
 global_connect
 detailed_placement
+
+# scan chains against the tree, clk chains first, then the aclk chain
+set ::scan_chain_clocks {}
+for {set chain 0} {$chain < $::env(SCAN_CLK_CHAINS)} {incr chain} {
+  dict set ::scan_chain_clocks [expr {$::env(SCAN_CLK_FIRST) + $chain}] clk
+}
+dict set ::scan_chain_clocks $::env(SCAN_ACLK_BIT) aclk
+source [file join [file dirname [info script]] .. common scan_reorder.tcl]
 
 # timing against the built tree
 source [file join [file dirname [info script]] .. common read_constraints.tcl]

@@ -20,16 +20,20 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export PRE_CTS_TCL = $(CLUSTER_FLOW)/before_clock_tree.tcl
 export POST_CTS_TCL = $(CLUSTER_FLOW)/after_clock_tree.tcl
 export PRS_ACLK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
-export PRS_ACLK_TOLERANCE = 10
-# aclk registers 10 ps after the table copy at the fast corner
+export PRS_ACLK_TOLERANCE = 5
+# aclk registers 25 ps after the table copy at the fast corner
 export PRS_ACLK_AIM_PINS = u_table.data_q*/CLK
-export PRS_ACLK_LEAD = -10
+export PRS_ACLK_LEAD = -25
 
-# register files' write clocks ahead of the spine's mean, fast corner, in ps
-export PRS_FIFO_CLOCK_EARLY = 40
-export PRS_REORDER_CLOCK_EARLY = 60
+# FIFO files' write clocks ahead of the spine's mean, fast corner, in ps
+export PRS_FIFO_CLOCK_EARLY = 60
 # and at most this far ahead of it at the slow corner
 export PRS_FILE_CLOCK_SLOW_LIMIT = 80
+# a write clock's tree net arrives this much before its aim, for the feeder's
+# wire, and delay buffers beside the file make up the rest
+export PRS_FILE_CLOCK_ROOM = 30
+export PRS_FILE_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export PRS_FILE_CLOCK_DELAYS = 8
 
 # setup repair after the tree and at global route, at both corners, in ps
 export SETUP_SLACK_MARGIN = 20
@@ -38,6 +42,11 @@ export SETUP_SLACK_MARGIN = 20
 # mend ends that fall short
 export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/before_global_route.tcl
 export PRS_ROUTE_HOLD_MARGIN = 5
+# hold buffers whose loads keep this slack without them are taken out, one
+# from each chain a pass; 20 ps, since the PHV returns read up to 27 ps less
+# hold slack on the detailed routes than on these
+export PRS_HOLD_RECOVERY_MARGIN = 20
+export PRS_HOLD_RECOVERY_PASSES = 12
 export PRS_SLEW_LIMIT = 320
 export POST_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/repair_global_route.tcl
 
@@ -54,6 +63,7 @@ export POST_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/repair_global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(CLUSTER_FLOW)/repair_routes.tcl
 export PRS_ROUTED_SLEW_MARGIN = 5
 export PRS_ROUTED_REPAIR_ROUNDS = 4
+export PRS_ROUTE_RETRIES = 3
 
 # finishing, with the engine's layout merged into the GDS
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS) $(ENGINE_TYPICAL_LIB)

@@ -111,7 +111,8 @@ cluster-place: $(CLUSTER_RESULTS)/3_place.odb
 
 # clock tree, routing and finishing, with the settings of backend.mk
 CLUSTER_CTS_INPUTS = $(CLUSTER_FLOW)/backend.mk flow/common/backend.mk tools/repair.mk $(CLUSTER_FLOW)/before_clock_tree.tcl \
-  $(CLUSTER_FLOW)/after_clock_tree.tcl flow/common/check_rows.tcl flow/common/read_constraints.tcl
+  $(CLUSTER_FLOW)/after_clock_tree.tcl flow/common/check_rows.tcl flow/common/read_constraints.tcl \
+  flow/common/scan_reorder.tcl
 $(CLUSTER_BUILD)/digest/cts: FORCE | $(CLUSTER_RESULTS)/3_place.odb
 	$(call digest,$(CLUSTER_CTS_INPUTS))
 
@@ -122,7 +123,7 @@ cluster-cts: $(CLUSTER_RESULTS)/4_cts.odb
 
 $(CLUSTER_BUILD)/digest/global-route: FORCE | $(CLUSTER_RESULTS)/4_cts.odb
 	$(call digest,$(CLUSTER_FLOW)/before_global_route.tcl $(CLUSTER_FLOW)/repair_global_route.tcl \
-	  flow/common/nets_over_slew.tcl)
+	  flow/common/nets_over_slew.tcl flow/common/recover_hold.tcl)
 
 $(CLUSTER_RESULTS)/5_1_grt.odb: $(CLUSTER_RESULTS)/4_cts.odb $(CLUSTER_BUILD)/digest/global-route
 	$(CLUSTER_ORFS_BACKEND) do-5_1_grt

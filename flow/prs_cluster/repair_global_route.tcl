@@ -58,7 +58,7 @@ global_route -start_incremental
 repair_timing_helper -hold {*}$::env(PRS_REPAIR_TIMING_ARGS)
 detailed_placement
 global_route -end_incremental
-estimate_parasitics -global_routing
+source [file join [file dirname [info script]] .. common recover_hold.tcl]
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_1_grt.electrical.txt
 
 source [file join [file dirname [info script]] .. common check_rows.tcl]

@@ -160,8 +160,15 @@ proc repair_round {round {last 0}} {
   utl::info FLW 951 "Routed, round $round: [llength $changed] cells new or resized, [dict size $rerouted] nets routed again"
 
   # fill as before detailed routing, then route what changed
+  # The router ends a call whose violations fall too slowly, and a further
+  # call goes on from its wires: 540 nets routed again once ended a round
+  # with 393 violations.
   source [file join $::common_flow fill_rows.tcl]
   detailed_route {*}$::all_args
+  for {set retry 0} {[route_violations] && $retry < $::env(PRS_ROUTE_RETRIES)} {incr retry} {
+    utl::warn FLW 959 "Routed, round $round: [route_violations] violations left, routing once more"
+    detailed_route {*}$::all_args
+  }
   return 1
 }
 

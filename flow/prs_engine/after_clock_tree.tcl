@@ -181,6 +181,11 @@ foreach group $groups {
 global_connect
 detailed_placement
 
+# scan chains against the tree
+set ::scan_chain_clocks {}
+for {set bit 0} {$bit < $::env(SCAN_CHAINS)} {incr bit} {
+  dict set ::scan_chain_clocks $bit ""
+}
 source [file join [file dirname [info script]] .. common scan_reorder.tcl]
 
 # Sign-off wants a buffer at every port, and setup repair took the one on
@@ -200,7 +205,7 @@ foreach term [$block getBTerms] {
 # timing against the built tree
 source [file join [file dirname [info script]] .. common read_constraints.tcl]
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper {*}$::env(PRS_REPAIR_TIMING_ARGS)
 detailed_placement
 check_placement -verbose
 

@@ -2,6 +2,7 @@
 
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 include $(COMMON_FLOW)/backend.mk
+include $(PROJECT_ROOT)/tools/repair.mk
 
 export PRS_SDC_FILE = $(PROJECT_ROOT)/constraints/prs_engine.sdc
 
@@ -16,6 +17,10 @@ export SETUP_SLACK_MARGIN = 30
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/before_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/repair_global_route.tcl
+# hold buffers whose loads keep this slack without them are taken out, one
+# from each chain a pass
+export PRS_HOLD_RECOVERY_MARGIN = 10
+export PRS_HOLD_RECOVERY_PASSES = 6
 
 # finishing
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
