@@ -22,6 +22,11 @@ export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/repair_global_route.tcl
 export PRS_HOLD_RECOVERY_MARGIN = 10
 export PRS_HOLD_RECOVERY_PASSES = 6
 
+# detailed route, called again while it ends with violations
+export POST_DETAIL_ROUTE_TCL = $(ENGINE_FLOW)/after_route.tcl
+export PRS_ROUTE_RETRIES = 3
+export PRS_ROUTE_SHIFT_SITES = 20
+
 # finishing
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
