@@ -58,9 +58,14 @@ eco-checks-fail: $(ECO_KIT)/check.log $(ECO_START)/6_final.odb
 
 # The frozen database, copied so that nothing is written beside it. The copy
 # names no make target of the base build, which would otherwise be remade
-# whenever its inputs change.
+# whenever its inputs change; it is made again when the frozen DEF's content
+# changes, so that a base built again is not left behind a start copy of the
+# old one.
 ECO_FROZEN := $(ENGINE_RESULTS)
-$(ECO_START)/6_final.odb $(ECO_START)/6_final.def &:
+$(ECO_BUILD)/digest/start: FORCE
+	+$(call digest,$(ECO_FROZEN)/6_final.def)
+
+$(ECO_START)/6_final.odb $(ECO_START)/6_final.def &: $(ECO_BUILD)/digest/start
 	@for file in 6_final.odb 6_final.def; do \
 	  test -f $(ECO_FROZEN)/$$file || { echo "eco: $(ECO_FROZEN)/$$file is missing"; exit 1; }; \
 	done
@@ -135,12 +140,15 @@ eco-cluster-kit: $(ECO_CLUSTER_KIT)/check.log
 # frozen database, DEF and synthesized netlist of the cluster, copied once
 ECO_CLUSTER_START_FILES := $(ECO_CLUSTER_START)/6_final.odb $(ECO_CLUSTER_START)/6_final.def \
   $(ECO_CLUSTER_START)/prs_cluster.v
-$(ECO_CLUSTER_START_FILES) &:
+$(ECO_CLUSTER_BUILD)/digest/start: FORCE
+	+$(call digest,$(ECO_CLUSTER_FROZEN)/6_final.def $(CLUSTER_NETLIST))
+
+$(ECO_CLUSTER_START_FILES) &: $(ECO_CLUSTER_BUILD)/digest/start
 	@for file in $(ECO_CLUSTER_FROZEN)/6_final.odb $(ECO_CLUSTER_FROZEN)/6_final.def $(CLUSTER_NETLIST); do \
 	  test -f $$file || { echo "eco: $$file is missing"; exit 1; }; \
 	done
 	@mkdir -p $(ECO_CLUSTER_START)
-	cp -n $(ECO_CLUSTER_FROZEN)/6_final.odb $(ECO_CLUSTER_FROZEN)/6_final.def $(CLUSTER_NETLIST) $(ECO_CLUSTER_START)/
+	cp $(ECO_CLUSTER_FROZEN)/6_final.odb $(ECO_CLUSTER_FROZEN)/6_final.def $(CLUSTER_NETLIST) $(ECO_CLUSTER_START)/
 
 $(ECO_CLUSTER_START)/6_final_open.odb: $(ECO_CLUSTER_START)/6_final.def eco/start_db.tcl
 	START_LEFS="$(CELL_LEFS) $(KIT)/lef/fakeregfile_64x64.lef $(ECO_ENGINE_VIEWS)/prs_engine.lef" \
@@ -168,7 +176,8 @@ eco_engine_check = @for file in $(ECO_ENGINE_FILES); do \
   test -f $$file || { echo "eco: $$file is missing, make eco-views first"; exit 1; }; done
 
 ECO_CLUSTER_INPUTS = $(ECO_COMMON_INPUTS) eco/cluster_settings.mk eco/cluster_layer_rc.tcl tools/repair.mk \
-  $(CLUSTER_FLOW)/backend.mk $(CLUSTER_FLOW)/config.mk $(CLUSTER_FLOW)/before_global_route.tcl $(CLUSTER_SDC)
+  $(CLUSTER_FLOW)/backend.mk $(CLUSTER_FLOW)/config.mk $(CLUSTER_FLOW)/before_global_route.tcl $(CLUSTER_SDC) \
+  $(ECO_ENGINE_FILES)
 $(ECO_CLUSTER_BUILD)/digest/eco: FORCE
 	+$(call digest,$(ECO_CLUSTER_INPUTS),$(LAYOUT_VERSION) $(DONT_USE_CELLS) $(ECO_CLUSTER_THREADS) $(ECO_CLUSTER_SETTINGS) $(ECO_CLUSTER_ARGS))
 
