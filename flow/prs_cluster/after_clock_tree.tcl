@@ -226,11 +226,15 @@ foreach name [lsort [dict keys $file_buffers]] {
   $feeder setLocation $pin_x $pin_y
   [$feeder findITerm A] connect $net
 
-  # delay beside the file until the next buffer would overshoot the aim
+  # Delay beside the file until the next buffer would overshoot the aim, and
+  # on until the file is within PRS_FILE_CLOCK_SLOW_LIMIT of the spine's mean
+  # at the slow corner. The FIFO's write enable comes from the hdr_ ports
+  # through logic: with the files up to 137 ps ahead at the slow corner, it
+  # missed setup by 1.7 ps after the kit update ECO.
   lassign [file_arrivals $buffer] fast slow
   set step 15.0
   set delays 0
-  while {$aim - $fast > $step / 2 && $delays < $::env(PRS_FILE_CLOCK_DELAYS)} {
+  while {($aim - $fast > $step / 2 || $slow < $slow_floor) && $delays < $::env(PRS_FILE_CLOCK_DELAYS)} {
     set input_net [[$buffer findITerm A] getNet]
     insert_buffer -buffer_cell $::env(PRS_FILE_CLOCK_DELAY_BUFFER) -net [$input_net getName] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
@@ -256,8 +260,8 @@ foreach name [lsort [dict keys $file_buffers]] {
   $buffer setDoNotTouch 1
   [[$buffer findITerm Y] getNet] setDoNotTouch 1
   if {$slow < $slow_floor} {
-    utl::warn FLW 948 [format "Clock: %s lands %.1f ps before the spine's mean at the slow corner" \
-      $name [expr {[mean $clk_arrivals] - $slow}]]
+    utl::warn FLW 948 [format "Clock: %s lands %.1f ps before the spine's mean at the slow corner after %d delay buffers" \
+      $name [expr {[mean $clk_arrivals] - $slow}] $delays]
   }
   utl::info FLW 938 [format "Clock: %s from %s, %.1f um away, %d delay buffers, %.1f ps at the fast corner for an aim of %.1f, %.1f ps at the slow one" \
     $name [$net getName] [expr {double($distance) / $dbu}] $delays $fast $aim $slow]

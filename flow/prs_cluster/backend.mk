@@ -33,7 +33,7 @@ export PRS_FILE_CLOCK_SLOW_LIMIT = 80
 # wire, and delay buffers beside the file make up the rest
 export PRS_FILE_CLOCK_ROOM = 30
 export PRS_FILE_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
-export PRS_FILE_CLOCK_DELAYS = 8
+export PRS_FILE_CLOCK_DELAYS = 16
 
 # setup repair after the tree and at global route, at both corners, in ps
 export SETUP_SLACK_MARGIN = 20
