@@ -38,6 +38,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# The layout flow pads hold from clk into aclk 15 ps further. Behind the delay buffers at
+# its root, the aclk tree reads 8 ps earlier on the flow's extraction than at sign-off,
+# and the counters' read data into the AXI read registers passed the flow at +6.3 ps
+# and missed sign-off by 4.6 ps at the fast corner.
+if {$mode eq "flow"} {
+  set_clock_uncertainty -hold 23 -from [get_clocks clk] -to [get_clocks aclk]
+}
+
 # The register files have one typical view for every corner, so they get 10% on each side.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
