@@ -105,7 +105,7 @@ lef = [
 [frozen]
 start = "$eco/start/6_final_open.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_*", "hold*", "rebuffer*", "remap*", "load_slew*"]
+except = ["_*", "hold*", "rebuffer*", "load_slew*"]
 reason = "the kit update swaps, remaps and resizes the logic, and moves it where the wider cells need room"
 
 [[mode]]
