@@ -170,45 +170,49 @@ two clocks are timed together, with no synchronizer between them, and the
 requests and acknowledges between the domains are toggles that hold until
 answered. A path from one domain to the other gets one ``clk`` period for
 setup, and hold between them is a same-edge check. Inside the cluster the
-``aclk`` tree is delayed at its root so that its registers arrive 10 ps after
+``aclk`` tree is delayed at its root so that its registers arrive 25 ps after
 the table copy registers that take their data, at the fast corner. The
 cluster is timed with both pin edges exactly aligned, so any skew that the
 chip leaves between the two pins comes out of the crossing paths' margins. In
 the ``shift`` mode both clocks run in phase at 10 ns from the tester.
 
 The register files' clocks are also placed for hold. Each file has a read and
-a write clock buffer, and the write buffer is fed from the tree net that
-brings the file nearest an aim ahead of the spine's mean at the fast corner
-(40 ps for the FIFO files, 30 ps for the reorder files), no more than 80 ps
-ahead at the slow corner. Within that limit no tree net brings a reorder file
-ahead, so the reorder files stay on the leaves of the register tree. Timing
-repair pads only the ends that miss hold. Route 15 holds 10,462 hold buffers
-(Base 3), where route 11 held 7,640 (Cluster route 4), route 9 6,185 and
-route 8 12,139 (Cluster route 3). The free site that the clock tree and
-global route legalizations keep on each side of every cell for the kit
-update ECO cost 1,455 hold buffers on route 11 (Cluster route 4).
+a write clock buffer. The FIFO files' write data come from the ``hdr_``
+ports, whose hold budget counts from the spine's mean, so each FIFO file's
+write buffer gets a feeder of its own at a tree net that arrives well before
+an aim 60 ps ahead of the spine's mean at the fast corner, and delay buffers
+beside the file make up the rest, until the file is also within 80 ps of the
+spine's mean at the slow corner. The FIFO's write enable comes from the
+``hdr_`` ports through logic, and an earlier write clock at the slow corner
+takes its setup: with the files 108 to 137 ps ahead there, the kit update
+ECO missed it by 1.7 ps (Base 4, route 22). On Base 4 the eight FIFO files
+land 22 to 34 ps ahead of the spine's mean at the fast corner and 57 to
+78 ps ahead at the slow one (the clock tree stage's log). The reorder files' write data are the PHV returns
+from the engines, whose setup at the slow corner has no room for an early
+clock, so the reorder files stay on the leaves of the register tree. Timing
+repair pads only the ends that miss hold, and the hold buffers that the
+global route stage's repair put in beyond what the loads need are taken out
+again (Base 4). The free site that the clock tree and global route
+legalizations keep on each side of every cell for the kit update ECO stays.
 
-On route 15 the tree came out shorter on the new placement. The FIFO files'
-aim follows the spine's mean, so it moved from 217.2 ps to 205.5 ps at the
-fast corner. No tree net near the FIFO files arrives that early, and their
-write clocks land 15 to 31 ps after the aim, where on route 11 they came
-4 ps after it. Hold repair then pads the ``hdr_`` inputs'
-paths to the FIFO files' write data with 920 more buffers than on route 11.
-The buffers between slew buffers and gates grew by 1,819 as well. That
-growth was not traced to its registers, so its cause is not known (Base 3).
+On route 15 (Base 3) the FIFO files' write clocks were fed from the tree net
+nearest an aim 40 ps ahead, landed 13 to 39 ps after it, and their write data
+took 3,310 hold buffers. The PHV returns took 4,459, put in by the global
+route stage's repair while it took turns with setup repair, though 1,074 of
+their 1,109 bits met hold at sign-off without any (Trace 1).
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The tables give the clock arrival at each group of pins, first on route 15
-(Base 3, ``make cluster-clock-arrivals`` on the parasitics of its sign-off
-run) and then on the ECO'd cluster that the chip receives (Kit update 4,
+The tables give the clock arrival at each group of pins, first on route 24
+(Base 4, ``make cluster-clock-arrivals`` on the parasitics of its sign-off
+run) and then on the ECO'd cluster that the chip receives (Kit update 5,
 ``make eco-cluster-clock-arrivals`` on the parasitics of its sign-off run).
 The script takes the constraints' 5% derates off and reads each pin's late
 arrival, so the figures are the tree's own. Each cell holds the mean and, in
 brackets, the earliest and the latest pin.
 
-.. list-table:: Clock arrival from the pins on route 15 (ps)
+.. list-table:: Clock arrival from the pins on route 24 (ps)
    :header-rows: 1
    :widths: 34 8 20 19 19
 
@@ -219,44 +223,44 @@ brackets, the earliest and the latest pin.
      - FF
    * - ``clk``, spine registers
      - 4,841
-     - 452.4 (438.3 to 480.1)
-     - 339.8 (330.5 to 362.3)
-     - 276.6 (267.1 to 295.8)
+     - 439.4 (428.6 to 454.8)
+     - 318.4 (307.1 to 333.9)
+     - 250.4 (238.0 to 266.1)
    * - ``clk``, ``hdr_`` port registers
      - 547
-     - 464.7 (393.7 to 480.0)
-     - 349.2 (301.6 to 362.2)
-     - 283.9 (249.6 to 295.7)
+     - 439.1 (344.8 to 453.2)
+     - 318.4 (251.7 to 328.8)
+     - 250.5 (199.2 to 258.7)
    * - ``clk``, ``phv_ready`` registers
      - 28
-     - 452.3 (445.1 to 461.0)
-     - 340.0 (334.7 to 348.2)
-     - 276.4 (272.0 to 284.3)
+     - 432.4 (429.4 to 433.7)
+     - 313.4 (308.1 to 314.7)
+     - 245.7 (239.8 to 247.4)
    * - ``clk``, ``phv_`` output registers
      - 2,091
-     - 447.5 (443.8 to 461.0)
-     - 336.1 (330.5 to 348.2)
-     - 273.8 (267.1 to 284.3)
+     - 438.6 (428.8 to 454.8)
+     - 317.9 (308.6 to 333.9)
+     - 250.3 (241.3 to 266.1)
    * - ``clk``, register files
      - 48
-     - 450.1 (393.7 to 469.1)
-     - 339.5 (301.6 to 351.5)
-     - 276.8 (249.6 to 285.0)
+     - 426.1 (344.8 to 451.5)
+     - 309.2 (251.7 to 329.6)
+     - 242.8 (199.2 to 261.2)
    * - ``clk``, the four engine clock pins
      - 4
-     - 169.3 (161.1 to 187.2)
-     - 131.9 (123.9 to 148.7)
-     - 111.0 (103.1 to 127.3)
+     - 161.9 (159.7 to 163.7)
+     - 124.0 (121.2 to 126.9)
+     - 102.8 (99.7 to 106.6)
    * - ``aclk``, its registers
      - 187
-     - 469.7 (465.8 to 472.7)
-     - 344.1 (342.3 to 346.2)
-     - 271.1 (269.1 to 273.5)
+     - 488.1 (484.6 to 492.3)
+     - 356.9 (355.5 to 359.3)
+     - 280.0 (278.5 to 281.5)
    * - ``aclk``, ``s_axi_`` port registers
      - 203
-     - 466.3 (415.7 to 472.7)
-     - 341.7 (306.0 to 346.2)
-     - 269.2 (241.7 to 273.5)
+     - 484.7 (431.0 to 492.3)
+     - 354.6 (316.7 to 359.3)
+     - 278.3 (249.2 to 281.5)
 
 .. list-table:: Clock arrival from the pins after the kit update ECO (ps)
    :header-rows: 1
@@ -269,62 +273,62 @@ brackets, the earliest and the latest pin.
      - FF
    * - ``clk``, spine registers
      - 4,841
-     - 464.1 (449.5 to 491.1)
-     - 348.4 (339.0 to 370.5)
-     - 283.4 (273.7 to 302.3)
+     - 449.4 (437.5 to 466.1)
+     - 324.9 (313.4 to 341.5)
+     - 255.3 (242.2 to 271.9)
    * - ``clk``, ``hdr_`` port registers
      - 547
-     - 475.5 (403.7 to 491.1)
-     - 357.3 (309.2 to 370.5)
-     - 290.4 (255.9 to 302.3)
+     - 447.7 (352.1 to 462.4)
+     - 324.1 (256.4 to 334.8)
+     - 254.6 (202.8 to 263.2)
    * - ``clk``, ``phv_ready`` registers
      - 28
-     - 464.6 (456.6 to 475.6)
-     - 348.8 (342.9 to 358.8)
-     - 283.3 (278.5 to 292.6)
+     - 441.8 (439.5 to 443.6)
+     - 319.3 (314.7 to 320.5)
+     - 250.1 (244.7 to 251.7)
    * - ``clk``, ``phv_`` output registers
      - 2,091
-     - 459.2 (455.4 to 475.6)
-     - 344.6 (339.0 to 358.8)
-     - 280.5 (273.7 to 292.6)
+     - 449.0 (439.0 to 466.1)
+     - 324.7 (315.1 to 341.5)
+     - 255.4 (246.1 to 271.9)
    * - ``clk``, register files
      - 48
-     - 462.2 (403.7 to 482.5)
-     - 348.3 (309.2 to 361.2)
-     - 283.9 (255.9 to 292.9)
+     - 435.1 (352.1 to 460.8)
+     - 314.9 (256.4 to 335.7)
+     - 247.1 (202.8 to 265.9)
    * - ``clk``, the four engine clock pins
      - 4
-     - 174.9 (166.3 to 193.5)
-     - 136.2 (127.9 to 153.7)
-     - 114.7 (106.6 to 131.5)
+     - 167.0 (164.7 to 169.0)
+     - 127.9 (125.0 to 130.9)
+     - 106.1 (102.9 to 110.0)
    * - ``aclk``, its registers
      - 187
-     - 474.8 (471.2 to 478.0)
-     - 347.8 (346.0 to 349.9)
-     - 273.9 (271.9 to 276.4)
+     - 493.3 (490.1 to 497.8)
+     - 360.6 (359.3 to 363.2)
+     - 283.0 (281.5 to 284.5)
    * - ``aclk``, ``s_axi_`` port registers
      - 203
-     - 471.4 (420.5 to 478.0)
-     - 345.4 (309.4 to 349.9)
-     - 272.1 (244.3 to 276.4)
+     - 489.9 (435.8 to 497.8)
+     - 358.3 (320.1 to 363.2)
+     - 281.2 (251.9 to 284.5)
 
 The ECO keeps the clock trees in place. Read with the updated extraction
-rules, the ``clk`` spine registers arrive 11.7, 8.6 and 6.8 ps later than at
-base at SS, TT and FF, and the ``aclk`` registers 5.1, 3.7 and 2.8 ps later.
-On route 15 the ``aclk`` registers arrive 5.5 ps before the spine's mean at
-the fast corner and 17.3 ps after it at the slow one. After the ECO they
-arrive 9.5 ps before it at the fast corner and 10.7 ps after it at the slow
-one. Sign-off's hold passes on both, at +4.7 ps on route 15 (Base 3) and
-+5.3 ps after the ECO (Kit update 4) at the fast corner.
+rules, the ``clk`` spine registers arrive 10.0, 6.5 and 4.9 ps later than at
+base at SS, TT and FF, and the ``aclk`` registers 5.2, 3.7 and 3.0 ps later.
+On route 24 the ``aclk`` registers arrive 29.6 ps after the spine's mean at
+the fast corner and 48.7 ps after it at the slow one, for the table copy's
+hold. After the ECO they arrive 27.7 ps and 43.9 ps after it. Sign-off's
+hold passes on both, at +1.7 ps on route 24 (Base 4) and +3.1 ps after the
+ECO (Kit update 5) at the fast corner.
 
 The earliest pins of the ``hdr_`` and register file rows are the FIFO files'
 write clocks, which come ahead of the spine for hold. The engine row ends at
 the engines' clock pins. Behind each pin, the engine's own sign-off puts the
 mean arrival at its 1,741 port registers at 256.2, 185.3 and 145.8 ps at SS,
 TT and FF (Base 3), and at 260.8, 188.5 and 148.2 ps after the ECO (Kit
-update 4). Clock slew at the registers is 47.8 ps at the typical corner on
-route 15 (Base 3) and 49.8 ps after the ECO (Kit update 4), against a limit
-of 60 ps.
+update 4); they were not read again on Base 4. Clock slew at the
+registers is 43.4 ps at the typical corner on route 24 (Base 4) and 44.4 ps
+after the ECO (Kit update 5), against a limit of 60 ps.
 
 Sign-off's clock check takes its own means over the port registers of each
 clock.
@@ -500,8 +504,8 @@ The workload is the seven-state sustained workload of the testbench at
 register file with the 2.0 mW that the specification adds to it. The macro
 figure below is sign-off's total less its standard cells. The idle
 figures are standard cells alone, from the final netlists at the typical
-corner with the slow corner's parasitics, from the own checks of route 15
-(Base 3) and of the ECO'd levels (Kit update 4).
+corner with the slow corner's parasitics, from the own checks of route 24
+(Base 4) and of the ECO'd levels (Kit update 5).
 
 .. list-table:: Power
    :header-rows: 1
@@ -512,45 +516,59 @@ corner with the slow corner's parasitics, from the own checks of route 15
      - ECO
      - Run record
    * - Cluster at the workload, macros and engines in
-     - 543.21 mW (est.)
-     - 548.65 mW (est.)
-     - Base 3, Kit update 4
+     - 542.97 mW (est.)
+     - 548.20 mW (est.)
+     - Base 4, Kit update 5
    * - Macros, the engines included
-     - 535.2 mW (est.)
-     - 540.1 mW (est.)
-     - Base 3, Kit update 4
+     - 535.22 mW (est.)
+     - 540.11 mW (est.)
+     - Base 4, Kit update 5
+   * - Spine's standard cells (clock, sequential, combinational)
+     - 7.75 mW (2.68, 1.69, 3.38)
+     - 8.09 mW (2.72, 1.70, 3.67)
+     - Base 4, Kit update 5
    * - Leakage in that figure
-     - 3.20 mW
-     - 3.21 mW
-     - Base 3, Kit update 4
+     - 3.17 mW
+     - 3.17 mW
+     - Base 4, Kit update 5
    * - One engine at the workload
-     - 86.42 mW (est.)
-     - 87.64 mW (est.)
-     - Base 3, Kit update 4
-   * - Standard cells at the workload, four engines and spine
-     - 42.720 and 14.050 mW
-     - 52.410 and 15.050 mW
-     - Base 3, Kit update 4
-   * - Standard cells at idle, four engines and spine
-     - 0.306 and 2.763 mW
-     - 0.335 and 2.798 mW
-     - Base 3, Kit update 4
+     - 86.37 mW (est.)
+     - 87.56 mW (est.)
+     - Base 4, Kit update 5
+   * - One engine's standard cells (clock, sequential, combinational)
+     - 6.29 mW (1.49, 3.04, 1.77)
+     - 7.39 mW (1.51, 3.14, 2.74)
+     - Base 4, Kit update 5
+   * - Standard cells at the workload, four engines and spine (own check)
+     - 42.150 and 13.190 mW
+     - 51.560 and 13.900 mW
+     - Base 4, Kit update 5
+   * - Standard cells at idle, four engines and spine (own check)
+     - 0.297 and 2.817 mW
+     - 0.323 and 2.853 mW
+     - Base 4, Kit update 5
    * - Idle share, whole design (limit 15%)
-     - 5.4%
-     - 4.6%
-     - Base 3, Kit update 4
+     - 5.6%
+     - 4.9%
+     - Base 4, Kit update 5
    * - Idle share, the engines
      - 0.7%
      - 0.6%
-     - Base 3, Kit update 4
+     - Base 4, Kit update 5
    * - Idle share, spine alone
-     - 19.7%
-     - 18.6%
-     - Base 3, Kit update 4
+     - 21.4%
+     - 20.5%
+     - Base 4, Kit update 5
    * - Macros at idle
      - not measured
      - not measured
      -
+
+Sign-off's standard cells at the workload (the third and sixth rows) come
+from its own power check; the own check's figures come from the final
+netlists at the typical corner with the slow corner's parasitics, so the two
+differ. On release 1.0 sign-off gave the spine's standard cells 8.05 mW at
+base and 8.52 mW after the ECO, and one engine's 6.35 and 7.48 mW.
 
 The idle check reports the engines and the whole design. The spine's figures
 are the difference, and the macros are not measured at idle because the check
@@ -620,14 +638,17 @@ chain is 756 flops, so a load takes 756 shift cycles, 7.56 us at 10 ns. The
 flow writes each chain's length, order and parity into its chain file for
 the tester.
 
-The output stage's chain costs hold buffers, and they stay. The chain runs
-across the stage's two entries, and the stitch orders its flops by clock leaf
-(scan reordering), so its shift paths link registers behind the two entries'
-own clock gates, whose branches arrive at different times. Hold repair pads
-those paths with 973 buffers on route 15, against 1,001 on route 11 (Base 3),
-in the group ``u_output register -> u_output register/SI`` of
-``make cluster-hold-buffers``. That is 2.6% of the cluster's 37,545 cells. A
-chain order that keeps within one entry was not tried.
+Once the clock tree is built, both levels order each chain again against it.
+A chain keeps its flops and takes them clock gate by clock gate, the gate
+with the latest leaf first, and under each gate leaf net by leaf net, latest
+first at the fast corner, with the flops of a leaf in their serpentine order.
+A shift path then almost never ends on a flop clocked later than its
+launch. On route 15, where the cluster's chains kept their stitch order, the
+output stage's chain ran across the two entries' own clock gates and hold
+repair padded its shift paths with 973 buffers. The shift wires are about
+twice as long as in the stitch order, and the worst setup on a scan input
+in the flow stays above +200 ps at the functional period. The chain files
+record the new order for the tester.
 
 In the ``shift`` mode ``scan_en`` is 1, both clocks run in phase at 10 ns,
 and every clock gate is held open through its test enable. In ``func``
@@ -857,9 +878,12 @@ Not run and not checked
   Each level's own sign-off, which counts from its own registers, passes
   them. Flat timing now counts the port budgets from the mean over the
   cluster's own registers, as the cluster's sign-off does, and fails a port
-  group below 0. That has not been run on either pair of levels yet.
+  group below 0. On Base 4 the inputs' hold reads +1.9 ps at the fast corner
+  and after the ECO +3.1 ps (Kit update 5).
 * The hold margin of the ``clk`` and ``aclk`` crossings alone is not
-  measured.
+  measured. The layout flow pads hold from ``clk`` into ``aclk`` against
+  23 ps of uncertainty in place of 8, because its extraction read the
+  ``aclk`` tree 8 ps earlier than sign-off did (Base 4, route 23).
 * An engine's ``phv_ready`` is the reorder buffer's write grant, which holds
   an engine for three cycles at most. A hold of an engine's ``phv_ready``
   until every context of the engine has finished therefore cannot be made
@@ -879,16 +903,16 @@ These stand in the sign-off pending list.
    * - Item
      - State
    * - ``size_estimate``
-     - 136,917 placed cells in all at base (4 x 24,843 + 37,545 on route 15,
-       Base 3) against the specification's about 108,000. The engines are 3.5% over
-       their estimate of 24,000, and the cluster's logic and registers
-       (13,343 cells) are near its 12,000. The rest is the cluster's slew and
-       timing buffers (11,414) and hold padding (10,462, of which some 1,450
-       come with the free sites kept for the kit update ECO and 920 with the
-       FIFO files' write clocks arriving late against their aim). The plan
-       now estimates 25,000 cells an engine and 38,000 for the cluster. After
-       the kit update ECO the design holds 145,585 cells (4 x 26,865 +
-       38,125, Kit update 4).
+     - 116,421 placed cells in all at base (4 x 23,146 + 23,837 on route 24,
+       Base 4) against the specification's about 108,000. The engines are
+       3.6% under their estimate of 24,000, and the cluster's logic and
+       registers (13,317 cells) are near its 12,000. The rest is the
+       cluster's slew and timing buffers (5,845), mostly repeaters on the
+       buses that cross the spine, and hold padding (2,297, of which 1,900
+       on the FIFO files' write data). The plan now estimates 24,000 cells
+       an engine and 24,000 for the cluster. After the kit update ECO the
+       design holds 124,695 cells (4 x 25,077 + 24,387, Kit update 5).
+       Release 1.0 held 136,917 and 145,585.
 
 Hand-off views
 --------------

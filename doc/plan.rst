@@ -312,9 +312,9 @@ placed count (scan flops and repair buffers in, taps and fill out) is nearer
 24,000. The interface value of REACH follows the choice.
 
 The specification's 108,000 cells count 24,000 an engine and 12,000 in the
-cluster's own logic. The routed layouts of the base on the fixed engine hold
-24,843 cells an engine and 37,545 in the cluster, 136,917 in all, taps not
-counted (``make cell-breakdown``, record Base 3):
+cluster's own logic. The routed layouts of Base 4 hold 23,146 cells an
+engine and 23,837 in the cluster, 116,421 in all, taps not counted
+(``make cell-breakdown``, record Base 4):
 
 .. list-table:: Placed cells by what they serve (taps and fill left out)
    :header-rows: 1
@@ -324,40 +324,38 @@ counted (``make cell-breakdown``, record Base 3):
      - Engine
      - Cluster
    * - Logic
-     - 11,577
-     - 8,339
+     - 11,574
+     - 8,313
    * - Registers (scan flops)
      - 6,042
      - 5,004
    * - Clock gates and clock tree
      - 491
-     - 571
+     - 623
    * - Hold padding
-     - 2,763
-     - 10,462
+     - 1,400
+     - 2,297
    * - Port buffers
      - 1,730
      - 1,755
    * - Slew and timing buffers
-     - 2,240
-     - 11,414
+     - 1,909
+     - 5,845
    * - In all
-     - 24,843
-     - 37,545
+     - 23,146
+     - 23,837
 
-The engine is 3.5% over its estimate, in its layout's repairs. The
-cluster's logic and registers (13,343) are near the 12,000 estimated, the
-output stage's second entry being most of the difference. The rest of the
-cluster is buffering that the estimate left out: the slew and timing buffers
-on the output stage's pointer copies and on the nets that run east over the
-reorder files to the PHV ports, and the hold padding of the register files'
-write data, whose 50 ps of hold the ``hdr_`` inputs and the engines' outputs
-do not cover. The cluster keeps one free site beside every cell through the
-clock tree and global route stages, as room for the kit update ECO (below),
-and on the base with the fixed engine its clock tree brings the FIFO files'
-write clocks later against their aim, which costs 920 more hold buffers on
-the ``hdr_`` inputs than route 11 had. The size estimate is therefore 25,000
-an engine and 38,000 for the cluster, about 138,000 in all.
+The engine is 3.6% under its estimate. The cluster's logic and registers
+(13,317) are near the 12,000 estimated, the output stage's second entry
+being most of the difference. The rest of the cluster is buffering that the
+estimate left out: the repeaters on the buses that cross the spine between
+the engines, the register files and the PHV ports, and the hold padding of
+the FIFO files' write data, whose 50 ps of hold the ``hdr_`` inputs do not
+cover. On the base of release 1.0 (Base 3) these took 11,414 and 10,462
+cells; the causes and their cuts are in the records Trace 1 and Base 4. The
+size estimate is therefore 24,000 an engine and 24,000 for the cluster,
+about 120,000 in all, and the kit update adds some 1,900 cells an engine and
+550 in the cluster (Kit update 5).
 
 Memories
 --------

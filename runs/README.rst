@@ -81,4 +81,20 @@ cluster ECO 4, try 1    routed           -3.5       -3.5      +5.7       --     
 cluster ECO 4, try 2    sign-off         +42.4      0.0       +5.3       --        0      5216           eco-4.rst
 cluster, trace 1        sign-off         +54.3      0.0       +4.7       --        0      4889           trace-1.rst
 engine, trace 1         sign-off         +62.6      0.0       +8.7       0         0      3712           trace-1.rst
+engine, scan order      routed           +49.1      0.0       +10.2      --        0      not kept       base-4.rst
+cluster, scan order     routed           +60.2      0.0       +2.6       --        0      not kept       base-4.rst
+cluster, route 16       detailed route   +26.8      --        -18.6      --        538    not kept       base-4.rst
+cluster, route 17       routed           +35.3      0.0       +5.2       --        0      not kept       base-4.rst
+cluster, route 18       detailed route   +40.8      --        -2.9       --        393    not kept       base-4.rst
+cluster, route 19       routed           +67.1      0.0       +5.8       --        0      4347           base-4.rst
+cluster, route 20       routed           +68.9      0.0       +6.1       --        0      4302           base-4.rst
+cluster, route 21       routed           +53.0      0.0       +5.4       --        0      4155           base-4.rst
+engine, cut padding     sign-off         not kept   --        not kept   0         3      3583           base-4.rst
+engine, route mended    sign-off         +79.0      0.0       +4.1       0         0      3583           base-4.rst
+cluster, route 22       routed           +36.8      0.0       +5.1       --        0      4549           base-4.rst
+cluster ECO 5, try 1    routed           -1.1       -1.8      +8.3       --        0      --             base-4.rst
+cluster, route 23       sign-off         not kept   --        -4.6       --        0      4411           base-4.rst
+cluster, route 24       sign-off         +89.9      0.0       +1.7       --        0      4272           base-4.rst
+engine ECO 5            sign-off         +45.4      0.0       +5.6       --        0      4071           eco-5.rst
+cluster ECO 5, try 2    sign-off         +61.3      0.0       +3.1       --        0      4504           eco-5.rst
 ======================  ===============  =========  ========  =========  ========  =====  =============  =====================

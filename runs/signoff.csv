@@ -5,73 +5,73 @@ prs_cluster,bench_idle_to_ns,5857
 prs_cluster,bench_mpps,606
 prs_cluster,bench_workload_from_ns,3229.8
 prs_cluster,bench_workload_to_ns,5210.1
-prs_cluster,cell_area_um2,4889.13
+prs_cluster,cell_area_um2,4272.3
 prs_cluster,core_area_um2,173969
 prs_cluster,die_area_um2,175882
 prs_cluster,die_aspect,1.97521
 prs_cluster,excepted_endpoints,0
 prs_cluster,exceptions,2
-prs_cluster,hold_slack_ns,0.004666
+prs_cluster,hold_slack_ns,0.001662
 prs_cluster,period_ns,0.943
-prs_cluster,power_mw,543.207
-prs_cluster,setup_slack_ns,0.054295
-prs_cluster,synth_cells,13487
+prs_cluster,power_mw,542.965
+prs_cluster,setup_slack_ns,0.089883
+prs_cluster,synth_cells,13486
 prs_cluster,timed_endpoints,31718
-prs_cluster,wire_length_um,1.32598e+06
+prs_cluster,wire_length_um,1.31089e+06
 prs_cluster_eco,bench_cycles,5677
 prs_cluster_eco,bench_idle_from_ns,3028
 prs_cluster_eco,bench_idle_to_ns,5857
 prs_cluster_eco,bench_mpps,606
 prs_cluster_eco,bench_workload_from_ns,3229.8
 prs_cluster_eco,bench_workload_to_ns,5210.1
-prs_cluster_eco,cell_area_um2,5216.46
+prs_cluster_eco,cell_area_um2,4503.85
 prs_cluster_eco,core_area_um2,173969
 prs_cluster_eco,die_area_um2,175882
 prs_cluster_eco,die_aspect,1.97521
 prs_cluster_eco,excepted_endpoints,0
 prs_cluster_eco,exceptions,2
-prs_cluster_eco,hold_slack_ns,0.005256
+prs_cluster_eco,hold_slack_ns,0.003098
 prs_cluster_eco,period_ns,0.943
-prs_cluster_eco,power_mw,548.653
-prs_cluster_eco,setup_slack_ns,0.042445
-prs_cluster_eco,synth_cells,13487
+prs_cluster_eco,power_mw,548.197
+prs_cluster_eco,setup_slack_ns,0.061253
+prs_cluster_eco,synth_cells,13486
 prs_cluster_eco,timed_endpoints,31718
-prs_cluster_eco,wire_length_um,1.33329e+06
+prs_cluster_eco,wire_length_um,1.31585e+06
 prs_engine,bench_cycles,5677
 prs_engine,bench_idle_from_ns,3028
 prs_engine,bench_idle_to_ns,5857
 prs_engine,bench_mpps,606
 prs_engine,bench_workload_from_ns,3229.8
 prs_engine,bench_workload_to_ns,5210.1
-prs_engine,cell_area_um2,3712.05
+prs_engine,cell_area_um2,3582.82
 prs_engine,core_area_um2,29235.6
 prs_engine,die_area_um2,30085.7
 prs_engine,die_aspect,1.48936
 prs_engine,excepted_endpoints,0
 prs_engine,exceptions,2
-prs_engine,hold_slack_ns,0.008729
+prs_engine,hold_slack_ns,0.004101
 prs_engine,period_ns,0.943
-prs_engine,power_mw,86.4233
-prs_engine,setup_slack_ns,0.062608
+prs_engine,power_mw,86.3671
+prs_engine,setup_slack_ns,0.078998
 prs_engine,synth_cells,17739
 prs_engine,timed_endpoints,30224
-prs_engine,wire_length_um,317245
+prs_engine,wire_length_um,321444
 prs_engine_eco,bench_cycles,5677
 prs_engine_eco,bench_idle_from_ns,3028
 prs_engine_eco,bench_idle_to_ns,5857
 prs_engine_eco,bench_mpps,606
 prs_engine_eco,bench_workload_from_ns,3229.8
 prs_engine_eco,bench_workload_to_ns,5210.1
-prs_engine_eco,cell_area_um2,4213.5
+prs_engine_eco,cell_area_um2,4071.13
 prs_engine_eco,core_area_um2,29235.6
 prs_engine_eco,die_area_um2,30085.7
 prs_engine_eco,die_aspect,1.48936
 prs_engine_eco,excepted_endpoints,0
 prs_engine_eco,exceptions,2
-prs_engine_eco,hold_slack_ns,0.009349
+prs_engine_eco,hold_slack_ns,0.005613
 prs_engine_eco,period_ns,0.943
-prs_engine_eco,power_mw,87.6426
-prs_engine_eco,setup_slack_ns,0.041062
+prs_engine_eco,power_mw,87.5597
+prs_engine_eco,setup_slack_ns,0.045394
 prs_engine_eco,synth_cells,17739
 prs_engine_eco,timed_endpoints,30224
-prs_engine_eco,wire_length_um,332637
+prs_engine_eco,wire_length_um,335603
