@@ -97,4 +97,5 @@ cluster, route 23       sign-off         not kept   --        -4.6       --     
 cluster, route 24       sign-off         +89.9      0.0       +1.7       --        0      4272           base-4.rst
 engine ECO 5            sign-off         +45.4      0.0       +5.6       --        0      4071           eco-5.rst
 cluster ECO 5, try 2    sign-off         +61.3      0.0       +3.1       --        0      4504           eco-5.rst
+release 1.1, clean run  sign-off         as above   --        as above   --        0      --             release-4.rst
 ======================  ===============  =========  ========  =========  ========  =====  =============  =====================
