@@ -117,7 +117,7 @@ $(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb $(ENGINE_BUILD)/diges
 
 global-route: $(ENGINE_RESULTS)/5_1_grt.odb
 
-ROUTE_INPUTS = flow/common/fill_rows.tcl $(ENGINE_FLOW)/after_route.tcl
+ROUTE_INPUTS = flow/common/fill_rows.tcl flow/common/route_violations.tcl $(ENGINE_FLOW)/after_route.tcl
 $(ENGINE_BUILD)/digest/route: FORCE | $(ENGINE_RESULTS)/5_1_grt.odb
 	$(call digest,$(ROUTE_INPUTS))
 

@@ -95,7 +95,7 @@ eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # shows whether the ECO would be made again.
 ECO_COMMON_INPUTS = eco/eco.mk eco/kit_eco.tcl flow/common/backend.mk flow/common/asap7.mk \
   flow/common/cell_lefs.mk flow/common/fill_rows.tcl flow/common/check_rows.tcl \
-  flow/common/read_constraints.tcl flow/common/nets_over_slew.tcl
+  flow/common/read_constraints.tcl flow/common/nets_over_slew.tcl flow/common/route_violations.tcl
 ECO_INPUTS = $(ECO_COMMON_INPUTS) eco/engine_settings.mk $(ENGINE_FLOW)/backend.mk $(ENGINE_FLOW)/config.mk \
   $(ENGINE_FLOW)/before_global_route.tcl $(ENGINE_SDC)
 $(ECO_BUILD)/digest/eco: FORCE

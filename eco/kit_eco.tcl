@@ -6,6 +6,7 @@ read_db $::env(ECO_START)
 
 set common [file join [file dirname [file dirname [file normalize [info script]]]] flow common]
 source [file join $common read_constraints.tcl]
+source [file join $common route_violations.tcl]
 source $::env(LAYER_PARASITICS_FILE)
 
 set block [ord::get_db_block]
@@ -485,16 +486,6 @@ proc refill_and_route {reference stage} {
     utl::error FLW 943 "ECO: [route_violations $report] routing violations left after the $stage route"
   }
   global_connect
-}
-
-proc route_violations {report} {
-  if {![file exists $report]} {
-    return 0
-  }
-  set handle [open $report]
-  set count [llength [regexp -all -inline {violation type:} [read $handle]]]
-  close $handle
-  return $count
 }
 
 proc violation_nets {report} {

@@ -131,7 +131,8 @@ $(CLUSTER_RESULTS)/5_1_grt.odb: $(CLUSTER_RESULTS)/4_cts.odb $(CLUSTER_BUILD)/di
 cluster-global-route: $(CLUSTER_RESULTS)/5_1_grt.odb
 
 $(CLUSTER_BUILD)/digest/route: FORCE | $(CLUSTER_RESULTS)/5_1_grt.odb
-	$(call digest,flow/common/fill_rows.tcl $(CLUSTER_FLOW)/repair_routes.tcl flow/common/nets_over_slew.tcl)
+	$(call digest,flow/common/fill_rows.tcl $(CLUSTER_FLOW)/repair_routes.tcl flow/common/nets_over_slew.tcl \
+	  flow/common/route_violations.tcl)
 
 $(CLUSTER_RESULTS)/5_route.odb: $(CLUSTER_RESULTS)/5_1_grt.odb $(CLUSTER_BUILD)/digest/route
 	$(CLUSTER_ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

@@ -12,17 +12,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set ::common_flow [file normalize [file join [file dirname [info script]] .. common]]
 source [file join $::common_flow nets_over_slew.tcl]
-
-proc route_violations {} {
-  set report [file join $::env(REPORTS_DIR) 5_route_drc.rpt]
-  if {![file exists $report]} {
-    return 0
-  }
-  set handle [open $report]
-  set count [llength [regexp -all -inline {violation type:} [read $handle]]]
-  close $handle
-  return $count
-}
+source [file join $::common_flow route_violations.tcl]
 
 # A route that ends with violations cannot be extracted: it gets one more pass.
 if {[route_violations]} {

@@ -11,16 +11,7 @@
 # nets and of the nets named, and fills the rows again before the router
 # reaches those pins afresh along their global routes.
 
-proc route_violations {} {
-  set report [file join $::env(REPORTS_DIR) 5_route_drc.rpt]
-  if {![file exists $report]} {
-    return 0
-  }
-  set handle [open $report]
-  set count [llength [regexp -all -inline {violation type:} [read $handle]]]
-  close $handle
-  return $count
-}
+source [file join [file dirname [info script]] .. common route_violations.tcl]
 
 # names after net: or inst: in the report, without their escapes
 proc violation_sources {kind} {
@@ -34,17 +25,17 @@ set block [ord::get_db_block]
 set row_site [[lindex [$block getRows] 0] getSite]
 for {set call 0} {[route_violations] && $call < $::env(PRS_ROUTE_RETRIES)} {incr call} {
   set nets [violation_sources net]
-  set moved {}
+  set shifted {}
   foreach name [violation_sources inst] {
     set inst [$block findInst $name]
     if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
-      lappend moved $inst
+      lappend shifted $inst
     }
   }
   remove_fillers
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved} {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $shifted} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -52,7 +43,11 @@ for {set call 0} {[route_violations] && $call < $::env(PRS_ROUTE_RETRIES)} {incr
   # Legalized, a cell can land back on its own site: then the next shift is tried.
   set width [$row_site getWidth]
   set height [$row_site getHeight]
-  foreach inst $moved {
+  set origins {}
+  foreach inst $shifted {
+    dict set origins $inst [$inst getLocation]
+  }
+  foreach inst $shifted {
     set start [$inst getLocation]
     lassign $start x y
     foreach {sites rows} {1 0 -1 0 2 0 -2 0 0 1 0 -1} {
@@ -72,8 +67,15 @@ for {set call 0} {[route_violations] && $call < $::env(PRS_ROUTE_RETRIES)} {incr
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  foreach inst $moved {
-    utl::info FLW 964 "Routed: [$inst getName] placed at [$inst getLocation]"
+
+  # A cell counts as moved by where it ends, because legalizing a later cell
+  # can push an earlier one off or back onto its site.
+  set moved {}
+  dict for {inst origin} $origins {
+    if {[$inst getLocation] ne $origin} {
+      lappend moved $inst
+      utl::info FLW 964 "Routed: [$inst getName] moved from $origin to [$inst getLocation]"
+    }
   }
   set nets [lsort -unique $nets]
   utl::warn FLW 962 "Routed: [route_violations] violations left, routing once more with [llength $moved] cells moved and the wires of [llength $nets] nets taken away"
