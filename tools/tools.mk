@@ -35,3 +35,9 @@ tool-check:
 	  command -v $$program >/dev/null || { echo "tools: $$program is not installed"; exit 1; }; \
 	done
 .PHONY: tool-check
+
+# metal-only patch, synthesized onto the spare cells alone:
+# $(call map_patch,PATCH_VERILOG,PATCH_SDC,OUT_NETLIST,LIBS,CELLS)
+map_patch = PATCH_VERILOG=$(1) PATCH_SDC=$(2) PATCH_OUT=$(3) PATCH_LIBS="$(4)" PATCH_CELLS="$(5)" \
+  PATCH_STAGES=$(dir $(3))map_stages gatesyn tools/map_patch.tcl > $(dir $(3))map_patch.log 2>&1 \
+  || { tail -20 $(dir $(3))map_patch.log; exit 1; }
