@@ -83,7 +83,8 @@ $(ENGINE_RESULTS)/2_floorplan.odb: $(ENGINE_BUILD)/digest/floorplan
 
 floorplan: $(ENGINE_RESULTS)/2_floorplan.odb
 
-GLOBAL_PLACE_INPUTS = $(ENGINE_BUILD)/digest/floorplan flow/common/scan_stitch.tcl
+GLOBAL_PLACE_INPUTS = $(ENGINE_BUILD)/digest/floorplan flow/common/scan_stitch.tcl flow/common/spares.tcl \
+  flow/common/spare_sites.py
 $(ENGINE_BUILD)/digest/global-place: FORCE | $(ENGINE_RESULTS)/2_floorplan.odb
 	$(call digest,$(GLOBAL_PLACE_INPUTS))
 

@@ -4,7 +4,7 @@ read_db $::env(BREAKDOWN_DATABASE)
 set block [ord::get_db_block]
 
 set counts [dict create]
-foreach kind {logic registers "clock gates" "clock tree" "hold padding" "port buffers" "slew and timing buffers" taps} {
+foreach kind {logic registers "clock gates" "clock tree" "hold padding" "port buffers" "slew and timing buffers" spares "spares in use" taps} {
   dict set counts $kind 0
 }
 set left_out 0
@@ -18,6 +18,14 @@ foreach inst [$block getInsts] {
   }
   if {[string match TAPCELL* $cell]} {
     set kind taps
+  } elseif {[string match spare_* $name]} {
+    set kind spares
+    set output [lindex [lmap iterm [$inst getITerms] {
+      expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
+    }] 0]
+    if {![string match TIE* $cell] && $output ne ""} {
+      set kind "spares in use"
+    }
   } elseif {[string match hold* $name]} {
     set kind "hold padding"
   } elseif {[string match ICG* $cell]} {
@@ -40,5 +48,5 @@ dict for {kind count} $counts {
   puts [format "%7d  %s" $count $kind]
   incr total $count
 }
-puts [format "%7d  placed cells in all, %d without the taps (macros, fill and decap cells, %d, not counted)" \
-  $total [expr {$total - [dict get $counts taps]}] $left_out]
+puts [format "%7d  placed cells in all, %d without the taps, %d without the taps and unused spares (macros, fill and decap cells, %d, not counted)" \
+  $total [expr {$total - [dict get $counts taps]}] [expr {$total - [dict get $counts taps] - [dict get $counts spares]}] $left_out]

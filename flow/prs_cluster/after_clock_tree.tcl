@@ -171,17 +171,24 @@ foreach inst [$block getInsts] {
 # file make up the rest. Taken from the tree net alone, the FIFO files landed
 # 13 to 39 ps after their aim at the fast corner on route 15.
 #
-# The reorder files stay on their leaves. Their write data are the PHV
-# returns, whose setup at the slow corner had 54 ps on route 15, and a write
-# clock taken early at the fast corner comes some 1.7 times as early at the
-# slow one.
+# The reorder files stay on their leaves where these land near the spine's
+# mean. Their write data are the PHV returns, whose setup at the slow corner
+# had 54 ps on route 15, and a write clock taken early at the fast corner
+# comes some 1.7 times as early at the slow one. In Base 5's first cluster
+# build the leaves landed 33 ps after the mean (3 ps on route 24), and the
+# PHV returns took 1,877 hold buffers: a file whose leaf lands more than
+# PRS_REORDER_CLOCK_LATE after the mean is fed like a FIFO file, aimed at the
+# mean.
 foreach name [lsort [dict keys $file_buffers]] {
   set file [dict get $file_buffers $name]
-  if {![string match *u_fifo* $file]} {
+  set buffer [$block findInst $name]
+  if {[string match *u_fifo* $file]} {
+    set aim [expr {$clk_mean - $::env(PRS_FIFO_CLOCK_EARLY)}]
+  } elseif {[string match *u_reorder* $file] && [lindex [file_arrivals $buffer] 0] > $clk_mean + $::env(PRS_REORDER_CLOCK_LATE)} {
+    set aim $clk_mean
+  } else {
     continue
   }
-  set buffer [$block findInst $name]
-  set aim [expr {$clk_mean - $::env(PRS_FIFO_CLOCK_EARLY)}]
   lassign [$buffer getLocation] x y
   set old_net [[$buffer findITerm A] getNet]
 

@@ -25,8 +25,10 @@ export PRS_ACLK_TOLERANCE = 5
 export PRS_ACLK_AIM_PINS = u_table.data_q*/CLK
 export PRS_ACLK_LEAD = -25
 
-# FIFO files' write clocks ahead of the spine's mean, fast corner, in ps
+# FIFO files' write clocks ahead of the spine's mean, fast corner, in ps, and
+# how late a reorder file's leaf may land before it is fed the same way
 export PRS_FIFO_CLOCK_EARLY = 60
+export PRS_REORDER_CLOCK_LATE = 10
 # and at most this far ahead of it at the slow corner
 export PRS_FILE_CLOCK_SLOW_LIMIT = 80
 # a write clock's tree net arrives this much before its aim, for the feeder's

@@ -28,3 +28,6 @@ insert_buffer -buffer_cell $::env(PRS_SCAN_ENABLE_BUFFER) -load_pins $spine_pins
   -buffer_name scan_en_spine -net_name scan_en_spine
 utl::info FLW 961 [format "Scan: scan_en split at (%.1f, %.1f) into 4 engine pins and %d spine pins" \
   $x $y [llength $spine_pins]]
+
+# spare gates
+source [file join [file dirname [info script]] ../common/spares.tcl]

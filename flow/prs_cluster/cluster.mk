@@ -95,7 +95,8 @@ $(CLUSTER_RESULTS)/2_floorplan.odb: $(CLUSTER_BUILD)/digest/floorplan
 cluster-floorplan: $(CLUSTER_RESULTS)/2_floorplan.odb
 
 CLUSTER_GLOBAL_PLACE_INPUTS = $(CLUSTER_BUILD)/digest/floorplan $(CLUSTER_FLOW)/scan_chains.tcl \
-  $(CLUSTER_FLOW)/pins.tcl $(CLUSTER_FLOW)/before_resize.tcl $(CLUSTER_FLOW)/after_resize.tcl
+  $(CLUSTER_FLOW)/pins.tcl $(CLUSTER_FLOW)/before_resize.tcl $(CLUSTER_FLOW)/after_resize.tcl \
+  flow/common/spares.tcl flow/common/spare_sites.py
 $(CLUSTER_BUILD)/digest/global-place: FORCE | $(CLUSTER_RESULTS)/2_floorplan.odb
 	$(call digest,$(CLUSTER_GLOBAL_PLACE_INPUTS))
 

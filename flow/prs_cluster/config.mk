@@ -69,6 +69,14 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_KEEP_OVERFLOW = 0
 export PRE_RESIZE_TCL = $(CLUSTER_FLOW)/before_resize.tcl
+
+# Spares, after global placement (from before_resize.tcl): groups of 20 gates in the logic's own mix,
+# each logic cell within 45 um of a group before legalization
+export PRS_SPARE_GROUP = INVx1:4 BUFx2:1 NAND2x1:4 NOR2x1:4 AOI21x1:3 OAI21x1:3 AO22x1:1
+export PRS_SPARE_FLAVOUR = L
+export PRS_SPARE_RADIUS = 45
+export PRS_SPARE_MAX_PCT = 3
+export PRS_SPARE_TIE_FANOUT = 24
 export PRS_SCAN_ENABLE_BUFFER = BUFx12f_ASAP7_75t_L
 export POST_RESIZE_TCL = $(CLUSTER_FLOW)/after_resize.tcl
 

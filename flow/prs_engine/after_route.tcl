@@ -23,6 +23,55 @@ proc violation_sources {kind} {
 
 set block [ord::get_db_block]
 set row_site [[lindex [$block getRows] 0] getSite]
+
+# Hold into the macros, mended on the routes
+#
+# Hold into the north tables' address pins read up to 11 ps worse at sign-off
+# than on the flow's extraction in Base 5, where one such pin missed by 4 ps.
+# Every macro input within PRS_MACRO_HOLD_MARGIN of its hold at the fast
+# corner gets one buffer ahead of its pin, placed with every other cell
+# locked, and the router joins the two nets afresh.
+# A buffer changes the load on its neighbours' driver, so the test runs again
+# after each pass.
+set index 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  estimate_parasitics -global_routing
+  set late {}
+  foreach pin [get_pins -of_objects [get_cells *u_macro] -filter "direction == input"] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && abs($slack) < 1e6 && $slack < $::env(PRS_MACRO_HOLD_MARGIN)} {
+      lappend late [list $pin $slack]
+    }
+  }
+  if {![llength $late]} {
+    break
+  }
+  remove_fillers
+  global_route -start_incremental
+  set before [lmap inst [$block getInsts] { expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]} }]
+  foreach entry $late {
+    lassign $entry pin slack
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    insert_buffer -buffer_cell $::env(PRS_MACRO_HOLD_BUFFER) -load_pins $pin \
+      -buffer_name hold_macro_$index -net_name hold_macro_net_$index
+    utl::info FLW 965 "Routed: hold buffer hold_macro_$index ahead of [get_full_name $pin], [format %.1f $slack] ps before"
+    incr index
+  }
+  foreach inst $before {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $before {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+  source [file join [file dirname [info script]] .. common fill_rows.tcl]
+  detailed_route {*}$::all_args
+}
+
 for {set call 0} {[route_violations] && $call < $::env(PRS_ROUTE_RETRIES)} {incr call} {
   set nets [violation_sources net]
   set shifted {}

@@ -26,6 +26,9 @@ export PRS_HOLD_RECOVERY_PASSES = 6
 export POST_DETAIL_ROUTE_TCL = $(ENGINE_FLOW)/after_route.tcl
 export PRS_ROUTE_RETRIES = 3
 export PRS_ROUTE_SHIFT_SITES = 20
+# hold margin into macro pins on the routes, in ps, and its buffer
+export PRS_MACRO_HOLD_MARGIN = 16
+export PRS_MACRO_HOLD_BUFFER = BUFx2_ASAP7_75t_L
 
 # finishing
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)

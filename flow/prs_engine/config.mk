@@ -46,3 +46,13 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
+
+# Spares, after global placement (before repair): groups of 20 gates in the logic's own mix,
+# each logic cell within 25 um of a group before legalization, since a patch
+# on the state loop must stay within a few groups to meet the cycle
+export PRS_SPARE_GROUP = INVx1:4 BUFx2:1 NAND2x1:4 NOR2x1:4 AOI21x1:3 OAI21x1:3 AO22x1:1
+export PRS_SPARE_FLAVOUR = L
+export PRS_SPARE_RADIUS = 25
+export PRS_SPARE_MAX_PCT = 3
+export PRS_SPARE_TIE_FANOUT = 24
+export PRE_RESIZE_TCL = $(COMMON_FLOW)/spares.tcl
