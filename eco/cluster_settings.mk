@@ -24,4 +24,4 @@
 ECO_CLUSTER_THREADS ?= 8
 ECO_CLUSTER_SETTINGS := HOLD_SLACK_MARGIN=5 ECO_SLEW_AIM_PS=240 ECO_ROUTED_SLEW_AIM_PS=304 \
   ECO_HOLD_IF_MISSED=1 ECO_ROUNDS=3 ECO_ROUND_AFTER_WORSE=1 ECO_KEEP_VT_WIRES=1 \
-  ECO_FIRST_KINDS="setup hold" ECO_LOCK_HELD_ONLY=1 ECO_DETOUR_RATIO=5
+  ECO_FIRST_KINDS="setup hold" ECO_LOCK_HELD_ONLY=1 ECO_DETOUR_RATIO=5 ECO_CLOCK_GROWTH=1.2

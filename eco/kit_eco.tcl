@@ -12,6 +12,14 @@ source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set out $::env(RESULTS_DIR)
+
+# clock nets' wire lengths on the start, against which detours are judged
+set clock_lengths [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+    dict set clock_lengths [$net getName] [[$net getWire] getLength]
+  }
+}
 set reports $::env(REPORTS_DIR)
 set figures [open $reports/eco_figures.txt w]
 
@@ -575,6 +583,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
 proc reroute_detours {ratio} {
   set nets {}
   foreach net [$::block getNets] {
+    # A clock net that the rounds' routes left longer than on the start by
+    # ECO_CLOCK_GROWTH: on Base 5 a leaf net of the output stage went from
+    # 101 um to 151 um, and its port registers' clock 53 ps later.
+    set name [$net getName]
+    if {[info exists ::env(ECO_CLOCK_GROWTH)] && [dict exists $::clock_lengths $name] && [$net getWire] ne "NULL"
+        && [[$net getWire] getLength] > $::env(ECO_CLOCK_GROWTH) * [dict get $::clock_lengths $name]} {
+      lappend nets $net
+      continue
+    }
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
       continue
     }
@@ -600,7 +617,7 @@ proc reroute_detours {ratio} {
       lappend nets $net
     }
   }
-  utl::info FLW 946 "ECO: [llength $nets] nets routed over $ratio times their pins' span, routed again alone"
+  utl::info FLW 946 "ECO: [llength $nets] nets routed over $ratio times their pins' span, or clock nets grown, routed again alone"
   if {![llength $nets]} {
     return
   }

@@ -45,7 +45,7 @@ lef = [
 [frozen]
 start = "$eco/start/6_final_open.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_*", "hold*", "rebuffer*", "remap*", "load_slew*"]
+except = ["_*", "hold*", "rebuffer*", "remap*"]
 reason = "the kit update swaps, remaps and resizes the logic, and moves it where the wider cells need room"
 
 # Engine port budgets, from the cluster's side: every boundary path is register
