@@ -337,3 +337,145 @@ data after an edge without a read.
      - minor
      - Closed above, with its covering runs.
      - this document
+
+Review of the spec revision, the spare plan and the metal ECO
+-------------------------------------------------------------
+
+A reviewer who had no part in the change read the interface specification,
+the plan's spare gates section and the change itself (the RTL and bench
+patches, the spare placement, the patch search, edit, route and splice
+scripts and the two metal ECO configurations), and worked cases through them:
+the reset and first-cycle cases of the new response, the ERRORS counter
+against the two error orders, the spare groups within reach of the change,
+and every mask the router could touch. The RTL's reset and first-cycle
+behaviour of SLVERR, the B channel, the ERRORS counter (it counts any
+nonzero code, and no cluster logic decodes codes 3 or 4) and the kit update
+ECO's handling of the spares were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The first engine patch fitted the random draw it was found on: with
+       any other draw, 6 to 15 of 1,024 values were wrong at the three code
+       bits, so a parse would end OUTSIDE_WINDOW where PAST_HEADER is due, or
+       the other way round. The search's own check reused the same draw.
+     - serious
+     - The patch is sought as the old value with bits set and cleared by a
+       product of the changed registers' old data nets and a sum of nets of
+       the revised netlist, on 8,192 values, and must hold on a second draw
+       of 8,192, else the revised cone stands in. The finished edit is
+       checked on that second draw.
+     - ``make check-bad-metal`` (a gate input moved must fail the check);
+       sign-off equivalence of ``prs_engine_metal_eco``
+   * - M2
+     - The copied design descriptions carried 23 bench runs, and sign-off
+       allows 12, so both metal ECO sign-offs would fail before judging the
+       layout.
+     - serious
+     - The new cases run inside ``errors``, ``tables`` and ``resets`` of the
+       patched bench, and the copy keeps the frozen 12 runs; the copy is
+       refused above 12.
+     - ``make check-metal-tests-fail`` (a 13-run description, and the
+       folded runs on the frozen RTL)
+   * - M3
+     - The splice passed over every violation that named a tap, so a tap
+       shorted to a third net inside its window would pass unseen to
+       sign-off.
+     - moderate
+     - Only violations between a tap and its own tapped net, and the cut's
+       line ends against a neighbour, at that tap's own window, are passed
+       over; any other moves the tap or gives the held nets round it to the
+       router, and the sixth try fails.
+     - ``make check-bad-metal`` (a tap shorted to a third net)
+   * - M4
+     - Every base net that fed a spare was routed again whole (28 nets in the
+       engine), with new wires and loads on nets of the state loop.
+     - moderate
+     - Base nets with wires on M3 or above keep them and are tapped; only
+       nets on M1 and M2 alone, the changed registers' old data nets, the
+       spares' tie nets and held nets round a violation are routed again.
+     - run record Metal ECO 1 (nets rerouted, from ``[frozen]``)
+   * - M5
+     - Nothing timed the patch before sign-off; spares stood up to 135 um
+       from the pins at x1 drive.
+     - moderate
+     - The patch logic is synthesized against each input's arrival and each
+       register's slack, scaled by the spares' delay; its gates are placed
+       from the registers back and then moved to shrink a wire cost that
+       weighs late base nets eight times. Sign-off's slack check judges.
+     - sign-off slack of both metal ECO configurations
+   * - M6
+     - The first mix (two AOI21 and two OAI21 a group) spread the engine
+       patch over six groups, up to 135 um away.
+     - moderate
+     - The mix gives AOI21 and OAI21 three each, and the engine's groups
+       cover 25 um (21 groups).
+     - plan, Spare gates; run record Metal ECO 1 (groups used)
+   * - M7
+     - Two nets that agree on every drawn value may still differ; clock and
+       scan nets may be taken as sources.
+     - moderate
+     - Sign-off's equivalence proof against the resynthesized revision
+       decides; the draws are larger and checked afresh. Clock and scan nets
+       are not kept out of the search.
+     - sign-off equivalence and rtl checks
+   * - M8
+     - The new checks (patch check, splice, spare cover, engine abstract
+       comparison) had not been seen to fail.
+     - moderate
+     - Each now fails on a bad input of its own.
+     - ``make check-bad-metal``
+   * - M9
+     - No test wrote an RO register while TBL_BUSY was 1; a mutant answering
+       OKAY there survived every run.
+     - moderate
+     - ``read_only_busy``, also run inside ``tables``.
+     - ``make check-metal-tests-fail``, ``make metal-bench``
+   * - M10
+     - The cluster's metal ECO had never run.
+     - moderate
+     - It runs in ``make signoff`` on the patched engine's views.
+     - run record Metal ECO 1; ``prs_cluster_metal_eco`` sign-off
+   * - M11
+     - A cell missing from the patch search's libraries is taken as a cut
+       point without a word.
+     - minor
+     - Not changed: only the RVT clock gate is missing today, and it is a
+       cut point anyway. Listed as open.
+     - not covered
+   * - M12
+     - A constant in the synthesized patch stops the edit with an odd net
+       name.
+     - minor
+     - Not changed; the spares' mix makes a constant unlikely, and the edit
+       stops rather than pass.
+     - not covered
+   * - M13
+     - Held clock nets lose their double spacing in the route session, so a
+       patch wire may run at default spacing beside a clock trunk.
+     - minor
+     - Not changed; sign-off checks the LEF's spacing only. Listed as open.
+     - not covered
+   * - M14
+     - The plan's spare section misstated the cap and the taps' length.
+     - minor
+     - Worded again.
+     - this document and the plan
+   * - M15
+     - The revision note in the interface specification split the error
+       table from the paragraph that follows it.
+     - minor
+     - Moved after that paragraph.
+     - the interface specification
+   * - M16
+     - RO writes were tested with strobes 1111 and 0000 only.
+     - minor
+     - Strobes 0101 added.
+     - ``tables``, ``read_only_strobes``

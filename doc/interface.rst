@@ -196,7 +196,12 @@ extractions. The extractions of earlier states stay in the PHV.
 4   OUTSIDE_WINDOW   An extraction, or the next key of a state without END, breaks the reach rule
 === ================ =====================================================================
 
-This is the revised order, in which PAST_HEADER goes ahead of OUTSIDE_WINDOW.
+Otherwise the extractions are performed. If END is set the parse ends with
+code NONE (0). If this was the sixteenth state the parse ends with code
+STATE_LIMIT (2). Otherwise the next state begins.
+
+The error table gives the revised order, in which PAST_HEADER goes ahead of
+OUTSIDE_WINDOW.
 Release 1.1 checks the two the other way round:
 
 =================================== ====================================================
@@ -206,14 +211,10 @@ Base and kit update (release 1.1)   NO_MATCH, BANK_CONFLICT, OUTSIDE_WINDOW, PAS
 Metal ECO                           NO_MATCH, BANK_CONFLICT, PAST_HEADER, OUTSIDE_WINDOW
 =================================== ====================================================
 
-The orders differ only for a state in which an extraction or the next key both
-breaks the reach rule and reaches past byte 255. Release 1.1 ends such a parse
+The orders differ only for a state in which a single extraction or next key both breaks
+the reach rule and reaches past byte 255. Release 1.1 ends such a parse
 with OUTSIDE_WINDOW and the metal ECO build with PAST_HEADER. Extraction, the
 final state and every other code are the same in both.
-
-Otherwise the extractions are performed. If END is set the parse ends with
-code NONE (0). If this was the sixteenth state the parse ends with code
-STATE_LIMIT (2). Otherwise the next state begins.
 
 The final state in ``phv_status[7:0]`` is the state field of the last key that
 was looked up, whatever the code. The code is in ``phv_status[11:8]``. Codes

@@ -1189,6 +1189,89 @@ The ECO runs on the frozen routed databases and keeps outlines, macros and pins.
   without that padding: on route 11, 4,067 of the 4,943 xp cells can take
   their x1 replacement where they stand (``make eco-cluster-room``).
 
+Spare gates
+-----------
+
+A change found after release should cost metal and via masks only, so both
+levels carry spare gates from Base 5 on. A later change then rewires spares
+and leaves every base cell where it is.
+
+The mix follows the logic that a change would touch. The synthesized logic of
+both levels is dominated by two-level select and merge gates: the engine has
+1,618 OAI22, 1,137 AOI22, 916 NAND2, 499 NOR2 and 461 OAI21 among its gates,
+and the cluster 2,082 AOI22, 1,800 OAI22 and 1,443 NAND2, with only 14 XOR or
+XNOR gates at both levels together. AO22 is therefore the wide spare, and
+XOR2 is left out (an XOR costs three of the simple spares). A group holds:
+
+==========  =====  ============================================
+Cell        Count  Serves
+==========  =====  ============================================
+INVx1       4      polarity, and a patch's last stage
+BUFx2       1      a long net inside a patch
+NAND2x1     4      AND and OR terms with either polarity
+NOR2x1      4
+AOI21x1     3      two-level terms in one stage
+OAI21x1     3
+AO22x1      1      a select or a merge of two terms
+TIELOx1     2      ties the group's 44 inputs, 24 at most on each
+==========  =====  ============================================
+
+A trial mapping of the first revision's engine patch onto three groups of
+the first mix (two AOI21 and two OAI21 a group, three AO22) asked for ten
+OAI21 and used one AO22, so the patch spread over six groups. The mix above
+gives the two-level gates a third each and keeps one AO22.
+
+Every gate is x1 or stronger, so the kit update's ban of the xp cells leaves
+it as it is, and in LVT, the main flavour. We add no spare flops. Both changes
+that the specification has seen after release alter next-state and response
+logic only, and a spare flop would need a scan link and a clock tree leaf, and
+would stop the tree builder if it were dont_touch. A change that adds state
+cannot be taken in metal, and that is a known limit.
+
+The groups are placed after global placement, before the first repair. The
+placed logic cells (cells over a macro, which legalization moves later, left
+out) are covered by circles round group sites: a greedy cover takes the site
+on a 4 um grid, off the macros, that reaches most cells still without a
+group, and centres it on them. The cluster's circles are 45 um, which leaves
+5 um of the 50 um aim to the group's own spread. The engine's are 25 um,
+because a change in its state loop must close in one 943 ps cycle, and x1
+spares two groups apart (some 30 um) cost about 100 ps a stage. The spare
+cells are capped at 3% of the logic cells at that point. Each group is laid out in two rows at its site and legalized with the
+rest. The gates' inputs are tied low, the gates and their tie nets are
+dont_touch, and their outputs are left open, so repair, the clock tree and the
+kit update's ECO pass them by.
+
+=======  ======  =====  ======  ==========================================================
+Level    Groups  Cells  Radius  Round the groups
+=======  ======  =====  ======  ==========================================================
+Engine   21      462    25 um   context (decode and windows), PHV banks, input, tables
+Cluster  20      440    45 um   reorder buffer, output stage, FIFO, dispatch, AXI and tables
+=======  ======  =====  ======  ==========================================================
+
+Spares are counted apart in ``make cell-breakdown``, and in use once their
+output drives a net. Their inputs never switch, so they cost leakage alone.
+
+A metal-only change is taken on the kit-updated routed database. The revised
+RTL is synthesized as the base was, and the two netlists are simulated side by
+side on random values at every register, macro pin and input port. Register,
+macro and output pins whose values differ are the change. Each changed pin's
+new value is first sought as its old value with bits set and cleared by terms
+of nets that the routed level already has, and otherwise the revised netlist's
+gates are taken back only as far as nets that the routed level carries. That
+logic is synthesized onto the spare cells alone, with each input at its net's
+arrival, and placed on the free spares nearest the pins it serves. Only the
+nets whose pins change are routed again, with every other net held, below the
+held layers. A net with wires on M3 or above keeps them, and the router joins
+the new pins to the nearest of those wires below the held layers (a tap).
+
+The first change so taken is the revision of the error order and of the RO
+write response. The base and the kit update builds (``prs_engine``,
+``prs_cluster`` and their ``_eco`` configurations) keep release 1.1's
+behaviour and are built from the frozen RTL. The metal ECO builds
+(``prs_engine_metal_eco`` and ``prs_cluster_metal_eco``), which release 1.2
+hands off, carry the revision, from the patched copies of the RTL and
+testbench in ``eco/metal``.
+
 Verification
 ------------
 

@@ -5,20 +5,59 @@ ci:
 
 # The whole sign-off from a clean checkout: both levels to GDS, the sign-off
 # command on each, the project's own checks, then the kit update ECO of each
-# level with its own sign-off and the own checks on the ECO'd netlists. Every
+# level with its own sign-off and the own checks on the ECO'd netlists, then
+# the metal-only ECO of each level on the kit-updated ones, likewise. Every
 # part runs and prints a verdict line, and the target fails at the end if any
-# part failed. The cluster takes the engine's views as the earlier parts left
-# them.
-SIGNOFF_PARTS := signoff-engine views cluster-views cluster-check-bumps signoff-cluster own-checks \
-  eco-engine eco-signoff eco-cluster eco-cluster-signoff own-checks-eco
+# part failed.
+#
+# Parts run side by side where their inputs allow, at most SIGNOFF_JOBS at a
+# time. Each part waits for the parts that build what it reads, so that no
+# two parts build the same files, and at most two sign-off runs of the
+# cluster overlap (memory). The engine is built once, by views, first.
+SIGNOFF_PARTS := views signoff-engine cluster-views cluster-check-bumps signoff-cluster own-checks \
+  eco-engine eco-signoff eco-cluster eco-cluster-signoff own-checks-eco \
+  metal-engine metal-signoff check-bad-metal metal-cluster metal-cluster-signoff own-checks-metal
 SIGNOFF_GOALS_cluster-views = cluster-views $(CLUSTER_RESULTS)/6_final.def
 SIGNOFF_GOALS_eco-engine = eco-engine eco-views
-.PHONY: signoff
+SIGNOFF_GOALS_metal-engine = metal-engine metal-views
+SIGNOFF_AFTER_signoff-engine = views
+SIGNOFF_AFTER_cluster-views = views
+SIGNOFF_AFTER_cluster-check-bumps = cluster-views
+SIGNOFF_AFTER_signoff-cluster = cluster-check-bumps
+SIGNOFF_AFTER_own-checks = signoff-engine signoff-cluster
+SIGNOFF_AFTER_eco-engine = views
+SIGNOFF_AFTER_eco-signoff = eco-engine
+SIGNOFF_AFTER_eco-cluster = eco-engine cluster-views
+SIGNOFF_AFTER_eco-cluster-signoff = eco-cluster eco-signoff
+SIGNOFF_AFTER_own-checks-eco = eco-signoff eco-cluster-signoff own-checks
+SIGNOFF_AFTER_metal-engine = eco-engine
+SIGNOFF_AFTER_metal-signoff = metal-engine
+SIGNOFF_AFTER_check-bad-metal = metal-signoff
+SIGNOFF_AFTER_metal-cluster = metal-engine eco-cluster
+SIGNOFF_AFTER_metal-cluster-signoff = metal-cluster metal-signoff signoff-cluster
+SIGNOFF_AFTER_own-checks-metal = metal-signoff metal-cluster-signoff own-checks-eco
+SIGNOFF_JOBS ?= 3
+SIGNOFF_VERDICTS := build/signoff-parts
+
+.PHONY: signoff signoff-parts $(addprefix signoff-part-,$(SIGNOFF_PARTS))
 signoff:
-	@status=0; summary=""; \
-	$(foreach part,$(SIGNOFF_PARTS), \
-	  if $(MAKE) --no-print-directory CLUSTER_ENGINE_BUILD=0 $(or $(SIGNOFF_GOALS_$(part)),$(part)); then \
-	    verdict=PASS; else verdict=FAIL; status=1; fi; \
-	  echo "signoff: $$verdict $(part)"; summary="$$summary  $$verdict $(part)\n";) \
-	printf "signoff parts:\n$$summary"; \
-	exit $$status
+	@rm -rf $(SIGNOFF_VERDICTS) && mkdir -p $(SIGNOFF_VERDICTS)
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-parts; \
+	status=0; printf "signoff parts:\n"; \
+	for part in $(SIGNOFF_PARTS); do \
+	  verdict=$$(cat $(SIGNOFF_VERDICTS)/$$part 2>/dev/null || echo "FAIL (no verdict)"); \
+	  echo "  $$verdict $$part"; [ "$$verdict" = PASS ] || status=1; \
+	done; exit $$status
+
+signoff-parts: $(addprefix signoff-part-,$(SIGNOFF_PARTS))
+
+# Each part's verdict goes to a file of its own, and the part itself never
+# fails, so that every later part still runs.
+define signoff_part
+signoff-part-$(1): $(addprefix signoff-part-,$(SIGNOFF_AFTER_$(1)))
+	@if $$(MAKE) --no-print-directory -j1 CLUSTER_ENGINE_BUILD=0 $(or $(SIGNOFF_GOALS_$(1)),$(1)) \
+	  > $(SIGNOFF_VERDICTS)/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	echo $$$$verdict > $(SIGNOFF_VERDICTS)/$(1); grep -h -E "^(SIGNOFF|own checks)" $(SIGNOFF_VERDICTS)/$(1).log; \
+	echo "signoff: $$$$verdict $(1)"
+endef
+$(foreach part,$(SIGNOFF_PARTS),$(eval $(call signoff_part,$(part))))
