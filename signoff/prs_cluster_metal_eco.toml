@@ -107,7 +107,7 @@ lef = [
 start = "$meco/start/6_final_open.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 layers = ["M6", "M7", "V5", "V6"]
-reason = "the spec revision is wired onto spare gates on M1 to M5 and their vias alone"
+reason = "the spec revision is wired onto spare gates on M2 to M5 and their vias alone"
 
 [[mode]]
 name = "func"

@@ -39,13 +39,13 @@ lef = [
 ]
 
 # A metal-only change: every cell of the kit-updated engine stays in its
-# place, and M5 and M6, which the patch's nets do not reach, are unchanged.
-# Spares take new connections only.
+# place, and M6, which the patch's nets do not reach, is unchanged. Spares
+# take new connections only.
 [frozen]
 start = "$meco/start/6_final_open.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-layers = ["M5", "M6", "V4", "V5"]
-reason = "the spec revision is wired onto spare gates on M1 to M4 and their vias alone"
+layers = ["M6", "V5"]
+reason = "the spec revision is wired onto spare gates on M1 to M5 and their vias alone"
 
 [[timing.port]]
 name = "phv_ready"
