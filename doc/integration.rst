@@ -11,36 +11,39 @@ M8 and M9, and its abstract blocks M1 to M9 over the whole outline, so the
 chip routes nothing across it.
 
 Every measured figure below names the run record that it comes from, by the
-record's title. The cluster's figures are those of route 15, the base of
-Base 3. Route 15 is built on the engine with the fixed PHV banks (RTL commit
-d2c5c92). It keeps the outline, floorplan, pins and flow of route 11
-(Cluster route 4), whose legalizations keep one free site beside every cell
-from the clock tree on, so that the wider x1 cells of the kit update ECO can
-grow in place. Only the repair on the detailed routes changed. It now takes
-the nets within 5% of the slew limit, in four rounds, and a net still over
-that aim after the last round is routed again alone. Its whole sign-off run
-passed 28 checks and failed ``levels`` alone, because the engine's run had
-been made before a comment change in the engine's RTL. After the engine's run
-was made again, ``levels`` passed by itself (Base 3). A figure from a run that
-was not repeated on route 15 names the older run it comes from.
+record's title. The cluster's figures are those of route 24, the base of
+Base 4. Route 24 keeps the RTL, outline, floorplan, pins and macros of
+route 15 (Base 3), whose outline, floorplan and pins are those of route 11
+(Cluster route 4). The legalizations still keep one free site beside every
+cell from the clock tree on, so that the wider x1 cells of the kit update
+ECO can grow in place. The netlist differs from route 15's only in buffers,
+sizes, Vt and scan order, because the hold padding and repeaters were cut at
+their causes. Its sign-off run passed 29 checks, with ``levels`` checked
+against the Base 4 engine's run (Base 4). A figure that was not measured for
+release 1.1 says so and names the older run it comes from.
 
-The chip receives the ECO'd cluster of Kit update 4, the kit update taken on
-route 15 with the ECO'd engine in place. It replaced all 5,557 xp cells,
-routed clean and gave SIGNOFF PASS with 30 checks, at +42.4 ps of setup at
-the slow corner and +5.3 ps of hold at the fast one. The release runs are in
-Release 3. Where the ECO'd cluster's figures exist, the tables give them
-beside the base's. Figures marked (est.) rest on the macros, which have a
-typical view only.
+The chip receives the ECO'd cluster of Kit update 5, the kit update taken on
+route 24 with the ECO'd engine in place. It replaced all 4,473 xp cells and
+gave SIGNOFF PASS with 30 checks, at +61.3 ps of setup at the slow corner and
++3.1 ps of hold at the fast one. The release runs are in Release 4. Where the
+ECO'd cluster's figures exist, the tables give them beside the base's.
+Figures marked (est.) rest on the macros, which have a typical view only.
+
+The hand-off state stays release 1.1 (commit a3a40b5). Release 1.2, a
+metal-only ECO that takes a spec revision on spare gates, is not cut,
+because the engine's metal ECO misses setup at SS (Metal ECO 1). The bases
+now carry spare gates (Base 5), and these change none of the ports, pins,
+outlines or budgets described here.
 
 Pins
 ----
 
-The pin places are those of route 11 (Cluster route 4), which route 15 keeps
-(Base 3). Route 11 has the pins of route 9, which kept route 8's pins except
+The pin places are those of route 11 (Cluster route 4), which route 24 keeps
+(Base 4). Route 11 has the pins of route 9, which kept route 8's pins except
 ``phv_ready`` and moved that one to the east edge between the two groups of
 PHV ports (Cluster route 3). The kit update ECO keeps every port, pin and pin
-order, and sign-off's frozen check holds it to them on route 15 (Kit
-update 4). Positions are pin centres, from the die's lower left corner.
+order, and sign-off's frozen check holds it to them on route 24 (Kit
+update 5). Positions are pin centres, from the die's lower left corner.
 
 =======  ===========================================  =====  ====================  ===================================
 Edge     Ports                                        Pins   Layers                Place (um)
@@ -147,10 +150,10 @@ In the ``shift`` mode the scan ports get 3,000 ps outside at the tester's
 ``aclk`` pins are driven by a BUFx2 as well.
 
 The registers of each interface sit on one branch of the tree, so the budget
-loses only their spread around the mean. On route 15 sign-off measured
+loses only their spread around the mean. The cluster's port skew and clock
+skew were not measured for release 1.1. On route 15 sign-off measured
 25.6 ps of ``clk`` port skew at the slow corner and 38.9 ps of clock skew
-(Base 3). After the kit update ECO they are 25.0 ps and 38.7 ps (Kit
-update 4).
+(Base 3), and after the kit update ECO 25.0 ps and 38.7 ps (Kit update 4).
 
 Clocks
 ------
@@ -199,7 +202,9 @@ On route 15 (Base 3) the FIFO files' write clocks were fed from the tree net
 nearest an aim 40 ps ahead, landed 13 to 39 ps after it, and their write data
 took 3,310 hold buffers. The PHV returns took 4,459, put in by the global
 route stage's repair while it took turns with setup repair, though 1,074 of
-their 1,109 bits met hold at sign-off without any (Trace 1).
+their 1,109 bits met hold at sign-off without any (Trace 1). On route 24 the
+FIFO files' write data take 1,900 hold buffers and the PHV returns 107
+(Base 4).
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -326,12 +331,13 @@ write clocks, which come ahead of the spine for hold. The engine row ends at
 the engines' clock pins. Behind each pin, the engine's own sign-off puts the
 mean arrival at its 1,741 port registers at 256.2, 185.3 and 145.8 ps at SS,
 TT and FF (Base 3), and at 260.8, 188.5 and 148.2 ps after the ECO (Kit
-update 4); they were not read again on Base 4. Clock slew at the
+update 4). These means were not measured for release 1.1. Clock slew at the
 registers is 43.4 ps at the typical corner on route 24 (Base 4) and 44.4 ps
 after the ECO (Kit update 5), against a limit of 60 ps.
 
 Sign-off's clock check takes its own means over the port registers of each
-clock.
+clock. They were not measured for release 1.1, so the table gives those of
+release 1.0.
 
 .. list-table:: Sign-off's mean clock arrival at the port registers (ps)
    :header-rows: 1
@@ -390,16 +396,16 @@ Crossing margins
 Flat timing across both levels reports the least slack of the paths captured
 in each clock group, which includes the crossings between ``clk`` and
 ``aclk`` but does not single them out. It is one of the own checks, run in
-the working tree on route 15 (Base 3) and on the ECO'd levels (Kit
-update 4).
+the working tree on route 24 (Base 4) and on the ECO'd levels (Kit
+update 5).
 
 ==================================  ===========  ===========  ====================
-Figure, ``func`` mode               Route 15     ECO          Run record
+Figure, ``func`` mode               Route 24     ECO          Run record
 ==================================  ===========  ===========  ====================
-Hold, ``clk`` group, fast corner    +4.7 ps      +4.5 ps      Base 3, Kit update 4
-Hold, ``aclk`` group, fast corner   +9.5 ps      +9.6 ps      Base 3, Kit update 4
-Setup, ``clk`` group, slow corner   +54.4 ps     +42.4 ps     Base 3, Kit update 4
-Setup, ``aclk`` group, slow corner  +365.4 ps    +361.5 ps    Base 3, Kit update 4
+Hold, ``clk`` group, fast corner    +4.1 ps      +5.6 ps      Base 4, Kit update 5
+Hold, ``aclk`` group, fast corner   +11.8 ps     +13.1 ps     Base 4, Kit update 5
+Setup, ``clk`` group, slow corner   +94.0 ps     +55.9 ps     Base 4, Kit update 5
+Setup, ``aclk`` group, slow corner  +278.0 ps    +248.3 ps    Base 4, Kit update 5
 ==================================  ===========  ===========  ====================
 
 The hold slack of the crossing paths alone, in each direction and at each
@@ -485,16 +491,17 @@ the engine's own.
 =========  ============  ======================  ===================  ====================
 Level      Share         Base                    ECO                  Run record
 =========  ============  ======================  ===================  ====================
-Cluster    2.4%          ``VDD`` 2.25% (est.)    2.28% (est.)         Base 3, Kit update 4
-Engine     0.6%          ``VSS`` 0.40% (est.)    0.40% (est.)         Base 3, Kit update 4
+Cluster    2.4%          2.25% (est.)            2.28% (est.)         Base 4, Kit update 5
+Engine     0.6%          0.40% (est.)            0.40% (est.)         Base 4, Kit update 5
 =========  ============  ======================  ===================  ====================
 
-On route 15 the worst ``VDD`` drop is 15.8 mV, over engine SE, and the worst
-``VSS`` drop is 15.1 mV (2.15%, est.), at a FIFO register file (Base 3).
-After the ECO they are 16.0 mV and 15.1 mV (2.15%, est.) at the same places
-(Kit update 4). In the engine the worst drops are 2.61 mV (0.37%, est.) on
-``VDD`` at a PHV bank and 2.78 mV on ``VSS`` at an action table, the same
-before and after the ECO (Base 3, Kit update 4).
+The drop of each rail and the places of the worst drops were not measured
+for release 1.1. On route 15 the worst ``VDD`` drop is 15.8 mV, over engine
+SE, and the worst ``VSS`` drop is 15.1 mV (2.15%, est.), at a FIFO register
+file (Base 3). After the ECO they are 16.0 mV and 15.1 mV (2.15%, est.) at
+the same places (Kit update 4). In the engine the worst drops are 2.61 mV
+(0.37%, est.) on ``VDD`` at a PHV bank and 2.78 mV on ``VSS`` at an action
+table, the same before and after the ECO (Base 3, Kit update 4).
 
 Power at the workload and at idle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -568,7 +575,8 @@ Sign-off's standard cells at the workload (the third and sixth rows) come
 from its own power check; the own check's figures come from the final
 netlists at the typical corner with the slow corner's parasitics, so the two
 differ. On release 1.0 sign-off gave the spine's standard cells 8.05 mW at
-base and 8.52 mW after the ECO, and one engine's 6.35 and 7.48 mW.
+base and 8.52 mW after the ECO, and one engine's 6.35 and 7.48 mW (Base 3,
+Kit update 4).
 
 The idle check reports the engines and the whole design. The spine's figures
 are the difference, and the macros are not measured at idle because the check
@@ -633,10 +641,12 @@ odd length shows its bit inverted at ``scan_out``.
 
 Each engine holds 6,042 scan flops and the spine's eight chains 5,004, and
 the shift check passes through the engine's 8 chains and the cluster's 40
-(29,172 flops) before and after the ECO (Base 3, Kit update 4). The longest
+(29,172 flops) before and after the ECO (Base 4, Kit update 5). The longest
 chain is 756 flops, so a load takes 756 shift cycles, 7.56 us at 10 ns. The
 flow writes each chain's length, order and parity into its chain file for
-the tester.
+the tester. The chain files of Base 4 were not read for release 1.1, so the
+lengths in the table are those of Base 3. The order against the tree below
+keeps each chain's flops.
 
 Once the clock tree is built, both levels order each chain again against it.
 A chain keeps its flops and takes them clock gate by clock gate, the gate
@@ -645,10 +655,12 @@ first at the fast corner, with the flops of a leaf in their serpentine order.
 A shift path then almost never ends on a flop clocked later than its
 launch. On route 15, where the cluster's chains kept their stitch order, the
 output stage's chain ran across the two entries' own clock gates and hold
-repair padded its shift paths with 973 buffers. The shift wires are about
-twice as long as in the stitch order, and the worst setup on a scan input
-in the flow stays above +200 ps at the functional period. The chain files
-record the new order for the tester.
+repair padded its shift paths with 973 buffers. On route 24 they take 4
+hold buffers (Base 4). The shift wires are about twice as long as in the stitch order
+(28.0 mm against 16.0 mm in the cluster and 26.9 mm against 13.0 mm in the
+engine, Base 4), and the worst setup on a scan input in the flow stays above
++200 ps at the functional period. The chain files record the new order for
+the tester.
 
 In the ``shift`` mode ``scan_en`` is 1, both clocks run in phase at 10 ns,
 and every clock gate is held open through its test enable. In ``func``
@@ -698,7 +710,8 @@ flat timing across both levels is the final judge of the boundary.
 and fast corners in the base views (Engine final 1). In the ECO'd views it
 leaves 352 ps after ``clk`` at the slow corner and 201 ps at the fast one
 (Kit update ECO of the parse engine, Hand-off views). These figures were not
-read again from the views of Base 3 or Kit update 4.
+read again from the views of Base 3 or Kit update 4, and were not measured
+for release 1.1.
 
 The kit update
 --------------
@@ -713,48 +726,53 @@ trees, and the registers, clock gates and port buffers in their sites. The
 RTL does not change, and the base's synthesized netlist stays the reference
 for equivalence.
 
-The engine held 11,075 xp cells. 9,361 were swapped in place for a twin of
+The engine held 10,868 xp cells. 9,154 were swapped in place for a twin of
 x1 drive or more and 1,714 rebuilt into 3,810 cells by a remap table proven
 against the kit's functions. The swapped cells were legalized with every
 unchanged cell locked, slew, load, setup and hold were repaired on the global
 routes of the changed nets, the rows were refilled with no one-site gap, and
 the changed nets were routed again. A second round repaired on the extracted
-wires. The flow read +61.5 ps of setup at the start with the updated rules
-and +46.3 ps at the end. At sign-off the ECO cost 21.5 ps of setup, where it
-cost 15.5 ps on the engine before the fix (Base 2), and 501.4 um2 of
-cell area. Its worst paths run from the action tables' read data into the
-contexts' decision registers. The ECO'd engine passes sign-off with 29
-checks (Kit update 4).
+wires. The engine's repairs take the missed-only hold option, as its base
+flow does. The flow read +58.9 ps of setup at the start with the updated
+rules and +44.1 ps at the end, with +10.1 ps of hold. At sign-off the ECO
+cost 33.6 ps of setup, against 21.5 ps on release 1.0 (Kit update 4) and
+15.5 ps on the engine before the fix (Base 2), and the cell area rose from
+3,582.8 to 4,071.1 um2. The ECO'd engine passes sign-off with 29 checks
+(Kit update 5). Its worst paths were not traced for release 1.1. On
+release 1.0 they ran from the action tables' read data into the contexts'
+decision registers (Kit update 4).
 
-The cluster's ECO is taken on route 15 with the ECO'd engine in place (Kit
-update 4). On route 9 it did not route in five tries, because route 9 left
+The cluster's ECO is taken on route 24 with the ECO'd engine in place (Kit
+update 5). On route 9 it did not route in five tries, because route 9 left
 most xp cells no free site to grow into, so the legalization moved cells up
 to 35.9 um out of a crowded channel of the spine and the router stalled
 there (Cluster ECO 2). Since route 11 the layout therefore keeps one free
-site on each side of every cell from the clock tree stage on. That gives 4,709 of
-the 5,557 xp cells of route 15 room to grow in place (Base 3), against 4,067
-of 4,943 on route 11 and 1,646 of 4,933 on route 9 (Cluster route 4).
+site on each side of every cell from the clock tree stage on. How many of
+route 24's xp cells had room to grow in place was not counted for
+release 1.1. On route 15, 4,709 of the 5,557 had room (Base 3), against
+4,067 of 4,943 on route 11 and 1,646 of 4,933 on route 9 (Cluster route 4).
 
-Read with the updated rules, route 15 starts at +14.2 ps of setup and
-+6.7 ps of hold in the flow's timing. The ECO
-replaced all 5,557 xp cells, 5,119 swapped in place and 438 rebuilt from 926
-cells, and the first route of the changed nets closed with no violation, at
-+22.6 ps of setup and -9.5 ps of hold. Three repair rounds on the extracted
-wires follow, each on the nets over 304 ps of slew (5% under the 320 ps
-limit). The first round took 23 nets and brought hold to +5.7 ps, and setup
-fell to +21.1 and +17.7 ps over the first two. The third round's reroute
-took a slew buffer's net 242 um round the register file columns for 44 um
-between its pins and left setup at -3.5 ps. The ECO therefore routes again
-alone, after its rounds, every net that a round took over five times its
-pins' span. Four nets ran so, and the ECO ends at +19.7 ps of setup with no
-net over 304 ps of slew. The engine's ECO does not take this step. The ECO'd
-cluster's whole sign-off run passed 30 checks, ``levels`` included (Kit
-update 4).
+Read with the updated rules, route 24 starts at +74.3 ps of setup and
++8.9 ps of hold in the flow's timing. The ECO replaced all 4,473 xp cells,
+4,023 swapped in place and 450 rebuilt into 957 cells. Global route read
++43.9 ps of setup and +8.0 ps of hold, and the first route of the changed
+nets +53.8 ps and +8.4 ps. Repair rounds on the extracted wires follow, each
+on the nets over 304 ps of slew (5% under the 320 ps limit). The first
+rerouted 109 nets and the second 4, and the ECO ends at +53.8 ps of setup
+and +8.5 ps of hold (Kit update 5). After its rounds the ECO routes again
+alone every net that a round took over five times its pins' span, because
+on route 15 a slew buffer's net went 242 um round the register file columns
+for 44 um between its pins and left setup at -3.5 ps (Kit update 4). The
+engine's ECO does not take this step. The ECO'd cluster's whole sign-off
+run passed 30 checks, ``levels`` included (Kit update 5).
 
-The ECO costs the cluster 11.9 ps of setup at sign-off, against 1.3 ps on
-route 11. Its worst paths are the reorder files' read enable from the read
-pointer and the write data behind the slew buffer chains, the paths that the
-rounds and the rerouted nets worked on (Kit update 4).
+The ECO costs the cluster 28.6 ps of setup at sign-off, against 11.9 ps on
+route 15 (Kit update 4) and 1.3 ps on route 11. Both ECOs cost more than on
+release 1.0 from bases that start with more, and the ECO'd cluster keeps
+18.9 ps more setup than release 1.0's (Kit update 5). The cost was not
+traced path by path for release 1.1. On route 15 the worst paths were the
+reorder files' read enable from the read pointer and the write data behind
+the slew buffer chains (Kit update 4).
 
 .. list-table:: Engine, base against ECO
    :header-rows: 1
@@ -765,37 +783,37 @@ rounds and the rerouted nets worked on (Kit update 4).
      - ECO
      - Run record
    * - Placed cells
-     - 24,843
-     - 26,865
-     - Base 3, Kit update 4
+     - 23,146
+     - 25,077
+     - Base 4, Kit update 5
    * - Cell area
-     - 3,712.1 um2
-     - 4,213.5 um2
-     - Base 3, Kit update 4
+     - 3,582.8 um2
+     - 4,071.1 um2
+     - Base 4, Kit update 5
    * - Setup WNS and TNS, SS
-     - +62.6 ps, 0
-     - +41.1 ps, 0
-     - Base 3, Kit update 4
+     - +79.0 ps, 0
+     - +45.4 ps, 0
+     - Base 4, Kit update 5
    * - Hold WNS and TNS, FF
-     - +8.7 ps, 0
-     - +9.3 ps, 0
-     - Base 3, Kit update 4
+     - +4.1 ps, 0
+     - +5.6 ps, 0
+     - Base 4, Kit update 5
    * - Power at the workload
-     - 86.42 mW (est.)
-     - 87.64 mW (est.)
-     - Base 3, Kit update 4
+     - 86.37 mW (est.)
+     - 87.56 mW (est.)
+     - Base 4, Kit update 5
    * - IR drop
      - 0.40% (est.)
      - 0.40% (est.)
-     - Base 3, Kit update 4
+     - Base 4, Kit update 5
    * - SLVT share of cells (limit 35%)
      - 0.8%
      - 1.0%
-     - Base 3, Kit update 4
+     - Base 4, Kit update 5
    * - xp cells
-     - 11,075
+     - 10,868
      - 0
-     - Kit update 4
+     - Kit update 5
 
 .. list-table:: Cluster, base against ECO
    :header-rows: 1
@@ -806,49 +824,49 @@ rounds and the rerouted nets worked on (Kit update 4).
      - ECO
      - Run record
    * - Placed cells
-     - 37,545
-     - 38,125
-     - Base 3, Kit update 4
+     - 23,837
+     - 24,387
+     - Base 4, Kit update 5
    * - Cell area
-     - 4,889.1 um2
-     - 5,216.5 um2
-     - Base 3, Kit update 4
+     - 4,272.3 um2
+     - 4,503.8 um2
+     - Base 4, Kit update 5
    * - Setup WNS and TNS, SS
-     - +54.3 ps, 0
-     - +42.4 ps, 0
-     - Base 3, Kit update 4
+     - +89.9 ps, 0
+     - +61.3 ps, 0
+     - Base 4, Kit update 5
    * - Hold WNS and TNS, FF
-     - +4.7 ps, 0
-     - +5.3 ps, 0
-     - Base 3, Kit update 4
+     - +1.7 ps, 0
+     - +3.1 ps, 0
+     - Base 4, Kit update 5
    * - Power at the workload
-     - 543.21 mW (est.)
-     - 548.65 mW (est.)
-     - Base 3, Kit update 4
+     - 542.97 mW (est.)
+     - 548.20 mW (est.)
+     - Base 4, Kit update 5
    * - IR drop
      - 2.25% (est.)
      - 2.28% (est.)
-     - Base 3, Kit update 4
+     - Base 4, Kit update 5
    * - SLVT share of cells (limit 35%)
-     - 11.6%
-     - 10.8%
-     - Base 3, Kit update 4
+     - 5.4%
+     - 5.3%
+     - Base 4, Kit update 5
    * - Pins over the 320 ps slew limit, SS
+     - not measured (0 on route 15)
      - 0
-     - 0
-     - Base 3, Kit update 4
+     - Base 3, Kit update 5
    * - xp cells
-     - 5,557
+     - 4,473
      - 0
-     - Base 3, Kit update 4
+     - Kit update 5
    * - Flat timing, ``clk`` setup SS and hold FF
-     - +54.4 ps, +4.7 ps
-     - +42.4 ps, +4.5 ps
-     - Base 3, Kit update 4
+     - +94.0 ps, +4.1 ps
+     - +55.9 ps, +5.6 ps
+     - Base 4, Kit update 5
 
 Both ECOs keep their frozen items in sign-off. The frozen check finds no
 change to the ports, pins, pin order, outline, clock tree or frozen
-placement of either level (Kit update 4). The engine's table of frozen items
+placement of either level (Kit update 5). The engine's table of frozen items
 counted 2,833 cells added, 644 removed, 10,628 resized, 6,890 moved and
 18,185 nets rerouted in the engine's first ECO (Engine ECO 1), and was not
 counted again.
@@ -871,15 +889,15 @@ Not run and not checked
 * DRC uses the layout flow's deck, since the kit has no sign-off deck, and
   counts only the rules that stock blocks do not break. The kit has no
   antenna rules, so antennas are not checked.
-* Counted from the mean clock arrival over the registers of both levels, flat
-  timing read hold at the input ports as -9.3 ps at the slow corner and
-  -12.3 ps at the fast one on route 15 (Base 3), and -16.7 and -14.8 ps on
-  the ECO'd levels (Kit update 4), and reported it apart without judging it.
-  Each level's own sign-off, which counts from its own registers, passes
-  them. Flat timing now counts the port budgets from the mean over the
-  cluster's own registers, as the cluster's sign-off does, and fails a port
-  group below 0. On Base 4 the inputs' hold reads +1.9 ps at the fast corner
-  and after the ECO +3.1 ps (Kit update 5).
+* Flat timing counts the port budgets from the mean over the cluster's own
+  registers, as the cluster's sign-off does, and fails a port group below 0.
+  On Base 4 the inputs' hold reads +1.9 ps at the fast corner and after the
+  ECO +3.1 ps (Kit update 5). On release 1.0 it counted from the mean over
+  the registers of both levels, read the inputs' hold as -9.3 ps at the
+  slow corner and -12.3 ps at the fast one on route 15 (Base 3), and -16.7
+  and -14.8 ps on the ECO'd levels (Kit update 4), and reported it apart
+  without judging it. Each level's own sign-off, which counts from its own
+  registers, passed them.
 * The hold margin of the ``clk`` and ``aclk`` crossings alone is not
   measured. The layout flow pads hold from ``clk`` into ``aclk`` against
   23 ps of uncertainty in place of 8, because its extraction read the
@@ -888,8 +906,10 @@ Not run and not checked
   an engine for three cycles at most. A hold of an engine's ``phv_ready``
   until every context of the engine has finished therefore cannot be made
   from the cluster's ports, and it is not run (Design review, row C4).
-* The sign-off runs and own checks of Base 3 and Kit update 4 ran in the
-  working tree, not in a fresh clone.
+* The sign-off runs and own checks that the figures of Base 4 and Kit
+  update 5 come from ran in the working tree. ``make signoff`` in a fresh
+  clone of a3a40b5 passed every part on the same layouts, byte for byte
+  (Release 4).
 
 Open items
 ~~~~~~~~~~
@@ -912,7 +932,7 @@ These stand in the sign-off pending list.
        on the FIFO files' write data). The plan now estimates 24,000 cells
        an engine and 24,000 for the cluster. After the kit update ECO the
        design holds 124,695 cells (4 x 25,077 + 24,387, Kit update 5).
-       Release 1.0 held 136,917 and 145,585.
+       Release 1.0 held 136,917 and 145,585 (Base 3, Kit update 4).
 
 Hand-off views
 --------------
@@ -928,10 +948,10 @@ session of its own with one corner loaded, from a copy of the SDC without
 Liberty back with the timer and the placer.
 
 ``make handoff`` writes every view below from the ECO'd databases, the
-layouts of Kit update 4. It ran in the fresh clone of the release commit,
-where the cluster's LEF and Liberty read back at all three corners with
-1,759 pins, 2 clocks, 638 setup checks and 1,117 clock-to-output arcs, and
-the placer placed one instance in a die (Release 3).
+layouts of Kit update 5. It ran in the fresh clone of the release commit
+a3a40b5, where the cluster's LEF and Liberty read back at all three corners
+with 1,759 pins, 2 clocks, 638 setup checks and 1,117 clock-to-output arcs,
+and the placer placed one instance in a die (Release 4).
 
 .. list-table::
    :header-rows: 1
@@ -941,10 +961,10 @@ the placer placed one instance in a die (Release 3).
      - What it holds
      - Written by
    * - ``prs_cluster.gds``
-     - Layout of the ECO'd cluster of Kit update 4, with the ECO'd engine's GDS merged in
+     - Layout of the ECO'd cluster of Kit update 5, with the ECO'd engine's GDS merged in
      - ``make eco-cluster-views``
    * - ``prs_cluster.v``
-     - Routed netlist of the ECO'd cluster of Kit update 4, the four engines as ``prs_engine`` instances
+     - Routed netlist of the ECO'd cluster of Kit update 5, the four engines as ``prs_engine`` instances
      - ``make eco-cluster-views``
    * - ``prs_cluster.lef``
      - Abstract: outline, pins and obstructions
@@ -959,10 +979,10 @@ the placer placed one instance in a die (Release 3).
      - Constraints of the functional and shift modes, port budgets at the tree's mean arrival
      - ``make eco-cluster-views``
    * - ``prs_engine.gds``
-     - Layout of the ECO'd engine of Kit update 4
+     - Layout of the ECO'd engine of Kit update 5
      - ``make eco-views``
    * - ``prs_engine.v``
-     - Routed netlist of the ECO'd engine of Kit update 4
+     - Routed netlist of the ECO'd engine of Kit update 5
      - ``make eco-views``
    * - ``prs_engine.lef``
      - Abstract: outline, pins and obstructions
