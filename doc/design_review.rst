@@ -398,9 +398,11 @@ ECO's handling of the spares were found sound.
      - Every base net that fed a spare was routed again whole (28 nets in the
        engine), with new wires and loads on nets of the state loop.
      - moderate
-     - Base nets with wires on M3 or above keep them and are tapped; only
-       nets on M1 and M2 alone, the changed registers' old data nets, the
-       spares' tie nets and held nets round a violation are routed again.
+     - Tapping every net with wires on M3 and above was tried: the taps
+       loaded the state loop's adder sums through 20 to 25 um and the open
+       tools' extraction left one to six of them in two pieces. Only nets on
+       a held layer are tapped now, each checked in that extraction; the
+       rest are routed again whole, which the record counts.
      - run record Metal ECO 1 (nets rerouted, from ``[frozen]``)
    * - M5
      - Nothing timed the patch before sign-off; spares stood up to 135 um

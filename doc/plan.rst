@@ -1261,8 +1261,10 @@ gates are taken back only as far as nets that the routed level carries. That
 logic is synthesized onto the spare cells alone, with each input at its net's
 arrival, and placed on the free spares nearest the pins it serves. Only the
 nets whose pins change are routed again, with every other net held, below the
-held layers. A net with wires on M3 or above keeps them, and the router joins
-the new pins to the nearest of those wires below the held layers (a tap).
+held layers. A net with wires on a held layer keeps them, and the router joins
+the new pins to the nearest of its wires below the held layers (a tap); every
+tapped net is checked to be one piece in the open tools' extraction, and a
+tap that is not moves.
 
 The first change so taken is the revision of the error order and of the RO
 write response. The base and the kit update builds (``prs_engine``,
