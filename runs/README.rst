@@ -98,7 +98,7 @@ cluster, route 24       sign-off         +89.9      0.0       +1.7       --     
 engine ECO 5            sign-off         +45.4      0.0       +5.6       --        0      4071           eco-5.rst
 cluster ECO 5, try 2    sign-off         +61.3      0.0       +3.1       --        0      4504           eco-5.rst
 release 1.1, clean run  sign-off         as above   --        as above   --        0      --             release-4.rst
-engine, spares 45 um     sign-off         +68.1      0.0       -4.1       0         0      --             base-5.rst
+engine, spares 45 um    sign-off         +68.1      0.0       -4.1       0         0      --             base-5.rst
 engine, macro hold      sign-off         +67.9      0.0       +4.3       0         0      --             base-5.rst
 engine, Base 5          sign-off         +70.9      0.0       +2.7       0         0      3611           base-5.rst
 cluster, spares         routed           +88.3      0.0       +4.5       --        0      --             base-5.rst
@@ -107,5 +107,6 @@ engine ECO 6            sign-off         +45.3      0.0       +5.2       --     
 cluster ECO 6           sign-off         +50.2      0.0       +5.5       --        0      4907           eco-6.rst
 engine metal ECO, 1     part sign-off    -836.5     --        --         --        --     --             metal-eco-1.rst
 engine metal ECO, 6     part sign-off    -123.1     --        --         --        --     --             metal-eco-1.rst
-engine metal ECO, 7     sign-off         -143.97    --        --         --        --     --             metal-eco-1.rst
+engine metal ECO, 7     sign-off         -143.2     -772.0    +5.2       --        1      4114           metal-eco-1.rst
+cluster metal ECO, 1    sign-off         +50.2      0.0       +5.5       --        0      4907           metal-eco-1.rst
 ======================  ===============  =========  ========  =========  ========  =====  =============  =====================

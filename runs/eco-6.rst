@@ -30,9 +30,15 @@ ECO's routes took it from 101 um to 151 um, though no cell on it moved or
 changed, and its two buffers' delays rose by 12 and 24 ps at SS. Routing it
 again alone after the rounds (the new ``ECO_CLOCK_GROWTH`` step, which found
 it and five signal nets) gave 150 um again: the path it took on the base is
-taken by the ECO's own routes by then. Not tried for lack of time: routing
-the clock nets of the spine ahead of the ECO's signal nets, or holding them
-as the metal ECO holds its nets.
+taken by the ECO's own routes by then. Two probes on the ECO'd database
+(one-off sessions, not part of the flow) point to the spine's M6 tracks. Routing the clock net
+again together with the 49 signal nets whose ECO wires had moved onto its
+Base 5 path gave 147.9 um: the global router still takes the long way. The
+Base 5 wire put back as it was (decoded from the start database and encoded
+again), with those 49 nets routed again round it, left 613 faults on M6
+after one router call, where the spine has more nets than tracks. Not
+tried: holding the clock nets through the ECO's rounds as the metal ECO
+holds its layers, or more room on M6 in the spine at base.
 
 Cost against release 1.1
 ------------------------
