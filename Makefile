@@ -32,10 +32,13 @@ ENGINE_NETLIST := $(ENGINE_BUILD)/synth/prs_engine.v
 ENGINE_RESULTS := $(ENGINE_BUILD)/results
 
 # Each stage's digest file is rewritten only when the content of its inputs
-# changes, so that make redoes a stage on content, not on dates.
+# changes, so that make redoes a stage on content, not on dates. The new
+# digest is written under a name of this shell's own, since two parts of
+# make signoff may check the same digest at once (one's rm found the other's
+# file gone).
 digest = @mkdir -p $(dir $@) && \
-  { sha256sum $(sort $(1)); echo '$(strip $(2))'; } > $@.new && \
-  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+  { sha256sum $(sort $(1)); echo '$(strip $(2))'; } > $@.new.$$$$ && \
+  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 # synthesis
 SYNTH_INPUTS = $(ENGINE_RTL) $(ENGINE_SDC) tools/synth.tcl tools/tools.mk \
