@@ -63,8 +63,50 @@ set ties_per_group [expr {($inputs + $tie_fanout - 1) / $tie_fanout}]
 set group_cells [expr {$per_group + $ties_per_group}]
 set limit [expr {int($logic * $::env(PRS_SPARE_MAX_PCT) / 100.0 / $group_cells)}]
 
+# Groups of their own beside named registers (PRS_SPARE_ANCHORS, pattern:count):
+# where a register's input logic has too little slack for a patch to reach
+# the nearest cover group, the anchored groups stand at the registers' mean
+# place, stacked upward two rows a group. They count against the cap.
+set anchored {}
+if {[info exists ::env(PRS_SPARE_ANCHORS)]} {
+  foreach entry $::env(PRS_SPARE_ANCHORS) {
+    lassign [split $entry :] pattern count
+    set xs 0.0
+    set ys 0.0
+    set found 0
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        set box [$inst getBBox]
+        set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set ys [expr {$ys + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        incr found
+      }
+    }
+    if {!$found} {
+      utl::error FLW 972 "Spares: no instance matches the anchor $pattern"
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      lappend anchored [list [expr {$xs / $found}] [expr {$ys / $found}] $index $pattern $found]
+    }
+  }
+}
+set limit [expr {$limit - [llength $anchored]}]
+
 exec python3 [file join [file dirname [info script]] spare_sites.py] $work/cells.txt \
   --radius $::env(PRS_SPARE_RADIUS) --limit $limit --out $work/groups.txt >@ stdout 2>@ stderr
+if {[llength $anchored]} {
+  set count [llength [split [string trim [read [set handle [open $work/groups.txt]]]] "\n"]]
+  close $handle
+  set handle [open $work/groups.txt a]
+  set pitch [expr {2.0 * [[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+  foreach entry $anchored {
+    lassign $entry x y index pattern found
+    puts $handle [format "%d %.3f %.3f 0 anchor:%s:%d" $count $x [expr {$y + $index * $pitch}] $pattern $found]
+    utl::info FLW 973 [format "Spares: group %d beside the %d instances of %s at (%.1f, %.1f)" $count $found $pattern $x [expr {$y + $index * $pitch}]]
+    incr count
+  }
+  close $handle
+}
 
 # A group is two rows of gates round its site; detailed placement makes the
 # sites legal later.

@@ -55,4 +55,7 @@ export PRS_SPARE_FLAVOUR = L
 export PRS_SPARE_RADIUS = 25
 export PRS_SPARE_MAX_PCT = 3
 export PRS_SPARE_TIE_FANOUT = 24
+# two more groups beside the decision register, where the state loop's checks
+# end with the least slack (plan, Spare gates)
+export PRS_SPARE_ANCHORS = u_context.decision*:2
 export PRE_RESIZE_TCL = $(COMMON_FLOW)/spares.tcl
