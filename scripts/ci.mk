@@ -10,10 +10,12 @@ ci:
 # part runs and prints a verdict line, and the target fails at the end if any
 # part failed.
 #
-# Parts run side by side where their inputs allow, at most SIGNOFF_JOBS at a
-# time. Each part waits for the parts that build what it reads, so that no
-# two parts build the same files, and at most two sign-off runs of the
-# cluster overlap (memory). The engine is built once, by views, first.
+# Parts run side by side where their inputs allow, at most SIGNOFF_PART_JOBS
+# at a time (SIGNOFF_JOBS, set in the Makefile first, is each sign-off run's
+# thread count; this limit once shared that name and was eight). Each part
+# waits for the parts that build what it reads, so that no two parts build
+# the same files, and at most two sign-off runs of the cluster overlap
+# (memory). The engine is built once, by views, first.
 SIGNOFF_PARTS := views signoff-engine cluster-views cluster-check-bumps signoff-cluster own-checks \
   eco-engine eco-signoff eco-cluster eco-cluster-signoff own-checks-eco \
   metal-engine metal-signoff check-bad-metal metal-cluster metal-cluster-signoff own-checks-metal
@@ -36,13 +38,13 @@ SIGNOFF_AFTER_check-bad-metal = metal-signoff
 SIGNOFF_AFTER_metal-cluster = metal-engine eco-cluster
 SIGNOFF_AFTER_metal-cluster-signoff = metal-cluster metal-signoff signoff-cluster
 SIGNOFF_AFTER_own-checks-metal = metal-signoff metal-cluster-signoff own-checks-eco
-SIGNOFF_JOBS ?= 3
+SIGNOFF_PART_JOBS ?= 3
 SIGNOFF_VERDICTS := build/signoff-parts
 
 .PHONY: signoff signoff-parts $(addprefix signoff-part-,$(SIGNOFF_PARTS))
 signoff:
 	@rm -rf $(SIGNOFF_VERDICTS) && mkdir -p $(SIGNOFF_VERDICTS)
-	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-parts; \
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_PART_JOBS) signoff-parts; \
 	status=0; printf "signoff parts:\n"; \
 	for part in $(SIGNOFF_PARTS); do \
 	  verdict=$$(cat $(SIGNOFF_VERDICTS)/$$part 2>/dev/null || echo "FAIL (no verdict)"); \
