@@ -30,15 +30,16 @@ METAL_SCRIPTS := eco/metal/layout.mk eco/metal/find_patch.py eco/metal/dump_netl
 
 # Engine: the held layer is M6. The patch reads the adders' sums and the
 # header room registers, whose nets run on M5, and routes them again whole.
-# Its patch needs M1 to reach the pins of neighbouring spares (from M2 alone
-# the router left shorts there); the cluster's, ten gates apart, starts at
-# M2 as the base's routes do, since an M1 wire beside a cell's pin broke the
-# deck's V0 rule once in the engine.
+# Both levels route from M2, as the base's routes do: an M1 wire to a spare's
+# pin broke the deck's V0 rule (V0.M1.AUX.3) in the engine on Base 5 and
+# again on Base 6. On Base 5 the engine's patch from M2 left shorts at the
+# pins of neighbouring spares; on Base 6, with the groups beside the decision
+# register, it routes clean.
 METAL_ENGINE_BUILD ?= build/metal_engine
 METAL_ENGINE_RESULTS := $(METAL_ENGINE_BUILD)/results
 METAL_ENGINE_PATCH := $(METAL_ENGINE_BUILD)/patch
 METAL_ENGINE_NETLIST := $(METAL_ENGINE_BUILD)/synth/prs_engine.v
-METAL_ENGINE_LAYERS := M1-M5
+METAL_ENGINE_LAYERS := M2-M5
 METAL_ENGINE_TOP_LEVEL := 5
 METAL_ENGINE_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavour,L R SL,$(ECO_KIT)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(ENGINE_MACRO_LEFS)
