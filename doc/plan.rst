@@ -1248,7 +1248,8 @@ the state loop's checks and error order at the end of the cycle, with 110 to
 185 ps to spare at the kit update; a patch there must read late nets and end
 at the register. On Base 5 the nearest cover groups stood 20 to 30 um away,
 and the error-order revision's 40 spares missed setup by 143 ps (Metal ECO
-1); with the two groups beside the register the same patch met setup. This
+1); with the two groups beside the register the same patch met setup (Metal
+ECO 2). This
 was designed knowing that revision: it shows that the method closes with
 spares beside the loop's end, not that Base 5's cover would have. The two
 groups count against the 3% cap.
@@ -1257,7 +1258,7 @@ groups count against the 3% cap.
 Level    Groups  Cells  Radius  Round the groups
 =======  ======  =====  ======  =========================================================================================
 Engine   23      506    25 um   context (decode and windows), PHV banks, input, tables; two at the decision register
-Cluster  20      440    45 um   reorder buffer, output stage, FIFO, dispatch, AXI and tables
+Cluster  19      418    45 um   reorder buffer, output stage, FIFO, dispatch, AXI and tables
 =======  ======  =====  ======  =========================================================================================
 
 Spares are counted apart in ``make cell-breakdown``, and in use once their

@@ -109,4 +109,13 @@ engine metal ECO, 1     part sign-off    -836.5     --        --         --     
 engine metal ECO, 6     part sign-off    -123.1     --        --         --        --     --             metal-eco-1.rst
 engine metal ECO, 7     sign-off         -143.2     -772.0    +5.2       --        1      4114           metal-eco-1.rst
 cluster metal ECO, 1    sign-off         +50.2      0.0       +5.5       --        0      4907           metal-eco-1.rst
+engine, anchored trial  part sign-off    +4.4       --        +3.4       --        --     --             base-6.rst
+engine, Base 6          sign-off         +79.8      0.0       +3.6       --        0      3641           base-6.rst
+cluster, Base 6         sign-off         +75.2      0.0       +6.1       --        0      4447           base-6.rst
+engine ECO 7            sign-off         +55.4      0.0       +3.4       --        0      4127           eco-7.rst
+cluster ECO 7           sign-off         +33.1      0.0       +6.1       --        0      4669           eco-7.rst
+engine metal ECO 2, 1   sign-off         +4.4       0.0       +3.4       --        0      4127           metal-eco-2.rst
+cluster metal ECO 2, 1  sign-off         +33.1      0.0       +7.9       --        --     4669           metal-eco-2.rst
+engine metal ECO 2, 2   sign-off         +6.6       0.0       +3.4       --        0      4127           metal-eco-2.rst
+cluster metal ECO 2, 2  part sign-off    +33.1      0.0       +7.9       --        --     4669           metal-eco-2.rst
 ======================  ===============  =========  ========  =========  ========  =====  =============  =====================

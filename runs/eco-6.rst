@@ -43,16 +43,16 @@ holds its layers, or more room on M6 in the spine at base.
 Cost against release 1.1
 ------------------------
 
-====================================  ============================  ========================
-Figure                                Release 1.1 (Kit update 5)  Kit update 6
-====================================  ============================  ========================
-Engine setup SS, base to ECO          +79.0 to +45.4 ps           +70.9 to +45.3 ps
-Engine hold FF, base to ECO           +4.1 to +5.6 ps             +5.1 to +5.2 ps
-Engine placed cells, base to ECO      23,146 to 25,077            23,705 to 25,727
-Engine standard cells, workload       6.29 to 7.39 mW             6.20 to 7.32 mW
-Cluster setup SS, base to ECO         +89.9 to +61.3 ps           +89.6 to +50.2 ps
-Cluster hold FF, base to ECO          +1.7 to +3.1 ps             +0.7 to +5.5 ps
-Cluster placed cells, base to ECO     23,837 to 24,387            24,717 to 25,804
-Cluster standard cells, workload      7.75 to 8.09 mW             8.37 to 8.72 mW
-Cluster clock check                   pass                        fail, port skew 62.4 ps
-====================================  ============================  ========================
+=================================  ==========================  =======================
+Figure                             Release 1.1 (Kit update 5)  Kit update 6
+=================================  ==========================  =======================
+Engine setup SS, base to ECO       +79.0 to +45.4 ps           +70.9 to +45.3 ps
+Engine hold FF, base to ECO        +4.1 to +5.6 ps             +5.1 to +5.2 ps
+Engine placed cells, base to ECO   23,146 to 25,077            23,705 to 25,727
+Engine standard cells, workload    6.29 to 7.39 mW             6.20 to 7.32 mW
+Cluster setup SS, base to ECO      +89.9 to +61.3 ps           +89.6 to +50.2 ps
+Cluster hold FF, base to ECO       +1.7 to +3.1 ps             +0.7 to +5.5 ps
+Cluster placed cells, base to ECO  23,837 to 24,387            24,717 to 25,804
+Cluster standard cells, workload   7.75 to 8.09 mW             8.37 to 8.72 mW
+Cluster clock check                pass                        fail, port skew 62.4 ps
+=================================  ==========================  =======================
