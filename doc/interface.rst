@@ -192,7 +192,7 @@ extractions. The extractions of earlier states stay in the PHV.
 === ================ =====================================================================
 1   NO_MATCH         No rule matches the key
 5   BANK_CONFLICT    Two valid extractions of the action name words in one bank
-3   PAST_HEADER      An extraction or the next key of a state without END reaches past byte 255
+3   PAST_HEADER      An extraction, or the next key of a state without END, reaches past byte 255
 4   OUTSIDE_WINDOW   An extraction, or the next key of a state without END, breaks the reach rule
 === ================ =====================================================================
 
@@ -262,7 +262,7 @@ Registers
 Address   Name         Access Contents
 ========= ============ ====== ==========================================================
 0x00      ID           RO     0x50525301
-0x04      STATUS       RO     Bit 0 TBL_BUSY, bit 1 TBL_ABORTED, bits 7:4 ENGINE_BUSY, bits 14:8 OUTSTANDING
+0x04      STATUS       RO     Bit 0 TBL_BUSY, bit 1 TBL_ABORTED, bits 7:4 ENGINE_BUSY, bits 14:8 OUTSTANDING; other bits read zero
 0x10      TBL_DATA0    RW     Table word bits 31:0
 0x14      TBL_DATA1    RW     Table word bits 63:32
 0x18      TBL_DATA2    RW     Table word bits 95:64
@@ -295,7 +295,7 @@ Table commands
 
 A write to TBL_CMD sets TBL_BUSY and clears TBL_ABORTED. A command accepted
 while the core is in reset ends at once, with TBL_ABORTED set and no table
-written. While the PHV output is not held, a row command completes within
+written. While the PHV output is not held, a command completes within
 1,000 ``clk`` cycles. The command is
 applied in all four engines with the word in TBL_DATA3 to TBL_DATA0. TBL_BUSY
 clears when every engine has taken it.
@@ -351,6 +351,8 @@ scan_in[7:0]       in    Scan chain inputs
 scan_out[7:0]      out   Scan chain outputs
 ================== ===== ================================================================
 
+Every key formed after the edge at which the engine takes a command sees it.
+
 The engine holds up to SLOTS packets. A slot is taken by a header's first beat
 and freed by the PHV's transfer. The cluster counts each engine's free slots
 and offers a first beat only to an engine with a free slot. It offers the
@@ -374,7 +376,7 @@ Dispatch
 
 The cluster gives each opened header to the next engine, in the order sw, nw,
 se, ne and round, that has a free slot, starting after the engine that took
-the previous header. Which engine parses a packet is not visible at the
+the previous header. After a core reset the first header goes to sw. Which engine parses a packet is not visible at the
 ports: every engine holds the same tables.
 
 Where requests meet
@@ -392,7 +394,7 @@ Header refill and header write in an engine    The refill goes first; the beat w
 AXI write and read in one cycle                Independent; a read of TBL_DATA in the cycle of its write returns old or new (free)
 Command write while TBL_BUSY is 1              SLVERR, no effect
 Core reset during a table command              The command ends in the engines that had not taken it; TBL_BUSY clears and TBL_ABORTED sets
-AXI reset during a table command               Engines that have the command finish it; TBL_BUSY reads 0 after the reset
+AXI reset during a table command               A table command already copied into ``clk`` finishes in all four engines, and one not yet copied is dropped. TBL_BUSY and TBL_ABORTED read 0 either way, so software writes the command again.
 ============================================== =========================================================
 
 Resets
@@ -412,10 +414,15 @@ rst_n alone       Clears the input FIFO, dispatch, every engine's contexts, queu
                   reorder buffer, the output stage, the counters and the sequence numbers. Packets in
                   flight are lost. The tables keep their contents. A table command that was not taken by
                   every engine ends, with TBL_ABORTED set. While the core is in reset the slave holds
-                  ``s_axi_awready`` and ``s_axi_arready`` low and finishes any access already taken.
+                  ``s_axi_awready`` and ``s_axi_arready`` low after every ``aclk`` edge from the fourth
+                  ``clk`` edge after the one that samples ``rst_n`` low through the third after the first
+                  that samples it high, and finishes any access already taken.
 aresetn alone     Clears the slave, the TBL registers, TBL_ABORTED and the toggle handshake at both ends.
-                  A table command already copied into ``clk`` finishes in the engines. Parsing goes on.
-Both              Both effects.
+                  A table command already copied into ``clk`` finishes in all four engines, and one not
+                  yet copied is dropped. TBL_BUSY and TBL_ABORTED read 0 either way, so software writes
+                  the command again. Parsing goes on.
+Both              Both effects. A table command in flight may then have reached only some engines, and
+                  TBL_ABORTED reads 0, so software writes it again.
 ================= ==========================================================================================
 
 Minimum lengths: ``rst_n`` low for 4 ``clk`` cycles, and ``aresetn`` low for 2
