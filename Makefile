@@ -232,7 +232,6 @@ layout-pictures: $(ENGINE_BUILD)/reports/engine-layout.png $(CLUSTER_BUILD)/repo
 	cp $(ENGINE_BUILD)/reports/engine-layout.png runs/engine-layout.png
 	cp $(CLUSTER_BUILD)/reports/cluster-layout.png runs/cluster-layout.png
 include eco/eco.mk
-include eco/metal/metal.mk eco/metal/layout.mk
 
 # floorplan and scan targets of the placed engine
 check-floorplan: $(ENGINE_RESULTS)/3_place.odb

@@ -200,22 +200,6 @@ Otherwise the extractions are performed. If END is set the parse ends with
 code NONE (0). If this was the sixteenth state the parse ends with code
 STATE_LIMIT (2). Otherwise the next state begins.
 
-The error table gives the revised order, in which PAST_HEADER goes ahead of
-OUTSIDE_WINDOW.
-Release 1.1 checks the two the other way round:
-
-=================================== ====================================================
-Build                               Order of the checks
-=================================== ====================================================
-Base and kit update (release 1.1)   NO_MATCH, BANK_CONFLICT, OUTSIDE_WINDOW, PAST_HEADER
-Metal ECO                           NO_MATCH, BANK_CONFLICT, PAST_HEADER, OUTSIDE_WINDOW
-=================================== ====================================================
-
-The orders differ only for a state in which a single extraction or next key both breaks
-the reach rule and reaches past byte 255. Release 1.1 ends such a parse
-with OUTSIDE_WINDOW and the metal ECO build with PAST_HEADER. Extraction, the
-final state and every other code are the same in both.
-
 The final state in ``phv_status[7:0]`` is the state field of the last key that
 was looked up, whatever the code. The code is in ``phv_status[11:8]``. Codes
 6 to 15 are not used.
@@ -284,9 +268,7 @@ Responses: a read or write of an address that the table does not list,
 unaligned ones included, answers SLVERR (read data 0) and changes nothing.
 TBL_CMD reads back bits 10:0 as last written, and bits 31:11 read zero. A write
 to an RO register answers SLVERR and changes nothing, whatever its strobes.
-This is the revised rule, which the metal ECO build carries. Release 1.1 (the
-base and kit update builds) answers such a write OKAY, and it changes nothing
-there either. Writes honour the byte strobes on TBL_DATA; a write to TBL_CMD takes
+Writes honour the byte strobes on TBL_DATA; a write to TBL_CMD takes
 the whole word whatever its strobes. While TBL_BUSY is 1, a write to any
 TBL_DATA register or to TBL_CMD answers SLVERR and changes nothing.
 

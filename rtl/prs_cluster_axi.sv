@@ -103,6 +103,7 @@ module prs_cluster_axi (
   logic             rvalid_next;
 
   logic             table_write;
+  logic             read_only_write;
   logic             write_error;
   logic             command_write;
   logic [3:0]       read_code;
@@ -165,7 +166,8 @@ module prs_cluster_axi (
   // Write decode
   always_comb begin
     table_write = (write_code_q >= REG_DATA0) & (write_code_q <= REG_CMD);
-    write_error = (write_code_q == REG_NONE) | (table_write & busy_q);
+    read_only_write = (write_code_q == REG_ID) | (write_code_q == REG_STATUS) | (write_code_q >= REG_HEADERS);
+    write_error = (write_code_q == REG_NONE) | read_only_write | (table_write & busy_q);
     command_write = data_take & (write_code_q == REG_CMD) & !busy_q;
     for (int lane = 0; lane < 16; lane++) begin
       lane_write[lane] = data_take & !busy_q & (write_code_q == REG_DATA0 + 4'(lane / 4)) & s_axi_wstrb[lane % 4];

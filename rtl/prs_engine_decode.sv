@@ -118,10 +118,10 @@ module prs_engine_decode #(
       code = CODE_NO_MATCH;
     end else if (conflict) begin
       code = CODE_BANK_CONFLICT;
-    end else if (outside) begin
-      code = CODE_OUTSIDE_WINDOW;
     end else if (past) begin
       code = CODE_PAST_HEADER;
+    end else if (outside) begin
+      code = CODE_OUTSIDE_WINDOW;
     end else if (!end_flag && last_state) begin
       code = CODE_STATE_LIMIT;
     end else begin

@@ -9,7 +9,6 @@
 #   make check-outline-engine | check-outline-cluster
 #   make check-bad-inputs               each check on an input made bad on purpose
 #   make own-checks-eco                 the checks that judge a netlist, on the ECO'd levels
-#   make own-checks-metal               the same, on the metal-ECO'd levels
 #   make check-bad-phv-port             the PHV output runs behind a faulty output port
 #   make check-reorder-read             the reorder buffer's read with its files' read data unknown
 #   make check-bad-reorder-read         the same on a reorder buffer that does not read again
@@ -20,7 +19,7 @@
 
 .PHONY: own-checks check-scan-engine check-scan-cluster check-known check-known-engine check-known-cluster \
   check-vt-engine check-vt-cluster check-idle-power check-idle-power-cluster check-flat-timing \
-  check-outline-engine check-outline-cluster check-bad-inputs own-checks-eco own-checks-metal check-bad-phv-port \
+  check-outline-engine check-outline-cluster check-bad-inputs own-checks-eco check-bad-phv-port \
   check-reorder-read check-bad-reorder-read check-phv-hold check-bad-phv-hold check-macro-models \
   check-bad-macro-models
 
@@ -217,14 +216,6 @@ own-checks-eco:
 	@$(MAKE) --no-print-directory own-checks OWN_CHECK_TARGETS="$(ECO_OWN_CHECK_TARGETS)" \
 	  OWN_CHECKS=$(OWN_CHECKS)/eco CHECK_ENGINE_BUILD=$(ECO_BUILD) CHECK_CLUSTER_BUILD=$(ECO_CLUSTER_BUILD) \
 	  CHECK_ENGINE_SIGNOFF=$(ECO_SIGNOFF) CHECK_CLUSTER_SIGNOFF=$(ECO_CLUSTER_SIGNOFF) BANNED_CELLS="HB* *xp*"
-
-# The same checks on the metal-ECO'd levels, which keep the kit update's
-# cells, ban and scan chains.
-own-checks-metal:
-	@$(MAKE) --no-print-directory own-checks OWN_CHECK_TARGETS="$(ECO_OWN_CHECK_TARGETS)" \
-	  OWN_CHECKS=$(OWN_CHECKS)/metal CHECK_ENGINE_BUILD=$(METAL_ENGINE_BUILD) \
-	  CHECK_CLUSTER_BUILD=$(METAL_CLUSTER_BUILD) CHECK_ENGINE_SIGNOFF=$(METAL_SIGNOFF) \
-	  CHECK_CLUSTER_SIGNOFF=$(METAL_CLUSTER_SIGNOFF) BANNED_CELLS="HB* *xp*"
 
 # Each check on an input made bad on purpose, from the files in tests/cases. Every one
 # of them must fail with the message of its fault:

@@ -5,8 +5,7 @@ ci:
 
 # The whole sign-off from a clean checkout: both levels to GDS, the sign-off
 # command on each, the project's own checks, then the kit update ECO of each
-# level with its own sign-off and the own checks on the ECO'd netlists, then
-# the metal-only ECO of each level on the kit-updated ones, likewise. Every
+# level with its own sign-off and the own checks on the ECO'd netlists. Every
 # part runs and prints a verdict line, and the target fails at the end if any
 # part failed.
 #
@@ -17,11 +16,9 @@ ci:
 # the same files, and at most two sign-off runs of the cluster overlap
 # (memory). The engine is built once, by views, first.
 SIGNOFF_PARTS := views signoff-engine cluster-views cluster-check-bumps signoff-cluster own-checks \
-  eco-engine eco-signoff eco-cluster eco-cluster-signoff own-checks-eco \
-  metal-engine metal-signoff check-bad-metal metal-cluster metal-cluster-signoff own-checks-metal
+  eco-engine eco-signoff eco-cluster eco-cluster-signoff own-checks-eco
 SIGNOFF_GOALS_cluster-views = cluster-views $(CLUSTER_RESULTS)/6_final.def
 SIGNOFF_GOALS_eco-engine = eco-engine eco-views
-SIGNOFF_GOALS_metal-engine = metal-engine metal-views
 SIGNOFF_AFTER_signoff-engine = views
 SIGNOFF_AFTER_cluster-views = views
 SIGNOFF_AFTER_cluster-check-bumps = cluster-views
@@ -32,12 +29,6 @@ SIGNOFF_AFTER_eco-signoff = eco-engine
 SIGNOFF_AFTER_eco-cluster = eco-engine cluster-views
 SIGNOFF_AFTER_eco-cluster-signoff = eco-cluster eco-signoff
 SIGNOFF_AFTER_own-checks-eco = eco-signoff eco-cluster-signoff own-checks
-SIGNOFF_AFTER_metal-engine = eco-engine
-SIGNOFF_AFTER_metal-signoff = metal-engine
-SIGNOFF_AFTER_check-bad-metal = metal-signoff
-SIGNOFF_AFTER_metal-cluster = metal-engine eco-cluster
-SIGNOFF_AFTER_metal-cluster-signoff = metal-cluster metal-signoff signoff-cluster
-SIGNOFF_AFTER_own-checks-metal = metal-signoff metal-cluster-signoff own-checks-eco
 SIGNOFF_PART_JOBS ?= 3
 SIGNOFF_VERDICTS := build/signoff-parts
 

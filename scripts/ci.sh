@@ -1,8 +1,7 @@
 #!/usr/bin/env bash
 # The landing checks: lock, design, bench, coverage and mutants at the top,
 # the engine's bench where it stands, the PHV hold runs and macro model benches
-# with their bad inputs, the metal ECO's patched bench and its new tests on the
-# frozen RTL, the engine flow through placement with its checks and
+# with their bad inputs, the engine flow through placement with its checks and
 # equivalence proof, and the early sign-off of every level.
 # Prints one line a step and a total.
 set -uo pipefail
@@ -50,8 +49,6 @@ step phv-hold make -s check-phv-hold OWN_CHECKS="$out/own_checks"
 step bad-phv-hold make -s check-bad-phv-hold OWN_CHECKS="$out/own_checks"
 step macro-models make -s check-macro-models OWN_CHECKS="$out/own_checks"
 step bad-macro-models make -s check-bad-macro-models OWN_CHECKS="$out/own_checks"
-step metal-bench make -s metal-bench
-step metal-tests-fail make -s check-metal-tests-fail
 step engine-flow make -s ci-engine
 step engine-early verdict "$out/engine-early.txt" run signoff/prs_engine.toml \
   --early build/prs_engine/results/3_place.def -j "$jobs" --out "$out/signoff-engine-early"

@@ -1,10 +1,9 @@
-# Views for chip integration, from the metal-ECO'd routed databases, since
-# the specification's revision taken on the kit-updated levels is the final
-# state of both (release 1.2)
+# Views for chip integration, from the ECO'd routed databases, since the kit
+# update is the final state of both levels
 #
 #   make handoff          both levels built from a clean checkout, their views in
 #                         build/handoff, and the cluster's read back
-#   make handoff-views    the views of the metal-ECO'd databases as they stand
+#   make handoff-views    the views of the ECO'd databases as they stand
 #   make handoff-read     the cluster's LEF and Liberty read back by the timer and the placer
 
 .PHONY: handoff handoff-views handoff-read check-bad-handoff
@@ -13,13 +12,12 @@ HANDOFF ?= build/handoff
 HANDOFF_ENGINE := $(HANDOFF)/prs_engine
 HANDOFF_CLUSTER := $(HANDOFF)/prs_cluster
 
-# The engine's abstract and timing views are those the cluster's metal ECO was
-# closed with.
-$(HANDOFF_ENGINE)/%: $(METAL_ENGINE_VIEWS)/%
+# The engine's abstract and timing views are those the cluster's ECO was closed with.
+$(HANDOFF_ENGINE)/%: $(ECO_VIEWS)/%
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF_CLUSTER)/%: $(METAL_CLUSTER_VIEWS)/%
+$(HANDOFF_CLUSTER)/%: $(ECO_CLUSTER_VIEWS)/%
 	@mkdir -p $(dir $@)
 	cp $< $@
 
@@ -32,8 +30,6 @@ handoff:
 	$(MAKE) --no-print-directory cluster-final CLUSTER_ENGINE_BUILD=0
 	$(MAKE) --no-print-directory eco-views
 	$(MAKE) --no-print-directory eco-cluster-views
-	$(MAKE) --no-print-directory metal-engine metal-views
-	$(MAKE) --no-print-directory metal-cluster metal-cluster-views
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-read
 

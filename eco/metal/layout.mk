@@ -267,3 +267,12 @@ check-bad-metal: $(METAL_ENGINE_PATCH)/edit.tcl $(METAL_ENGINE_RESULTS)/6_final.
 	$(call expect_fail,a spare table that one group cannot cover,^spare_sites: 1 cells have no group within 25.0 um with 1 groups, \
 	  python3 flow/common/spare_sites.py $(METAL_BAD)/cells.txt --radius 25 --limit 1 --out $(METAL_BAD)/groups.txt)
 	@echo "every metal ECO check failed on its bad input"
+
+# The project's own checks on the metal-ECO'd levels, which keep the kit
+# update's cells, ban and scan chains.
+.PHONY: own-checks-metal
+own-checks-metal:
+	@$(MAKE) --no-print-directory own-checks OWN_CHECK_TARGETS="$(ECO_OWN_CHECK_TARGETS)" \
+	  OWN_CHECKS=$(OWN_CHECKS)/metal CHECK_ENGINE_BUILD=$(METAL_ENGINE_BUILD) \
+	  CHECK_CLUSTER_BUILD=$(METAL_CLUSTER_BUILD) CHECK_ENGINE_SIGNOFF=$(METAL_SIGNOFF) \
+	  CHECK_CLUSTER_SIGNOFF=$(METAL_CLUSTER_SIGNOFF) BANNED_CELLS="HB* *xp*"
