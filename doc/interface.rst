@@ -300,7 +300,8 @@ looks up the row while the command is busy sees either the old or the new
 row (the order is free). Every state whose key is formed after TBL_BUSY reads
 0 sees the new row. A fill waits until every context of the engine has ended,
 then writes the 256 rows while no packet starts, so no state sees a partly
-filled table.
+filled table. The engine takes a fill with its last row, so a core reset before
+then ends the fill with TBL_ABORTED set and the table partly written.
 
 Engine ports
 ------------
@@ -351,7 +352,8 @@ The engine gates almost its whole clock at the root when it is idle. Only the
 ``hdr_valid``, ``tbl_valid`` and ``rst_n`` port registers and the gate's enable
 logic run on the free clock. The engine lowers ``hdr_ready`` and ``tbl_ready``
 one cycle before the gate closes. When ``hdr_valid`` or ``tbl_valid`` is high
-at an idle engine, the matching ready is high within four cycles.
+at an idle engine, the matching ready is high within four cycles, and for a fill
+within four cycles of its last row, which is written 255 cycles after its first.
 
 Dispatch
 ~~~~~~~~

@@ -1,8 +1,11 @@
 // Table commands. The port registers hold an offered command while it waits
 // for a free loop stage: a row write is taken in the cycle in which its table
-// is written, and a fill is taken when every context has ended and then writes
-// one row a cycle while no packet starts. The sender holds the command until
-// the transfer, so the port registers serve as the pending register.
+// is written. A fill starts when every context has ended, writes one row a
+// cycle while no packet starts, and is taken with its last row, so that a
+// command is taken only once the table holds it: a core reset before then
+// ends the fill untaken and the sender reports it aborted. The sender holds
+// the command until the transfer, so the port registers serve as the pending
+// register.
 module prs_engine_table (
   input  logic         clk,
   input  logic         rst_n,
@@ -119,7 +122,7 @@ module prs_engine_table (
         fill_row <= '0;
       end
 
-      tbl_ready <= accept && (slice_claimed || action_claimed || fill_start || (arrived && nothing_to_do));
+      tbl_ready <= accept && (slice_claimed || action_claimed || fill_end || (arrived && nothing_to_do));
       ready_before <= tbl_ready;
       sampled <= !holding;
     end
