@@ -352,8 +352,8 @@ The engine gates almost its whole clock at the root when it is idle. Only the
 ``hdr_valid``, ``tbl_valid`` and ``rst_n`` port registers and the gate's enable
 logic run on the free clock. The engine lowers ``hdr_ready`` and ``tbl_ready``
 one cycle before the gate closes. When ``hdr_valid`` or ``tbl_valid`` is high
-at an idle engine, the matching ready is high within four cycles, and for a fill
-within four cycles of its last row, which is written 255 cycles after its first.
+at an idle engine, the matching ready is high within four cycles, or for a fill
+within 260 cycles, with its last row.
 
 Dispatch
 ~~~~~~~~

@@ -16,12 +16,14 @@
 #   make check-bad-phv-hold             the same on PHV banks that read a waiting PHV once
 #   make check-macro-models             each macro model on its own bench, in four and two states
 #   make check-bad-macro-models         the same bench on the former holding models
+#   make check-fill-reset               fills cut by a core reset, in the fill_reset and resets runs
+#   make check-bad-fill-reset           the same on a table unit that takes a fill at its start
 
 .PHONY: own-checks check-scan-engine check-scan-cluster check-known check-known-engine check-known-cluster \
   check-vt-engine check-vt-cluster check-idle-power check-idle-power-cluster check-flat-timing \
   check-outline-engine check-outline-cluster check-bad-inputs own-checks-eco check-bad-phv-port \
   check-reorder-read check-bad-reorder-read check-phv-hold check-bad-phv-hold check-macro-models \
-  check-bad-macro-models
+  check-bad-macro-models check-fill-reset check-bad-fill-reset
 
 OWN_CHECKS ?= build/own_checks
 ENGINE_BUILD ?= build/prs_engine
@@ -399,3 +401,20 @@ check-bad-macro-models:
 	$(call bad_macro_model,fakeram7_128x64)
 	$(call bad_macro_model,fakeram7_64x256)
 	$(call bad_macro_model,fakeregfile_64x64)
+
+# Fills cut by a core reset, in the fill_reset run and in the resets run that holds
+# its cases. FILL_TABLE_RTL can name a copy of the engine's table unit.
+FILL_TABLE_RTL ?= rtl/prs_engine_table.sv
+FILL_RESET_TESTS ?= fill_reset resets
+check-fill-reset:
+	@python3 scripts/bench_runs.py --tests "$(FILL_RESET_TESTS)" --replace rtl/prs_engine_table.sv=$(FILL_TABLE_RTL) \
+	  --work $(OWN_CHECKS)/fill_reset --simulate $(SIMULATE) && \
+	  echo "PASS fill_reset: $(FILL_RESET_TESTS) with $(FILL_TABLE_RTL)"
+
+check-bad-fill-reset:
+	$(call expect_fail,fill_reset with a fill taken at its start,^  fill_reset: BENCH FAIL cycle [0-9]+: fill_reset spacing 0: engine sw parsed row [0-9]+ with the old row, \
+	  $(MAKE) --no-print-directory -s check-fill-reset FILL_RESET_TESTS=fill_reset \
+	  FILL_TABLE_RTL=tests/cases/fill_reset/prs_engine_table.sv OWN_CHECKS=$(BAD))
+	$(call expect_fail,resets with a fill taken at its start,^  resets: BENCH FAIL cycle [0-9]+: fill_reset spacing 0: engine sw parsed row [0-9]+ with the old row, \
+	  $(MAKE) --no-print-directory -s check-fill-reset FILL_RESET_TESTS=resets \
+	  FILL_TABLE_RTL=tests/cases/fill_reset/prs_engine_table.sv OWN_CHECKS=$(BAD))

@@ -49,6 +49,8 @@ step phv-hold make -s check-phv-hold OWN_CHECKS="$out/own_checks"
 step bad-phv-hold make -s check-bad-phv-hold OWN_CHECKS="$out/own_checks"
 step macro-models make -s check-macro-models OWN_CHECKS="$out/own_checks"
 step bad-macro-models make -s check-bad-macro-models OWN_CHECKS="$out/own_checks"
+step fill-reset make -s check-fill-reset OWN_CHECKS="$out/own_checks"
+step bad-fill-reset make -s check-bad-fill-reset OWN_CHECKS="$out/own_checks"
 step engine-flow make -s ci-engine
 step engine-early verdict "$out/engine-early.txt" run signoff/prs_engine.toml \
   --early build/prs_engine/results/3_place.def -j "$jobs" --out "$out/signoff-engine-early"
