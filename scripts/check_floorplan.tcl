@@ -146,35 +146,72 @@ foreach macro $macros {
   judge pin_channel/$name [expr {$free >= $channel}] [format "pins face %s, %.2f um free" $side [um $free]]
 }
 
-# pins: signals on the named edges, supplies on one layer
-set wrong_edge 0
-set example ""
+# pins: each port group on its edge, supplies on one layer
+set pin_sides [dict get $target pin_sides]
+set unassigned {}
+dict for {side patterns} $pin_sides {
+  dict set side_counts $side {0 0 ""}
+}
 foreach term [$block getBTerms] {
-  set supply [expr {[$term getSigType] in {POWER GROUND}}]
-  foreach pin [$term getBPins] {
-    foreach box [$pin getBoxes] {
-      if {$supply} {
-        continue
-      }
-      set edges {}
-      if {[$box yMin] == [$die yMin]} { lappend edges bottom }
-      if {[$box yMax] == [$die yMax]} { lappend edges top }
-      if {[$box xMin] == [$die xMin]} { lappend edges left }
-      if {[$box xMax] == [$die xMax]} { lappend edges right }
-      set on_target 0
-      foreach edge $edges {
-        if {$edge in [dict get $target pin_edges]} {
-          set on_target 1
-        }
-      }
-      if {!$on_target} {
-        incr wrong_edge
-        set example "[$term getName] on [expr {[llength $edges] ? $edges : {no edge}}]"
+  if {[$term getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$term getName]
+  set side ""
+  dict for {edge patterns} $pin_sides {
+    foreach pattern $patterns {
+      if {$side eq "" && [string match $pattern $name]} {
+        set side $edge
       }
     }
   }
+  if {$side eq ""} {
+    lappend unassigned $name
+    continue
+  }
+
+  set found {}
+  set on_side 1
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      set edges {}
+      if {[$box xMin] == [$die xMin]} { lappend edges west }
+      if {[$box xMax] == [$die xMax]} { lappend edges east }
+      if {[$box yMin] == [$die yMin]} { lappend edges south }
+      if {[$box yMax] == [$die yMax]} { lappend edges north }
+      if {$side ni $edges} {
+        set on_side 0
+      }
+      lappend found {*}$edges
+    }
+  }
+  if {![llength $found]} {
+    set on_side 0
+  }
+  lassign [dict get $side_counts $side] total off example
+  incr total
+  if {!$on_side} {
+    incr off
+    if {$example eq ""} {
+      set found [lsort -unique $found]
+      set example "$name on [expr {[llength $found] ? [join $found { and }] : {no edge}}]"
+    }
+  }
+  dict set side_counts $side [list $total $off $example]
 }
-judge pin_edges [expr {$wrong_edge == 0}] "$wrong_edge signal pins off [dict get $target pin_edges] $example"
+dict for {side counts} $side_counts {
+  lassign $counts total off example
+  set detail "$off of $total signal pins of [dict get $pin_sides $side] off the $side edge"
+  if {$example ne ""} {
+    append detail ", first $example"
+  }
+  judge pin_edges/$side [expr {$total > 0 && $off == 0}] $detail
+}
+set detail "[llength $unassigned] signal pins in no port group"
+if {[llength $unassigned]} {
+  append detail ", first [lindex $unassigned 0]"
+}
+judge pin_edges/unassigned [expr {![llength $unassigned]}] $detail
 
 set supply_layer [dict get $target supply_pin_layer]
 foreach net_name {VDD VSS} {

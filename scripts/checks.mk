@@ -282,6 +282,7 @@ check-bad-inputs: $(CELL_MODELS)
 	$(MAKE) --no-print-directory -s check-bad-macro-models
 	$(MAKE) --no-print-directory -s check-bad-phv-port
 	$(MAKE) --no-print-directory -s check-bad-handoff
+	$(MAKE) --no-print-directory -s check-bad-pin-edges
 	@echo "every bad input failed"
 
 # The cluster's top is renamed in a copy and wrapped by tests/cases/phv_port_faults.sv, so

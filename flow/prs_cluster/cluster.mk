@@ -6,6 +6,7 @@
 #                           -global-route and -final for the later stages)
 #   make cluster-early      early sign-off run on the placed DEF, into CI_OUT
 #   make cluster-check-floorplan   floorplan and scan targets of the placed cluster
+#   make check-bad-pin-edges       the same check on a copy with the scan pins on the south edge
 #   make cluster-views      hand-off views: GDS, LEF, Liberty and SPEF at each corner, netlist,
 #                           SDC by mode
 #   make cluster-bumps      bump feed points for sign-off's [power] sources
@@ -18,7 +19,7 @@
   cluster-cts cluster-global-route cluster-route cluster-final cluster-gds cluster-timing-cts \
   cluster-timing-global-route cluster-timing-final cluster-early cluster-check-floorplan \
   cluster-bumps cluster-check-bumps cluster-picture cluster-final-picture cluster-views signoff-cluster \
-  cluster-hold-buffers cluster-clock-arrivals
+  cluster-hold-buffers cluster-clock-arrivals check-bad-pin-edges
 
 CLUSTER_BUILD ?= build/prs_cluster
 CLUSTER_FLOW := flow/prs_cluster
@@ -202,6 +203,26 @@ signoff-cluster: $(CLUSTER_RESULTS)/6_final.gds $(CLUSTER_RESULTS)/6_final.def
 cluster-check-floorplan: $(CLUSTER_RESULTS)/3_place.odb
 	$(CLUSTER_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_DATABASE=$(CURDIR)/$< | grep -E "^(PASS|FAIL|check_floorplan)"
+
+# The check must pass on the placed cluster and fail on a copy whose scan pins stand on
+# the south edge. Both runs keep their logs and results in the bad input's folder.
+PIN_EDGES_DATABASE ?= $(CHECK_CLUSTER_BUILD)/results/3_place.odb
+PIN_EDGES_BAD = $(BAD)/pin_edges
+pin_edges_check = $(CLUSTER_ORFS) run RESULTS_DIR=$(abspath $(PIN_EDGES_BAD)/$(1)) \
+  LOG_DIR=$(abspath $(PIN_EDGES_BAD)/$(1)) REPORTS_DIR=$(abspath $(PIN_EDGES_BAD)/$(1)) \
+  OBJECTS_DIR=$(abspath $(PIN_EDGES_BAD)/$(1)) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+  RUN_LOG_NAME_STEM=check_floorplan CHECK_DATABASE=$(abspath $(2))
+check-bad-pin-edges:
+	@mkdir -p $(PIN_EDGES_BAD)
+	@$(call pin_edges_check,placed,$(PIN_EDGES_DATABASE)) > $(PIN_EDGES_BAD)/placed.log 2>&1 || \
+	  { grep -E "^FAIL " $(PIN_EDGES_BAD)/placed.log; \
+	    echo "FAIL pin_edges: the floorplan check fails on $(PIN_EDGES_DATABASE), see $(PIN_EDGES_BAD)/placed.log"; exit 1; }
+	@grep -E "^PASS pin_edges" $(PIN_EDGES_BAD)/placed.log
+	CHECK_DATABASE=$(PIN_EDGES_DATABASE) MOVE_PORTS='scan_*' MOVE_EDGE=south \
+	  MOVE_OUTPUT=$(abspath $(PIN_EDGES_BAD))/scan_south.odb $(LAYOUT_RUN) tests/cases/move_pin_group.tcl \
+	  > $(PIN_EDGES_BAD)/move.log 2>&1 || { tail -n 5 $(PIN_EDGES_BAD)/move.log; exit 1; }
+	$(call expect_fail,the scan pins on the south edge,^FAIL pin_edges/north: ([0-9]+) of \1 signal pins of scan_\* off the north edge$(comma) first scan_[^ ]+ on south$$, \
+	  $(call pin_edges_check,scan_south,$(PIN_EDGES_BAD)/scan_south.odb))
 
 # bump feed points, from the die and the M9 straps of the floorplan
 $(CLUSTER_BUILD)/bumps.toml: $(CLUSTER_RESULTS)/2_floorplan.odb $(CLUSTER_FLOW)/bumps.tcl
