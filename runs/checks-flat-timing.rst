@@ -88,3 +88,63 @@ Across the boundary the design meets setup and hold in both modes at both
 corners. The input ports show -5.8 ps of hold at the fast corner when counted
 from the flat mean; the cluster's own sign-off, which judges them, passes.
 Each run takes about 5 s.
+
+The engine's macro derate
+-------------------------
+
+The flat session read the cluster's constraints alone, whose 10% macro
+derate names only the register files (``fakeregfile_64x64``). The engine's
+36 SRAMs (``fakeram_256x128``, ``fakeram7_128x64`` and ``fakeram7_64x256``)
+were therefore timed at the global 5%, although the engine's own constraints
+give every macro 10% because the macros have one typical view.
+
+The script now runs both constraint files a second time in a scratch
+interpreter that only notes their ``set_timing_derate`` calls, and sets the
+engine's derates on lib cells on the flat design, so the cell names come from
+``constraints/prs_engine.sdc`` as written. A lib cell is one master for both
+levels and the global derate covers both, so the check fails where the two
+files give the same lib cell or the global derate different factors, and it
+fails when any macro of either level has no early or late cell delay derate.
+Read from Liberty alone, the macros are found as memories (76: 8
+``fakeram7_64x256``, 20 ``fakeram_256x128``, 8 ``fakeram7_128x64`` and 40
+``fakeregfile_64x64``). ``make check-bad-inputs`` deletes the engine's macro
+derate from a copy of its constraints, and the check then fails::
+
+    FAIL flat_timing func slow: macros left at the global derate: fakeram7_64x256 early (8 instances), fakeram7_64x256 late (8 instances), fakeram_256x128 early (20 instances), fakeram_256x128 late (20 instances), fakeram7_128x64 early (8 instances), fakeram7_128x64 late (8 instances)
+
+The hold uncertainty case still fails as before (hold clk -47.4 ps at the
+fast corner).
+
+Both versions of the script ran on a build of Base 6 from commit 09df325
+(``make cluster-views``) with that commit's cluster constraints. No sign-off
+run was made on that build, so the netlists and SPEF are the flow's own
+(``results/6_final.v``, ``6_final_slow.spef`` and ``6_final_fast.spef`` of
+each level), not the sign-off runs' extraction, and the figures cannot be
+compared with the sign-off rows.
+
+===================================  ==========  ==========
+Figure (``func``)                    Before      After
+===================================  ==========  ==========
+Setup ``clk``, slow corner           60.4 ps     60.4 ps
+Setup ``aclk``, slow corner          321.1 ps    321.1 ps
+Setup ``ports_in``, slow corner      70.7 ps     70.7 ps
+Setup ``ports_out``, slow corner     114.1 ps    114.1 ps
+Hold ``clk``, fast corner            4.6 ps      4.6 ps
+Hold ``aclk``, fast corner           12.4 ps     12.4 ps
+Hold ``ports_in``, fast corner       8.4 ps      8.4 ps
+Hold ``ports_out``, fast corner      22.6 ps     22.6 ps
+Setup ``clk``, fast corner           356.3 ps    345.4 ps
+Setup from an engine SRAM, slow      116.1 ps    105.2 ps
+===================================  ==========  ==========
+
+None of the worst setup paths at the slow corner, nor of the worst hold
+paths, starts at an engine SRAM, so those figures do not move. Paths out of the SRAMs lose about
+10.9 ps at the slow corner, 5% of the 218 ps clock-to-output. The ``shift``
+mode gives the same hold figures, and its setup ``clk`` at the fast corner
+moves from 9,413.3 to 9,402.4 ps.
+
+Not checked: the figures on the sign-off runs' parasitics. The port budgets still count the spine's 24 register file clock pins into the
+mean arrival, because the check for macros there asks ``is_macro``, which
+is false for every cell when no LEF is read. Left out, they move the port
+figures by up to 4.1 ps (setup ``ports_out`` at the fast corner) and the
+register-to-register figures not at all, on a trial copy of the script.

@@ -165,7 +165,7 @@ check-flat-timing:
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_ENGINE_INSTANCES="u_engine_sw u_engine_nw u_engine_se u_engine_ne" \
 	  FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) FLAT_CLUSTER_NETLIST=$(FLAT_CLUSTER_NETLIST) \
 	  FLAT_CLUSTER_SPEF=$$cluster_spef FLAT_ENGINE_SPEF=$$engine_spef FLAT_LIBS="$$libs" \
-	  FLAT_SDC=$(CLUSTER_SDC) FLAT_REPORTS=$(CURDIR)/$(OWN_CHECKS)/flat \
+	  FLAT_SDC=$(CLUSTER_SDC) FLAT_ENGINE_SDC=$(ENGINE_SDC) FLAT_REPORTS=$(CURDIR)/$(OWN_CHECKS)/flat \
 	  timeout 3600 $(LAYOUT_RUN) scripts/flat_timing.tcl > $(OWN_CHECKS)/flat/$$mode.$$corner.log 2>&1; \
 	  code=$$?; grep -E "^(PASS|FAIL) flat_timing" $(OWN_CHECKS)/flat/$$mode.$$corner.log || \
 	    echo "FAIL flat_timing $$mode $$corner: ended with code $$code and no verdict, see $(OWN_CHECKS)/flat/$$mode.$$corner.log"; \
@@ -273,6 +273,9 @@ check-bad-inputs: $(CELL_MODELS)
 	sed 's/^set_clock_uncertainty -hold 8 /set_clock_uncertainty -hold 60 /' $(CLUSTER_SDC) > $(BAD)/hold_uncertainty.sdc
 	$(call expect_fail,hold uncertainty raised to 60 ps across the levels,^FAIL flat_timing func fast: [^;]*hold clk, \
 	  $(MAKE) --no-print-directory -s check-flat-timing FLAT_MODES=func FLAT_CORNERS=fast CLUSTER_SDC=$(BAD)/hold_uncertainty.sdc OWN_CHECKS=$(BAD))
+	sed '/prs_macros/d' $(ENGINE_SDC) > $(BAD)/engine_global_derate.sdc
+	$(call expect_fail,the engine's SRAMs at the global derate across the levels,^FAIL flat_timing func slow: macros left at the global derate: fakeram, \
+	  $(MAKE) --no-print-directory -s check-flat-timing FLAT_MODES=func FLAT_CORNERS=slow ENGINE_SDC=$(BAD)/engine_global_derate.sdc OWN_CHECKS=$(BAD))
 	sed '0,/\["M9", /s//["M9", 1/' signoff/prs_cluster.bumps.toml > $(BAD)/bumps.toml
 	$(call expect_fail,one bump feed point moved,^FAIL bumps: $(BAD)/bumps.toml differs from, \
 	  $(MAKE) --no-print-directory -s cluster-check-bumps \

@@ -6,7 +6,7 @@ set corner $::env(FLAT_CORNER)
 set engines $::env(FLAT_ENGINE_INSTANCES)
 
 set inputs [list $::env(FLAT_CLUSTER_NETLIST) $::env(FLAT_ENGINE_NETLIST) $::env(FLAT_SDC) \
-  $::env(FLAT_CLUSTER_SPEF) $::env(FLAT_ENGINE_SPEF)]
+  $::env(FLAT_ENGINE_SDC) $::env(FLAT_CLUSTER_SPEF) $::env(FLAT_ENGINE_SPEF)]
 set missing {}
 foreach file $inputs {
   if {![file exists $file]} {
@@ -99,6 +99,100 @@ set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc $spine_sdc
 set_propagated_clock [all_clocks]
+
+# Derates of both levels
+# The cluster's constraints derate only its register files, so the engine's
+# SRAMs would keep the global 5% here. Both files are therefore run again in a
+# scratch interpreter that only notes their set_timing_derate calls, and the
+# engine's derates on lib cells are set on the flat design. A lib cell is one
+# master for both levels and the global derate covers both, so the two files
+# must agree wherever they meet.
+proc derate_calls {file} {
+  set sandbox [interp create]
+  $sandbox eval {
+    rename source {}
+    proc unknown {args} {}
+    set calls {}
+    proc set_timing_derate {args} {
+      lappend ::calls $args
+    }
+    proc get_lib_cells {args} {
+      list lib_cells [concat {*}[lsearch -all -inline -not -glob $args -*]]
+    }
+  }
+  set handle [open $file]
+  set code [catch {$sandbox eval [read $handle]} message]
+  close $handle
+  set calls [$sandbox eval {set calls}]
+  interp delete $sandbox
+  if {$code == 1} {
+    puts "FAIL flat_timing $::mode $::corner: $file cannot be read for its derates: $message"
+    exit 1
+  }
+  return $calls
+}
+
+set derates {}
+foreach level {cluster engine} file [list $::env(FLAT_SDC) $::env(FLAT_ENGINE_SDC)] {
+  foreach call [derate_calls $file] {
+    set object [lindex $call end]
+    if {[string match -* $object]} {
+      set options $call
+      set names {{all cells}}
+    } elseif {[lindex $object 0] eq "lib_cells"} {
+      set options [lrange $call 0 end-1]
+      set cells [get_lib_cells -quiet [lindex $object 1]]
+      set names [lmap cell $cells {get_name $cell}]
+      if {$level eq "engine" && [llength $cells]} {
+        set_timing_derate {*}$options $cells
+      }
+    } else {
+      puts "FAIL flat_timing $mode $corner: $file derates objects other than lib cells ($call)"
+      exit 1
+    }
+    set side [expr {"-early" in $options ? "early" : "late"}]
+    set factor [lsearch -inline -regexp $options {^[0-9.]+$}]
+    set kind [lsearch -all -inline -not -regexp $options {^(-early|-late|[0-9.]+)$}]
+    foreach name $names {
+      set key [list $name $side $kind]
+      if {[dict exists $derates $key] && [dict get $derates $key] != $factor} {
+        puts "FAIL flat_timing $mode $corner: the levels derate $name $side $kind by\
+          [dict get $derates $key] and $factor"
+        exit 1
+      }
+      dict set derates $key $factor
+    }
+  }
+}
+
+# Read from Liberty alone, the SRAMs and register files are memories, not macros.
+set macros {}
+foreach property {is_memory is_macro} {
+  foreach cell [get_cells -quiet -hierarchical -filter "$property == 1" *] {
+    dict set macros [get_full_name $cell] [get_property $cell ref_name]
+  }
+}
+if {![dict size $macros]} {
+  puts "FAIL flat_timing $mode $corner: no macro found to hold to its derate"
+  exit 1
+}
+set masters {}
+foreach master [dict values $macros] {
+  dict incr masters $master
+}
+set global {}
+dict for {master count} $masters {
+  foreach side {early late} {
+    if {![dict exists $derates [list $master $side -cell_delay]]} {
+      lappend global "$master $side ($count instances)"
+    }
+  }
+}
+if {[llength $global]} {
+  puts "FAIL flat_timing $mode $corner: macros left at the global derate: [join $global {, }]"
+  exit 1
+}
+puts "flat_timing: macro derates on [join [lmap {master count} $masters {format "%d %s" $count $master}] {, }]"
 
 # port paths, judged as the paths between registers and macros
 group_path -name ports_in -from [all_inputs]
