@@ -13,12 +13,13 @@
 
 set block [ord::get_db_block]
 set recovered 0
+set kept {}
 for {set pass 1} {$pass <= $::env(PRS_HOLD_RECOVERY_PASSES)} {incr pass} {
   estimate_parasitics -global_routing
   set removable {}
   foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
     set name [$inst getName]
-    if {![string match hold* $name] || [$inst isDoNotTouch]} {
+    if {![string match hold* $name] || [$inst isDoNotTouch] || $name in $kept} {
       continue
     }
 
@@ -58,8 +59,22 @@ for {set pass 1} {$pass <= $::env(PRS_HOLD_RECOVERY_PASSES)} {incr pass} {
   global_route -start_incremental
   remove_buffers [get_cells $removable]
   global_route -end_incremental
-  incr recovered [llength $removable]
-  utl::info FLW 949 "Hold: pass $pass took out [llength $removable] hold buffers"
+
+  # The remover keeps a buffer that drives a port, and a pass that takes
+  # nothing out must end the loop, since each pass reroutes around congestion.
+  set removed 0
+  foreach name $removable {
+    if {[$block findInst $name] eq "NULL"} {
+      incr removed
+    } else {
+      lappend kept $name
+    }
+  }
+  incr recovered $removed
+  utl::info FLW 949 "Hold: pass $pass took out $removed hold buffers"
+  if {!$removed} {
+    break
+  }
 }
 estimate_parasitics -global_routing
 if {$recovered} {
