@@ -38,12 +38,20 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The layout flow pads hold from clk into aclk 15 ps further. Behind the delay buffers at
-# its root, the aclk tree reads 8 ps earlier on the flow's extraction than at sign-off,
-# and the counters' read data into the AXI read registers passed the flow at +6.3 ps
-# and missed sign-off by 4.6 ps at the fast corner.
+# Crossings between clk and aclk
+# The chip keeps the aclk pin within 20 ps of the clk pin, early or late, and every
+# crossing is timed with that skew on top of the margins above. The layout flow pads
+# hold from clk into aclk 15 ps further. Behind the delay buffers at its root, the aclk
+# tree reads 8 ps earlier on the flow's extraction than at sign-off, and the counters'
+# read data into the AXI read registers once passed the flow at +6.3 ps and missed
+# sign-off by 4.6 ps at the fast corner.
+set pin_skew 20
+foreach {launch capture} {clk aclk aclk clk} {
+  set_clock_uncertainty -setup [expr {28 + $pin_skew}] -from [get_clocks $launch] -to [get_clocks $capture]
+  set_clock_uncertainty -hold [expr {8 + $pin_skew}] -from [get_clocks $launch] -to [get_clocks $capture]
+}
 if {$mode eq "flow"} {
-  set_clock_uncertainty -hold 23 -from [get_clocks clk] -to [get_clocks aclk]
+  set_clock_uncertainty -hold [expr {8 + $pin_skew + 15}] -from [get_clocks clk] -to [get_clocks aclk]
 }
 
 # The register files have one typical view for every corner, so they get 10% on each side.

@@ -196,10 +196,21 @@ requests and acknowledges between the domains are toggles that hold until
 answered. A path from one domain to the other gets one ``clk`` period for
 setup, and hold between them is a same-edge check. Inside the cluster the
 ``aclk`` tree is delayed at its root so that its registers arrive 25 ps after
-the table copy registers that take their data, at the fast corner. The
-cluster is timed with both pin edges exactly aligned, so any skew that the
-chip leaves between the two pins comes out of the crossing paths' margins. In
-the ``shift`` mode both clocks run in phase at 10 ns from the tester.
+the table copy registers that take their data, at the fast corner. In the
+``shift`` mode both clocks run in phase at 10 ns from the tester.
+
+The cluster tolerates a skew of 20 ps between its two clock pins, with the
+``aclk`` edge up to 20 ps after the ``clk`` edge or up to 20 ps before it.
+Sign-off times that budget as inter-clock uncertainty on every path between
+the two clocks, in both directions and both modes, on top of the uncertainty
+in the table above (48 ps for setup and 28 ps for hold in all). A late
+``aclk`` takes margin from hold into ``aclk`` and from setup out of it, and an
+early one from the other two checks. The chip must hold its divider and its
+two clock trees to this budget at the cluster's pins, at every corner. The
+hand-off timing view is a port model, which holds no path between the
+cluster's registers, so the chip's own timing does not see these paths and
+cannot check the skew against them. What each direction leaves at the budget
+is given under Crossing margins.
 
 The register files' clocks are also placed for hold. Each file has a read and
 a write clock buffer. The FIFO files' write data come from the ``hdr_``
@@ -461,8 +472,117 @@ Setup, ``clk`` group, slow corner   +89.8 ps     +50.9 ps      +15.3 ps
 Setup, ``aclk`` group, slow corner  +340.7 ps    +286.5 ps     +286.5 ps
 ==================================  ===========  ============  ===========
 
-The hold slack of the crossing paths alone, in each direction and at each
-corner, is not measured, because flat timing reports by capture group only.
+The crossing report singles the crossings out (``make cluster-crossings``,
+and ``make eco-cluster-crossings`` after the kit update). In each mode and
+at each corner, one corner a session, it takes the paths between registers
+and macros that one clock launches and the other captures, and reports the
+worst setup and hold slack in each direction with the endpoint, start point
+and number of endpoints. The skew that the pins tolerate is the budget plus
+the least slack of the two checks that each direction of skew shortens. The
+report reads the parasitics of the level's sign-off run where that run
+wrote them, and the flow's final SPEF otherwise, and it fails on any slack
+below 0 and on any session that it cannot read in full.
+
+From ``clk`` to ``aclk`` the paths end at 36 AXI read registers (the 32 bits
+of ``u_axi.rdata_q`` and four handshake registers). They start at the
+counters, the FIFO and output status, the table's acknowledge toggle, the
+unit resets and the engines' ``busy`` outputs. From ``aclk`` to ``clk`` they
+end at 147 table copy registers of ``u_table`` (128 data, 8 address, 4
+pending and 3 select bits, three handshake registers and the enable of the
+table's clock gate). They start at the AXI write lanes, the address and
+select registers, the request toggle and the ``aclk`` reset.
+
+The figures below are Base 6's with the earlier constraints, which timed the
+crossings with the pins aligned, and they are not those of the final layout.
+They come from a rebuild of Base 6 at 09df325 (``make cluster-views`` at
+eight threads, 24,905 cells and 2,438 hold buffers, as in Base 6), read by
+the crossing report with the constraints that carry the budget. That build
+has no sign-off run, so the figures are on the flow's extraction. The same
+report on the final layout will replace them.
+
+.. list-table:: Crossing margins at the 20 ps pin skew budget (ps), Base 6 with the earlier constraints, flow's extraction
+   :header-rows: 1
+   :widths: 22 12 12 18 18 18
+
+   * - Crossing
+     - Check
+     - Mode
+     - SS
+     - TT
+     - FF
+   * - ``clk`` to ``aclk``
+     - setup
+     - ``func``
+     - +301.1
+     - +473.2
+     - +564.8
+   * - ``clk`` to ``aclk``
+     - setup
+     - ``shift``
+     - +9,358.1
+     - +9,530.2
+     - +9,621.8
+   * - ``clk`` to ``aclk``
+     - hold
+     - ``func``
+     - +31.1
+     - +21.0
+     - +16.9
+   * - ``clk`` to ``aclk``
+     - hold
+     - ``shift``
+     - +31.1
+     - +21.0
+     - +16.9
+   * - ``aclk`` to ``clk``
+     - setup
+     - ``func``
+     - +273.2
+     - +461.4
+     - +570.0
+   * - ``aclk`` to ``clk``
+     - setup
+     - ``shift``
+     - +9,330.2
+     - +9,518.4
+     - +9,627.0
+   * - ``aclk`` to ``clk``
+     - hold
+     - ``func``
+     - +82.7
+     - +35.2
+     - +6.0
+   * - ``aclk`` to ``clk``
+     - hold
+     - ``shift``
+     - +82.7
+     - +35.2
+     - +6.0
+   * - ``aclk`` late, tolerated
+     - skew
+     - both
+     - 51.1
+     - 41.0
+     - 36.9
+   * - ``aclk`` early, tolerated
+     - skew
+     - both
+     - 102.7
+     - 55.2
+     - 26.0
+
+Base 6 meets the budget in both modes at every corner. Hold is the same in
+both modes, because both are same-edge checks on the same trees. The least
+margin is the hold of the table copy registers at the fast corner, +6.0 ps
+at ``u_table.data_q[110]`` from write lane 13, so ``aclk`` may come 26.0 ps
+early. Three of the 147 ends hold by less than 10 ps there. The AXI read
+registers hold by +16.9 ps at the fast corner (``u_axi.rdata_q[28]`` from
+counter 1), so ``aclk`` may come 36.9 ps late. With ``pin_skew`` set to 0
+every slack reads 20 ps higher and the tolerated skews are the same. The
+flow's extraction has read the ``aclk`` tree 8 ps earlier than sign-off's
+(Base 4, route 23). A later ``aclk`` at sign-off would take that much from
+the late figure and add it to the early one, which is why the report
+prefers the sign-off run's parasitics.
 
 Resets
 ------
@@ -1052,10 +1172,12 @@ Not run and not checked
   registers, as the cluster's sign-off does, and fails a port group below 0.
   The inputs' hold reads +7.9 ps at the fast corner on Base 6, +11.7 ps on
   Kit update 7 and +12.0 ps on Metal ECO 2.
-* The hold margin of the ``clk`` and ``aclk`` crossings alone is not
-  measured. The layout flow pads hold from ``clk`` into ``aclk`` against
-  23 ps of uncertainty in place of 8, because its extraction read the
-  ``aclk`` tree 8 ps earlier than sign-off did (Base 4, route 23).
+* The crossing margins are measured on Base 6 with the earlier constraints
+  and on the flow's extraction only, not on a layout closed with the pin
+  skew budget nor on a sign-off run's parasitics (see Crossing margins). The
+  layout flow pads hold from ``clk`` into ``aclk`` against 43 ps of
+  uncertainty in place of 28, because its extraction read the ``aclk`` tree
+  8 ps earlier than sign-off did (Base 4, route 23).
 * An engine's ``phv_ready`` is the reorder buffer's write grant, which holds
   an engine for three cycles at most. A hold of an engine's ``phv_ready``
   until every context of the engine has finished therefore cannot be made
