@@ -32,8 +32,8 @@ set corner $::env(CROSSING_CORNER)
 set reports $::env(CROSSING_OUT)/$mode.$corner
 file mkdir $reports
 
-# Every driver needs its extracted wires. The unused spares drive nothing, so
-# only their outputs may go without.
+# Every driver needs its extracted wires. Only an output that drives nothing,
+# such as an unused spare's or a half adder's unused carry, may go without.
 report_parasitic_annotation -report_unannotated > $reports/annotation.txt
 set handle [open $reports/annotation.txt]
 set annotation [read $handle]
@@ -41,11 +41,19 @@ close $handle
 if {![regexp {Found ([0-9]+) unannotated drivers\.(.*)Found ([0-9]+) partially} $annotation -> count drivers partial]} {
   fail "no annotation counts in $reports/annotation.txt"
 }
-set bare [lsearch -all -inline -not [split [string trim $drivers] \n] {*spare_*}]
-if {[llength $bare] || $partial} {
-  fail "[llength $bare] drivers without wires besides spares, $partial in part, see $reports/annotation.txt"
+set bare {}
+foreach name [split [string trim $drivers] \n] {
+  set pin [get_pins -quiet [string trim $name]]
+  set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : ""}]
+  if {![llength $net] || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    lappend bare [string trim $name]
+  }
 }
-puts "annotation: $count drivers without wires, all on spares"
+if {[llength $bare] || $partial} {
+  fail "[llength $bare] drivers with loads and without wires, first [lindex $bare 0], $partial in part,\
+    see $reports/annotation.txt"
+}
+puts "annotation: $count drivers without wires, none of them with a load"
 
 # Worst path between registers and macros
 # The search takes every path launched by one clock and captured by the other.
