@@ -763,6 +763,16 @@ tell which of its edges ``aclk`` samples, each request and acknowledge between
 the domains is a toggle that holds until it is answered. A ``clk`` register
 that the ``aclk`` side reads is an ordinary timed path of one ``clk`` period.
 
+The chip divides ``aclk`` from ``clk`` and builds both trees, so the two pins
+never arrive exactly together. We give the chip 20 ps between them, either
+way, and time every crossing with it as inter-clock uncertainty on top of the
+usual margins (48 ps setup and 28 ps hold in all). A late ``aclk`` shortens hold
+into ``aclk`` and setup out of it, and an early one the other two checks. The
+crossings' setup has over 100 ps to spare, so the budget costs hold padding on
+the 36 AXI read registers and the 147 table copy registers alone. The layout
+flow pads hold into ``aclk`` 15 ps further, because its extraction reads the
+``aclk`` tree early.
+
 There are two modes. In ``func``, ``scan_en`` is 0. In ``shift``, ``scan_en``
 is 1 and both clocks run at 10 ns in phase from the tester. The constraints
 hold ``scan_en`` by case analysis in each mode, and all clock gates are forced
@@ -1257,9 +1267,11 @@ groups count against the 3% cap.
 =======  ======  =====  ======  =========================================================================================
 Level    Groups  Cells  Radius  Round the groups
 =======  ======  =====  ======  =========================================================================================
-Engine   23      506    25 um   context (decode and windows), PHV banks, input, tables; two at the decision register
-Cluster  19      418    45 um   reorder buffer, output stage, FIFO, dispatch, AXI and tables
+Engine   20      440    25 um   context (decode and windows), PHV banks, input, tables; two at the decision register
+Cluster  20      440    45 um   reorder buffer, output stage, FIFO, dispatch, AXI and tables
 =======  ======  =====  ======  =========================================================================================
+
+The counts are Base 7's (``build/*/reports/spares/groups.txt`` of its run).
 
 Spares are counted apart in ``make cell-breakdown``, and in use once their
 output drives a net. Their inputs never switch, so they cost leakage alone.
@@ -1279,13 +1291,10 @@ the new pins to the nearest of its wires below the held layers (a tap); every
 tapped net is checked to be one piece in the open tools' extraction, and a
 tap that is not moves.
 
-The first change so taken is the revision of the error order and of the RO
-write response. The base and the kit update builds (``prs_engine``,
-``prs_cluster`` and their ``_eco`` configurations) keep release 1.1's
-behaviour and are built from the frozen RTL. The metal ECO builds
-(``prs_engine_metal_eco`` and ``prs_cluster_metal_eco``), which release 1.2
-hands off, carry the revision, from the patched copies of the RTL and
-testbench in ``eco/metal``.
+The first change so taken was the revision of the error order and of the RO
+write response, on Base 6 (Metal ECO 2, with the patched copies of the RTL and
+testbench in ``eco/metal``, which runs at commit 09df325). From Base 7 on the
+RTL carries the revision, and the metal ECO is not part of the build.
 
 Verification
 ------------

@@ -225,3 +225,14 @@ netlist as routed held 5,122 xp cells of 37,021. It needs:
   the engine shifts those paths.
 * The engine's own whole run passing in full, ``record`` included, since the
   cluster's ``levels`` check asks for it on this GDS.
+
+The metal-only ECO
+------------------
+
+``eco/metal`` holds the metal-only ECO that took the specification's
+revision (the error order and the RO write response) onto the spares of
+Base 6 at both levels (Metal ECO 2). From Base 7 on the RTL carries the
+revision, so the Makefile no longer includes ``eco/metal/metal.mk`` and
+``eco/metal/layout.mk``, and neither ``make signoff`` nor CI runs them. Their
+patches apply to the RTL of commit 09df325, where ``make signoff`` builds and
+signs off the metal ECO of both levels after the kit update's.
