@@ -481,3 +481,50 @@ ECO's handling of the spares were found sound.
      - minor
      - Strobes 0101 added.
      - ``tables``, ``read_only_strobes``
+
+Probes of Base 6
+----------------
+
+The rows below come from probes of the Base 6 build at the cluster's and the
+engines' ports, and from a reading of the project's own checks against the
+requirements and the constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A fill of slice table 1, then a core reset 20 cycles after STATUS
+       reads TBL_BUSY 0: 221 of the 256 rows keep their old value in every
+       engine and TBL_ABORTED stays 0, because the engine took the fill as
+       it began and its reset cleared the row count.
+     - serious
+     - The engine takes a fill with its last row, so TBL_BUSY clears only
+       once every engine holds all 256 rows, and a reset during the rows
+       ends the fill with TBL_ABORTED set (Table commands, Engine ports).
+     - ``fill_reset`` and ``resets``; ``make check-bad-fill-reset``
+   * - P2
+     - The cluster was timed with ``clk`` and ``aclk`` aligned at its pins,
+       so the chip had no skew figure to build to, and its port model shows
+       no crossing path.
+     - moderate
+     - A 20 ps budget either way, timed at sign-off as inter-clock
+       uncertainty, and stated in the integration notes with the margins.
+     - sign-off timing; ``make cluster-crossings``, ``check-bad-crossings``
+   * - P3
+     - The floorplan check let the cluster's signal pins stand on any edge.
+     - minor
+     - Each port group is held to its edge.
+     - ``make check-bad-pin-edges``
+   * - P4
+     - Flat timing gave the engines' SRAMs the global 5% derate, where the
+       engine's constraints give them 10%.
+     - minor
+     - The engine's macro derate is applied in the flat session, and a macro
+       left at the global derate fails the check.
+     - ``make check-flat-timing``, ``check-bad-inputs``
