@@ -178,6 +178,97 @@ foreach group $groups {
     [$tree_net getName] $route [expr {double($distance) / $dbu}] [latest_arrival $loads]]
 }
 
+# Port register gates
+#
+# The hdr_ and tbl_ port registers sit behind gates of their own, and their
+# budgets count from the registers' mean arrival. The tree builder may hang
+# such a gate behind a leaf buffer of its own: on Base 7's first run that
+# clocked the 526 hdr_ port registers 17.6 ps after the mean at the fast
+# corner, which cost some 860 hold buffers. Each gate goes on the net of its
+# driver chain that brings its registers nearest the mean at the slow corner,
+# up to the first tree buffer's net but not the root gate's own, which put the
+# hdr_ registers 36 ps ahead of the mean at the fast corner on a trial. A
+# clock buffer left without loads goes.
+proc gate_registers {gate} {
+  set pins {}
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        continue
+      } elseif {[string match clkbuf* [$inst getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } else {
+        lappend pins [get_pins [$iterm getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  estimate_parasitics -placement
+  set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+set register_mean [expr {$target + $::env(PRS_MACRO_CLOCK_EARLY)}]
+foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {![string match *u_port_gate.u_cell [$gate getName]]} {
+    continue
+  }
+  set clock_pin [$gate findITerm CLK]
+  set start_net [$clock_pin getNet]
+  set loads [gate_registers $gate]
+
+  # the nets up the driver chain that a tree buffer drives
+  set candidates {}
+  set net $start_net
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clkbuf* [$driver getName]]} {
+      break
+    }
+    lappend candidates $net
+    set net [[$driver findITerm A] getNet]
+  }
+  if {![llength $candidates]} {
+    utl::error FLW 909 "Clock: [$gate getName] hangs on no tree buffer"
+  }
+
+  set best ""
+  foreach net $candidates {
+    $clock_pin connect $net
+    set miss [expr {abs([mean_arrival $loads] - $register_mean)}]
+    if {$best eq "" || $miss < $best_miss} {
+      set best $net
+      set best_miss $miss
+    }
+  }
+  $clock_pin connect $best
+  utl::info FLW 908 [format "Clock: %s on %s (was %s), its %d registers at %.1f ps against a mean of %.1f at the slow corner" \
+    [$gate getName] [$best getName] [$start_net getName] [llength $loads] [mean_arrival $loads] $register_mean]
+
+  # a tree buffer that the move left without loads
+  set net $start_net
+  while {$net ne $best && [llength [$net getITerms]] == 1} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    set next [[$driver findITerm A] getNet]
+    utl::info FLW 908 "Clock: [$driver getName] left without loads, taken out"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 global_connect
 detailed_placement
 
