@@ -13,6 +13,7 @@ def main():
     parser.add_argument("--tests", required=True, help="test names, one run each")
     parser.add_argument("--replace", nargs="*", default=[], help="RTL=COPY pairs")
     parser.add_argument("--extra", nargs="*", default=[], help="sources added after the bench")
+    parser.add_argument("--tops", nargs="*", default=[], help="top modules of those sources")
     parser.add_argument("--plusargs", nargs="*", default=[], help="added to every run")
     parser.add_argument("--work", required=True)
     parser.add_argument("--simulate", required=True)
@@ -31,7 +32,7 @@ def main():
     failed = []
     for test in args.tests.split():
         log = os.path.join(args.work, f"{test}.log")
-        code, text = bench_sim.run(args.simulate, log, file_list, ["prs_cluster_tb"],
+        code, text = bench_sim.run(args.simulate, log, file_list, ["prs_cluster_tb"] + args.tops,
                                    [f"+test={test}"] + args.plusargs, args.timeout)
         lines = text.splitlines()
         verdict = [line for line in lines if line.startswith("BENCH ")]

@@ -18,6 +18,7 @@
 #   make check-bad-macro-models         the same bench on the former holding models
 #   make check-fill-reset               fills cut by a core reset, in the fill_reset and resets runs
 #   make check-bad-fill-reset           the same on a table unit that takes a fill at its start
+#                                       and on a dispatch that starts at nw
 
 .PHONY: own-checks check-scan-engine check-scan-cluster check-known check-known-engine check-known-cluster \
   check-vt-engine check-vt-cluster check-idle-power check-idle-power-cluster check-flat-timing \
@@ -407,18 +408,35 @@ check-bad-macro-models:
 	$(call bad_macro_model,fakeregfile_64x64)
 
 # Fills cut by a core reset, in the fill_reset run and in the resets run that holds
-# its cases. FILL_TABLE_RTL can name a copy of the engine's table unit.
+# its cases, with scripts/fill_reset_probe.sv at the engine ports. FILL_TABLE_RTL and
+# FILL_DISPATCH_RTL can name copies of the engine's table unit and of the dispatch.
 FILL_TABLE_RTL ?= rtl/prs_engine_table.sv
+FILL_DISPATCH_RTL ?= rtl/prs_cluster_dispatch.sv
 FILL_RESET_TESTS ?= fill_reset resets
 check-fill-reset:
-	@python3 scripts/bench_runs.py --tests "$(FILL_RESET_TESTS)" --replace rtl/prs_engine_table.sv=$(FILL_TABLE_RTL) \
+	@python3 scripts/bench_runs.py --tests "$(FILL_RESET_TESTS)" \
+	  --replace rtl/prs_engine_table.sv=$(FILL_TABLE_RTL) rtl/prs_cluster_dispatch.sv=$(FILL_DISPATCH_RTL) \
+	  --extra scripts/fill_reset_probe.sv --tops fill_reset_probe \
 	  --work $(OWN_CHECKS)/fill_reset --simulate $(SIMULATE) && \
-	  echo "PASS fill_reset: $(FILL_RESET_TESTS) with $(FILL_TABLE_RTL)"
+	  for test in $(FILL_RESET_TESTS); do \
+	    grep -E "^fill_reset probe: [1-9][0-9]* of [0-9]+ probe headers" $(OWN_CHECKS)/fill_reset/$$test.log && \
+	    grep -E "^fill_reset probe: [1-9][0-9]* fills at idle engine sw" $(OWN_CHECKS)/fill_reset/$$test.log || \
+	    { echo "FAIL fill_reset: no probe summary in $(OWN_CHECKS)/fill_reset/$$test.log"; exit 1; }; \
+	  done && \
+	  echo "PASS fill_reset: $(FILL_RESET_TESTS) with $(FILL_TABLE_RTL) and $(FILL_DISPATCH_RTL)"
 
 check-bad-fill-reset:
+	@mkdir -p $(BAD)/rtl
 	$(call expect_fail,fill_reset with a fill taken at its start,^  fill_reset: BENCH FAIL cycle [0-9]+: fill_reset spacing 0: engine sw parsed row [0-9]+ with the old row, \
 	  $(MAKE) --no-print-directory -s check-fill-reset FILL_RESET_TESTS=fill_reset \
 	  FILL_TABLE_RTL=tests/cases/fill_reset/prs_engine_table.sv OWN_CHECKS=$(BAD))
 	$(call expect_fail,resets with a fill taken at its start,^  resets: BENCH FAIL cycle [0-9]+: fill_reset spacing 0: engine sw parsed row [0-9]+ with the old row, \
 	  $(MAKE) --no-print-directory -s check-fill-reset FILL_RESET_TESTS=resets \
 	  FILL_TABLE_RTL=tests/cases/fill_reset/prs_engine_table.sv OWN_CHECKS=$(BAD))
+	$(call expect_fail,ready for a fill at its start,^  fill_reset: BENCH FAIL cycle [0-9]+: fill_reset probe: engine sw$(comma) idle$(comma) raised tbl_ready for a fill [0-9]+ cycles after tbl_valid$(comma) expected 256 to 260, \
+	  $(MAKE) --no-print-directory -s check-fill-reset FILL_RESET_TESTS=fill_reset \
+	  FILL_TABLE_RTL=tests/cases/fill_reset/prs_engine_table.sv OWN_CHECKS=$(BAD))
+	cp rtl/prs_cluster_dispatch.sv $(BAD)/rtl/ && patch -s -p1 -d $(BAD) < tests/cases/fill_reset/dispatch_start_nw.patch
+	$(call expect_fail,the first header after a core reset dispatched to engine nw,^  fill_reset: BENCH FAIL cycle [0-9]+: fill_reset probe spacing 0: engine nw took row 0 \(sequence number 0\)$(comma) which the dispatch order gives to engine sw, \
+	  $(MAKE) --no-print-directory -s check-fill-reset FILL_RESET_TESTS=fill_reset \
+	  FILL_DISPATCH_RTL=$(BAD)/rtl/prs_cluster_dispatch.sv OWN_CHECKS=$(BAD))
