@@ -788,12 +788,12 @@ the gate's enable logic. The root gate opens on reset, on ``hdr_valid`` or
 ``tbl_valid`` at the pins, and while the engine holds a context, a queued
 header, a pending table command or a PHV. The engine lowers ``hdr_ready`` and
 ``tbl_ready`` one cycle before the gate closes, and a ready follows a valid at
-an idle engine within four cycles. Every gate's enable includes its domain's
-reset, so a synchronous reset reaches registers behind a closed gate. Smaller
-gates cover each context's window, the engine's PHV output register and, in the
-spine, the input register, the dispatch copies, the sideband arrays and the
-output stage. The macros' clock pins hang on the register tree behind these
-gates.
+an idle engine within four cycles, or for a fill within 260, with its last row.
+Every gate's enable includes its domain's reset, so a synchronous reset reaches
+registers behind a closed gate. Smaller gates cover each context's window, the
+engine's PHV output register and, in the spine, the input register, the
+dispatch copies, the sideband arrays and the output stage. The macros' clock
+pins hang on the register tree behind these gates.
 
 Trees
 ~~~~~
