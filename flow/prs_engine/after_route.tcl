@@ -32,10 +32,19 @@ set row_site [[lindex [$block getRows] 0] getSite]
 # corner gets one buffer ahead of its pin, placed with every other cell
 # locked, and the router joins the two nets afresh.
 # A buffer changes the load on its neighbours' driver, so the test runs again
-# after each pass.
+# after each pass. The test reads the routes' own extraction: on Base 7 the
+# global-route estimate put slice table 0's addr_in[2] 16 ps or more inside
+# its hold, and sign-off found it 1 ps short.
 set index 0
+set route_spef $::env(RESULTS_DIR)/5_2_route.hold.spef
+define_process_corner -ext_model_index 0 X
 for {set pass 1} {$pass <= 3} {incr pass} {
-  estimate_parasitics -global_routing
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $route_spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $route_spef
+  }
+  file delete $route_spef
   set late {}
   foreach pin [get_pins -of_objects [get_cells *u_macro] -filter "direction == input"] {
     set slack [get_property $pin slack_min]
