@@ -45,8 +45,8 @@ lef = [
 [frozen]
 start = "$eco/start/6_final_open.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_*", "hold*", "rebuffer*", "remap*"]
-reason = "the kit update swaps, remaps and resizes the logic, and moves it where the wider cells need room"
+except = ["_*", "hold*", "rebuffer*", "remap*", "load_slew*"]
+reason = "the kit update swaps, remaps and resizes the logic, takes out load buffers that the wider cells leave without need, and moves it where the wider cells need room"
 
 # Engine port budgets, from the cluster's side: every boundary path is register
 # to register, with 300 ps inside for registered ports and 500 ps for phv_ready,
