@@ -26,8 +26,11 @@ export PRS_ACLK_AIM_PINS = u_table.data_q*/CLK
 export PRS_ACLK_LEAD = -25
 
 # FIFO files' write clocks ahead of the spine's mean, fast corner, in ps, and
-# how late a reorder file's leaf may land before it is fed the same way
-export PRS_FIFO_CLOCK_EARLY = 60
+# how late a reorder file's leaf may land before it is fed the same way. At 60
+# the kit update ECO of Base 7 missed setup at SS by 7.0 ps from hdr_sop into a
+# FIFO file's write enable, where the ECO slowed the spine's tree by 16 ps and
+# the enable's logic by 29 ps but not the file's delay buffers.
+export PRS_FIFO_CLOCK_EARLY = 45
 export PRS_REORDER_CLOCK_LATE = 10
 # and at most this far ahead of it at the slow corner
 export PRS_FILE_CLOCK_SLOW_LIMIT = 80
@@ -44,6 +47,9 @@ export SETUP_SLACK_MARGIN = 20
 # mend ends that fall short
 export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/before_global_route.tcl
 export PRS_ROUTE_HOLD_MARGIN = 5
+# hold margin of the repair on the detailed routes; the flow's extraction read
+# hdr_data into a FIFO file's write data 5.5 ps better than sign-off at SS
+export PRS_ROUTED_HOLD_MARGIN = 10
 # hold buffers whose loads keep this slack without them are taken out, one
 # from each chain a pass; 20 ps, since the PHV returns read up to 27 ps less
 # hold slack on the detailed routes than on these

@@ -107,7 +107,7 @@ proc repair_round {round {last 0}} {
   }
 
   # setup and hold
-  set ::env(HOLD_SLACK_MARGIN) $::env(PRS_ROUTE_HOLD_MARGIN)
+  set ::env(HOLD_SLACK_MARGIN) $::env(PRS_ROUTED_HOLD_MARGIN)
   repair_timing_helper {*}$::env(PRS_REPAIR_TIMING_ARGS)
 
   # new and resized cells are placed, every other one stays
