@@ -26,14 +26,14 @@ export PRS_ACLK_AIM_PINS = u_table.data_q*/CLK
 export PRS_ACLK_LEAD = -25
 
 # FIFO files' write clocks ahead of the spine's mean, fast corner, in ps, and
-# how late a reorder file's leaf may land before it is fed the same way. At 60
-# the kit update ECO of Base 7 missed setup at SS by 7.0 ps from hdr_sop into a
-# FIFO file's write enable, where the ECO slowed the spine's tree by 16 ps and
-# the enable's logic by 29 ps but not the file's delay buffers.
+# how late a reorder file's leaf may land before it is fed the same way
 export PRS_FIFO_CLOCK_EARLY = 45
 export PRS_REORDER_CLOCK_LATE = 10
-# and at most this far ahead of it at the slow corner
-export PRS_FILE_CLOCK_SLOW_LIMIT = 80
+# and at most this far ahead of it at the slow corner, which binds the FIFO
+# files. At 80 the kit update ECO of Base 7 missed setup at SS by 6 to 7 ps
+# from hdr_sop into a FIFO file's write enable: the ECO slowed the spine's tree
+# by 16 ps and the enable's logic by 29 ps, and not the file's delay buffers.
+export PRS_FILE_CLOCK_SLOW_LIMIT = 60
 # a write clock's tree net arrives this much before its aim, for the feeder's
 # wire, and delay buffers beside the file make up the rest
 export PRS_FILE_CLOCK_ROOM = 30
