@@ -1268,10 +1268,10 @@ groups count against the 3% cap.
 Level    Groups  Cells  Radius  Round the groups
 =======  ======  =====  ======  =========================================================================================
 Engine   20      440    25 um   context (decode and windows), PHV banks, input, tables; two at the decision register
-Cluster  20      440    45 um   reorder buffer, output stage, FIFO, dispatch, AXI and tables
+Cluster  17      374    45 um   reorder buffer, output stage, FIFO, dispatch, AXI and tables
 =======  ======  =====  ======  =========================================================================================
 
-The counts are Base 7's (``build/*/reports/spares/groups.txt`` of its run).
+The counts are Base 7's, from the clean run at 9800dc4 (``build/*/reports/spares/groups.txt``).
 
 Spares are counted apart in ``make cell-breakdown``, and in use once their
 output drives a net. Their inputs never switch, so they cost leakage alone.
