@@ -10,55 +10,64 @@ edge. The block routes its signals on M2 to M7 and carries its power mesh on
 M8 and M9, and its abstract blocks M1 to M9 over the whole outline, so the
 chip routes nothing across it.
 
-The chip receives release 1.2 (the metal-ECO'd pair of Base 6). Each level
-is built three times on the frozen RTL. Base 6 places and routes both levels
-with spare gates, and the engine has two spare groups of its own beside its
-decision register. Kit update 7 takes the kit update as an ECO on Base 6's
-routed databases. Metal ECO 2 then takes the specification's revision
-(PAST_HEADER ahead of OUTSIDE_WINDOW in the engine, SLVERR for a write to an
-RO register in the cluster) on spare cells alone, on Kit update 7's routed
-databases, and its databases are the ones handed off. On Metal ECO 2 the
-engine signs off. Its patch was first routed from M1, and the cluster's deck
-then found two markers inside engine NW at that patch; routed again from M2
-(try 2), the engine signs off again, and the cluster's whole sign-off on it
-is part of the clean run (see The metal ECO). Whether release 1.2 is cut depends on a clean ``make signoff`` from a
-fresh clone, which has not run yet, and the README carries that verdict.
-Release 1.1 (commit a3a40b5, the ECO'd cluster of Kit update 5) stays the
-last release signed off from a clean run (Release 4).
+The chip receives the kit-updated pair of Base 7 (Kit update 8). Base 7 places
+and routes both levels, with spare gates, from an RTL that carries the
+specification's revision (PAST_HEADER ahead of OUTSIDE_WINDOW in the engine,
+SLVERR for a write to an RO register in the cluster) and takes a table fill
+with its last row, so that a core reset after TBL_BUSY reads 0 leaves the fill
+complete. The engine has two spare groups of its own beside its decision
+register. Kit update 8 takes the kit update as an ECO on Base 7's routed
+databases, and its databases are the ones handed off, with no metal-only
+change on them (see The metal ECO). No release has been cut from Kit update 8,
+and ``make handoff`` has not run. The engine signs off on both builds. The
+cluster signs off on both builds (see Tables of the two builds). Release 1.2,
+which was to be the metal-ECO'd pair of Base 6, was not cut (Release 5).
+Release 1.1 (commit a3a40b5, the ECO'd cluster of Kit update 5) stays the last
+release signed off from a clean run (Release 4).
 
-Every measured figure below names the run record that it comes from, by the
-record's title. The sign-off runs and own checks of Base 6, Kit update 7 and
-Metal ECO 2 come from one ``make signoff SIGNOFF_ARGS=--record`` in the
-working tree at 31d409d, and the clock arrival, hold buffer and cell count
-reports below were run on the same databases. Where a section gives the three
-builds side by side, the columns are Base 6, Kit update 7 and Metal ECO 2.
-Figures marked (est.) rest on the macros, which have a typical view only. A
-figure that was not measured for release 1.2 says so and names the older run
-it comes from.
+Every measured figure below names the run that it comes from. The sign-off
+runs and own checks of Base 7 and Kit update 8 come from one ``make signoff
+SIGNOFF_ARGS=--record`` from a fresh clone at a06bbc5 (the clean run). That
+run started from the build folder of a run at 9800dc4 that was stopped during
+the cluster's sign-off, so the engine's layout and the cluster's stages up to
+placement, whose sources are the same at both commits, were built by the run
+at 9800dc4. ``make cell-breakdown``, ``make cluster-clock-arrivals``, ``make
+eco-cluster-clock-arrivals``, ``make cluster-crossings`` and ``make
+eco-cluster-crossings`` were run on the clean run's databases, the last four
+with the parasitics of its cluster sign-off runs, and the clock tree, scan and
+spare figures are read from the logs and reports of its layout. The figures of
+the own checks are those of the same run. Where a section gives
+both builds side by side, the columns are Base 7 and Kit update 8. Figures
+marked (est.) rest on the macros, which have a typical view only. A figure
+that was not measured on these builds says so, and one from an older run names
+that run's record.
 
-Base 6 keeps the RTL, outlines, pins, macros, constraints and margins of
-Base 4 (Base 5, Base 6), whose outline, floorplan and pins are those of
-route 11 (Cluster route 4). The legalizations still keep one free site beside
-every cell from the clock tree on, so that the wider x1 cells of the kit
-update ECO can grow in place. The spares change none of the ports, pins,
+Base 7 keeps the outlines, floorplan, pin groups, macros, spare rules and
+margins of Base 6, whose outline, floorplan and pins are those of route 11
+(Cluster route 4), and its constraints add the pin skew budget between
+``clk`` and ``aclk`` (see Clocks). The legalizations still keep one free site
+beside every cell from the clock tree on, so that the wider x1 cells of the
+kit update ECO can grow in place. The spares change none of the ports, pins,
 outlines or budgets described here.
 
 Pins
 ----
 
-The pin places are those of route 11 (Cluster route 4), which every later
-base keeps. Route 11 has the pins of route 9, which kept route 8's pins except
-``phv_ready`` and moved that one to the east edge between the two groups of
-PHV ports (Cluster route 3). The kit update ECO and the metal ECO keep every
-port, pin and pin order, and sign-off's frozen check holds them to the base
-(Kit update 7, Metal ECO 2). Positions are pin centres, from the die's lower
-left corner, as read from Base 6's abstract.
+The pin groups, their edges, layers and extents are those of route 11
+(Cluster route 4). Route 11 has the pins of route 9, which kept route 8's pins
+except ``phv_ready`` and moved that one to the east edge between the two
+groups of PHV ports (Cluster route 3). The order of the pins within a group is
+the pin placer's and is read from the abstract. The kit update ECO keeps
+every port, pin and pin order, and sign-off's frozen check finds none changed
+(Kit update 8, the cluster's sign-off run). Positions are pin centres, from
+the die's lower left corner, as read from Base 7's abstract (``make
+cluster-views`` in the clean run).
 
 =======  ===========================================  =====  ====================  ===================================
 Edge     Ports                                        Pins   Layers                Place (um)
 =======  ===========================================  =====  ====================  ===================================
 West     ``clk``                                      1      M4                    y 294.684, the spine's centre line
-West     ``rst_n``, ``hdr_*``                         523    M4 299, M6 224        y 245.2 to 337.0
+West     ``rst_n``, ``hdr_*``                         523    M4 300, M6 223        y 245.2 to 337.0
 East     ``phv_*``, lower group                       525    M4 300, M6 225        y 237.8 to 266.6
 East     ``phv_ready``                                1      M4                    y 294.780, between the groups
 East     ``phv_*``, upper group                       512    M4 293, M6 219        y 323.0 to 351.0
@@ -161,21 +170,21 @@ In the ``shift`` mode the scan ports get 3,000 ps outside at the tester's
 The registers of each interface sit on one branch of the tree, so the budget
 loses only their spread around the mean. Sign-off's clock check measures that
 spread as port skew, against 5% of the period (47.15 ps for ``clk`` and
-94.3 ps for ``aclk``).
+94.3 ps for ``aclk``). The figures below come from the cluster's sign-off
+runs.
 
-==================================  ===========  ============  ===========
-Figure at the slow corner           Base 6       Kit update 7  Metal ECO 2
-==================================  ===========  ============  ===========
-``clk`` port skew                   12.6 ps      14.3 ps       14.3 ps
-``aclk`` port skew                  7.7 ps       7.3 ps        7.4 ps
-Clock skew                          18.4 ps      20.0 ps       20.0 ps
-==================================  ===========  ============  ===========
+==================================  ============  ============
+Figure at the slow corner           Base 7        Kit update 8
+==================================  ============  ============
+``clk`` port skew                   32.0 ps       33.9 ps
+``aclk`` port skew                  3.3 ps        4.9 ps
+Clock skew                          65.5 ps       68.1 ps
+==================================  ============  ============
 
 Kit update 6, the same ECO on Base 5, failed this check with 62.4 ps of
-``clk`` port skew, on one leaf net that the ECO's routes had lengthened
-(Kit update 6). Kit update 7 did not repeat it, but nothing in the ECO's
-method changed to prevent it, so it stays a risk for a later ECO (Kit
-update 7).
+``clk`` port skew, on one leaf net that the ECO's routes had lengthened (Kit
+update 6). Kit update 8 does not repeat it, but nothing in the ECO's method
+prevents that, so it stays a risk for every later ECO.
 
 Clocks
 ------
@@ -216,45 +225,44 @@ The register files' clocks are also placed for hold. Each file has a read and
 a write clock buffer. The FIFO files' write data come from the ``hdr_``
 ports, whose hold budget counts from the spine's mean, so each FIFO file's
 write buffer gets a feeder of its own at a tree net that arrives well before
-an aim 60 ps ahead of the spine's mean at the fast corner, and delay buffers
-beside the file make up the rest, until the file is also within 80 ps of the
+an aim 45 ps ahead of the spine's mean at the fast corner, and delay buffers
+beside the file make up the rest, until the file is also within 60 ps of the
 spine's mean at the slow corner. The FIFO's write enable comes from the
 ``hdr_`` ports through logic, and an earlier write clock at the slow corner
 takes its setup. With the files 108 to 137 ps ahead there, the kit update
-ECO missed it by 1.7 ps (Base 4, route 22). On Base 6 the eight FIFO files
-land 23 to 38 ps ahead of the spine's mean at the fast corner and 56 to 79 ps
-ahead at the slow one (the clock tree stage's log).
+ECO missed it by 1.7 ps (Base 4, route 22). On Base 7 the eight FIFO files
+land 22 to 36 ps ahead of the spine's mean at the fast corner, 9 to 23 ps
+after their aim, and 36 to 59 ps ahead at the slow one, so the limit at the
+slow corner, not the aim, sets their delay buffers (Base 7, the clock tree
+stage's log).
 
 The reorder files' write data are the PHV returns from the engines, whose
 setup at the slow corner leaves no room for an early clock. A reorder file
 stays on the leaves of the register tree unless its leaf lands more than
 10 ps after the spine's mean at the fast corner. Such a file is fed like a
 FIFO file, aimed at the mean itself, because a late file clock cost 1,877
-hold buffers on the PHV returns (Base 5). On Base 6, 10 of the 16 reorder
-files are fed so, and land 5.4 ps before to 6.8 ps after the mean at the
-fast corner (the clock tree stage's log).
+hold buffers on the PHV returns (Base 5). On Base 7 all 16 reorder files are
+fed so, and land 4.0 ps before to 6.1 ps after the mean at the fast corner
+(Base 7, the clock tree stage's log).
 
-Timing repair pads only the ends that miss hold. The hold buffer report
-(``make cluster-hold-buffers``) on Base 6's database counts 2,438 hold
-buffers, 1,620 of them on the FIFO files' write data and 144 between logic
-and the reorder files' write data. The free site that the clock tree and
-global route legalizations keep on each side of every cell for the kit
-update ECO stays.
+Timing repair pads only the ends that miss hold. ``make cell-breakdown`` on
+Base 7's database counts 2,703 hold buffers in the cluster. How they split
+between the FIFO files' write data, the reorder files' write data and the
+rest (``make cluster-hold-buffers``) was not measured on Base 7. The free site
+that the clock tree and global route legalizations keep on each side of every
+cell for the kit update ECO stays.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The tables give the clock arrival at each group of pins, on Base 6 (``make
-cluster-clock-arrivals``) and on Kit update 7 (``make
-eco-cluster-clock-arrivals``), each on the parasitics of its sign-off run.
-The script takes the constraints' 5% derates off and reads each pin's late
+The tables give the clock arrival at each group of pins, on Base 7 (``make
+cluster-clock-arrivals``) and on Kit update 8 (``make
+eco-cluster-clock-arrivals``), each on the parasitics of its sign-off run. The
+script takes the constraints' 5% derates off and reads each pin's late
 arrival, so the figures are the tree's own. Each cell holds the mean and, in
-brackets, the earliest and the latest pin. The same script on Metal ECO 2's
-database, with its sign-off parasitics and the metal-ECO'd engine's views,
-reads every group within 0.1 ps of Kit update 7, because the metal ECO keeps
-the clock trees and routes no clock net.
+brackets, the earliest and the latest pin.
 
-.. list-table:: Clock arrival from the pins on Base 6 (ps)
+.. list-table:: Clock arrival from the pins on Base 7, make cluster-clock-arrivals (ps)
    :header-rows: 1
    :widths: 34 8 20 19 19
 
@@ -265,46 +273,46 @@ the clock trees and routes no clock net.
      - FF
    * - ``clk``, spine registers
      - 4,841
-     - 469.8 (463.1 to 480.3)
-     - 354.4 (347.8 to 363.9)
-     - 290.1 (283.8 to 300.2)
+     - 551.6 (517.9 to 584.1)
+     - 422.2 (389.9 to 456.5)
+     - 350.9 (318.8 to 386.5)
    * - ``clk``, ``hdr_`` port registers
      - 547
-     - 464.2 (376.1 to 477.2)
-     - 352.5 (278.8 to 361.0)
-     - 289.7 (221.5 to 297.2)
+     - 519.4 (430.9 to 536.3)
+     - 391.2 (318.7 to 402.8)
+     - 320.8 (251.8 to 332.0)
    * - ``clk``, ``phv_ready`` registers
      - 28
-     - 470.2 (465.2 to 480.3)
-     - 355.6 (351.0 to 363.1)
-     - 291.2 (287.1 to 297.5)
+     - 552.2 (529.0 to 578.7)
+     - 422.0 (401.0 to 444.8)
+     - 349.9 (330.1 to 371.2)
    * - ``clk``, ``phv_`` output registers
      - 2,091
-     - 470.0 (463.1 to 480.3)
-     - 353.3 (347.8 to 363.1)
-     - 288.8 (283.8 to 299.1)
+     - 561.5 (530.4 to 584.1)
+     - 432.2 (402.2 to 456.5)
+     - 361.0 (331.4 to 386.5)
    * - ``clk``, register files
      - 48
-     - 451.5 (376.1 to 479.8)
-     - 341.4 (278.8 to 362.0)
-     - 278.9 (221.5 to 296.4)
+     - 514.6 (430.9 to 570.8)
+     - 391.4 (318.7 to 440.7)
+     - 322.3 (251.8 to 369.4)
    * - ``clk``, the four engine clock pins
      - 4
-     - 199.0 (187.0 to 213.5)
-     - 156.2 (145.5 to 167.5)
-     - 132.6 (123.0 to 141.8)
+     - 236.2 (222.8 to 250.2)
+     - 184.1 (170.2 to 198.5)
+     - 155.8 (141.5 to 170.4)
    * - ``aclk``, its registers
      - 187
-     - 521.3 (514.2 to 528.0)
-     - 380.9 (374.7 to 386.2)
-     - 299.0 (293.5 to 303.7)
+     - 537.6 (534.2 to 540.5)
+     - 397.4 (393.4 to 403.0)
+     - 315.6 (311.7 to 323.0)
    * - ``aclk``, ``s_axi_`` port registers
      - 203
-     - 517.6 (470.8 to 528.0)
-     - 378.3 (345.4 to 386.2)
-     - 297.0 (271.6 to 303.7)
+     - 534.1 (479.8 to 540.5)
+     - 394.9 (357.0 to 403.0)
+     - 313.8 (284.9 to 323.0)
 
-.. list-table:: Clock arrival from the pins on Kit update 7 (ps)
+.. list-table:: Clock arrival from the pins on Kit update 8, make eco-cluster-clock-arrivals (ps)
    :header-rows: 1
    :widths: 34 8 20 19 19
 
@@ -315,53 +323,52 @@ the clock trees and routes no clock net.
      - FF
    * - ``clk``, spine registers
      - 4,841
-     - 482.4 (476.1 to 494.6)
-     - 363.7 (357.2 to 374.6)
-     - 297.5 (291.1 to 308.9)
+     - 566.4 (533.4 to 600.8)
+     - 433.3 (400.6 to 469.6)
+     - 360.1 (327.5 to 397.7)
    * - ``clk``, ``hdr_`` port registers
      - 547
-     - 475.6 (379.9 to 489.9)
-     - 361.0 (281.8 to 371.1)
-     - 296.4 (223.9 to 305.2)
+     - 533.7 (435.4 to 550.6)
+     - 401.9 (322.0 to 414.5)
+     - 329.5 (253.7 to 341.6)
    * - ``clk``, ``phv_ready`` registers
      - 28
-     - 483.6 (478.4 to 494.6)
-     - 365.5 (360.3 to 373.4)
-     - 299.0 (294.4 to 305.7)
+     - 567.5 (544.3 to 594.5)
+     - 433.4 (412.4 to 456.6)
+     - 359.2 (339.3 to 380.8)
    * - ``clk``, ``phv_`` output registers
      - 2,091
-     - 482.7 (476.1 to 494.6)
-     - 362.6 (357.2 to 373.4)
-     - 296.3 (291.4 to 307.2)
+     - 576.8 (545.8 to 600.8)
+     - 443.8 (413.7 to 469.6)
+     - 370.6 (340.8 to 397.7)
    * - ``clk``, register files
      - 48
-     - 461.9 (379.9 to 492.7)
-     - 349.0 (281.8 to 371.7)
-     - 284.9 (223.9 to 304.0)
+     - 526.0 (435.4 to 585.9)
+     - 400.0 (322.0 to 452.1)
+     - 329.4 (253.7 to 378.8)
    * - ``clk``, the four engine clock pins
      - 4
-     - 205.3 (192.6 to 220.4)
-     - 161.2 (149.9 to 172.9)
-     - 136.8 (126.7 to 146.3)
+     - 243.4 (229.3 to 258.2)
+     - 189.8 (175.2 to 204.9)
+     - 160.6 (145.7 to 176.0)
    * - ``aclk``, its registers
      - 187
-     - 526.5 (519.8 to 533.3)
-     - 384.8 (378.7 to 390.1)
-     - 302.0 (296.6 to 306.7)
+     - 543.6 (540.8 to 547.0)
+     - 402.1 (398.6 to 409.1)
+     - 319.6 (316.0 to 328.2)
    * - ``aclk``, ``s_axi_`` port registers
      - 203
-     - 522.8 (475.7 to 533.3)
-     - 382.2 (348.9 to 390.1)
-     - 300.0 (274.4 to 306.7)
+     - 540.1 (485.1 to 547.0)
+     - 399.6 (361.3 to 409.1)
+     - 317.7 (288.5 to 328.2)
 
 The kit update ECO keeps the clock trees in place. Read with the updated
-extraction rules, the ``clk`` spine registers arrive 12.6, 9.3 and 7.4 ps
-later than on Base 6 at SS, TT and FF, and the ``aclk`` registers 5.2, 3.9
-and 3.0 ps later. On Base 6 the ``aclk`` registers arrive 8.9 ps after the
-spine's mean at the fast corner and 51.5 ps after it at the slow one. On Kit
-update 7 they arrive 4.5 ps and 44.1 ps after it. Sign-off's hold passes on
-both, at +6.1 ps at the fast corner, and flat timing's ``aclk`` group holds
-by +11.7 and +13.5 ps there (see Crossing margins).
+extraction rules, the ``clk`` spine registers arrive 14.8, 11.1 and 9.2 ps
+later than on Base 7 at SS, TT and FF, and the ``aclk`` registers 6.0, 4.7 and
+4.0 ps later. On Base 7 the ``aclk`` registers arrive 35.3 ps before the
+spine's mean at the fast corner and 14.0 ps before it at the slow one. On Kit
+update 8 they arrive 40.5 ps before the spine's mean at the fast corner and
+22.8 ps before it at the slow one.
 
 The earliest pins of the ``hdr_`` and register file rows are the FIFO files'
 write clocks, which come ahead of the spine for hold. The engine row ends at
@@ -369,83 +376,67 @@ the engines' clock pins. Behind each pin, the engine's own sign-off puts the
 mean arrival at its 1,746 port registers at the values below. Clock slew at
 the registers is held to 60 ps at the typical corner.
 
-.. list-table:: Sign-off's clock figures of the engine (ps)
+.. list-table:: Sign-off's clock figures of the engine, sign-off runs of the engine (ps)
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 30 30
 
    * - Figure
-     - Base 6
-     - Kit update 7
-     - Metal ECO 2
+     - Base 7
+     - Kit update 8
    * - Mean at the port registers, SS
-     - 249.9
-     - 256.0
-     - 256.0
+     - 267.5
+     - 274.4
    * - Mean at the port registers, TT
-     - 179.3
-     - 183.3
-     - 183.4
+     - 193.8
+     - 198.4
    * - Mean at the port registers, FF
-     - 139.7
-     - 142.7
-     - 142.7
+     - 152.9
+     - 156.3
    * - Port skew, SS
-     - 10.7
-     - 11.5
-     - 11.5
+     - 22.5
+     - 25.7
    * - Worst clock slew at a register, TT
-     - 40.0
-     - 40.8
-     - 40.8
+     - 41.3
+     - 42.6
 
-Sign-off's clock check of the cluster takes its own means, over the 2,587
+Sign-off's clock check of the cluster takes its own means, over the 2,585
 ``clk`` and 187 ``aclk`` port registers.
 
-.. list-table:: Sign-off's mean clock arrival at the cluster's port registers (ps)
+.. list-table:: Sign-off's mean clock arrival at the cluster's port registers, sign-off runs of the cluster (ps)
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 40 30 30
 
    * - Clock and corner
-     - Base 6
-     - Kit update 7
-     - Metal ECO 2
+     - Base 7
+     - Kit update 8
    * - ``clk``, SS
-     - 457.7
-     - 470.2
-     - 470.2
+     - 535.4
+     - 550.3
    * - ``clk``, TT
-     - 346.2
-     - 355.5
-     - 355.5
+     - 410.8
+     - 421.9
    * - ``clk``, FF
-     - 284.2
-     - 291.6
-     - 291.6
+     - 342.3
+     - 351.5
    * - ``aclk``, SS
-     - 510.5
-     - 515.8
-     - 515.8
+     - 526.8
+     - 532.8
    * - ``aclk``, TT
-     - 373.9
-     - 377.7
-     - 377.7
+     - 390.3
+     - 395.0
    * - ``aclk``, FF
-     - 294.2
-     - 297.2
-     - 297.2
+     - 310.8
+     - 314.7
    * - Worst clock slew at a register, TT
-     - 37.8
-     - 41.0
-     - 41.0
+     - 41.7
+     - 43.4
 
-The script's ``aclk`` means, over the same 187 registers as sign-off's, sit
-about 2% above sign-off's at every corner, for example 521.3 against 510.5 ps
-at SS on Base 6. Sign-off's mean lies between the tree's early and late
-arrivals, and the script reads the late ones, so its figure reads a little
-above sign-off's. The 2,587 ``clk`` port registers of
-sign-off are not one of the script's groups, so the ``clk`` rows are not
-compared. The hand-off Liberty views carry the tree's delay on ``clk`` and
-``aclk`` as their minimum and maximum clock tree paths.
+The script's ``aclk`` means, over the same 187 registers as sign-off's, read a
+little above sign-off's. Sign-off's mean lies between the tree's early and
+late arrivals, and the script reads the late ones. The 2,585 ``clk`` port
+registers of sign-off are not one of the script's groups, so the ``clk`` rows
+are not compared. The hand-off Liberty views carry the tree's delay on ``clk``
+and ``aclk`` as their minimum and maximum clock tree paths.
 
 The port budgets count from the mean arrival at the port registers, both for
 the outside maximum and for the 0 ps minimum. The chip's tree must therefore
@@ -460,17 +451,17 @@ Crossing margins
 
 Flat timing across both levels reports the least slack of the paths captured
 in each clock group, which includes the crossings between ``clk`` and
-``aclk`` but does not single them out. It is one of the own checks, run on
-all three builds.
+``aclk`` but does not single them out. It is one of the own checks of the
+clean run at a06bbc5.
 
-==================================  ===========  ============  ===========
-Figure, ``func`` mode               Base 6       Kit update 7  Metal ECO 2
-==================================  ===========  ============  ===========
-Hold, ``clk`` group, fast corner    +3.6 ps      +3.8 ps       +3.8 ps
-Hold, ``aclk`` group, fast corner   +11.7 ps     +13.5 ps      +13.5 ps
-Setup, ``clk`` group, slow corner   +89.8 ps     +50.9 ps      +15.3 ps
-Setup, ``aclk`` group, slow corner  +340.7 ps    +286.5 ps     +286.5 ps
-==================================  ===========  ============  ===========
+==================================  ============  ============
+Figure, ``func`` mode               Base 7        Kit update 8
+==================================  ============  ============
+Hold, ``clk`` group, fast corner    +6.7 ps       +7.3 ps
+Hold, ``aclk`` group, fast corner   +9.3 ps       +10.9 ps
+Setup, ``clk`` group, slow corner   +34.0 ps      +14.0 ps
+Setup, ``aclk`` group, slow corner  +271.5 ps     +110.9 ps
+==================================  ============  ============
 
 The crossing report singles the crossings out (``make cluster-crossings``,
 and ``make eco-cluster-crossings`` after the kit update). In each mode and
@@ -492,15 +483,17 @@ pending and 3 select bits, three handshake registers and the enable of the
 table's clock gate). They start at the AXI write lanes, the address and
 select registers, the request toggle and the ``aclk`` reset.
 
-The figures below are Base 6's with the earlier constraints, which timed the
-crossings with the pins aligned, and they are not those of the final layout.
-They come from a rebuild of Base 6 at 09df325 (``make cluster-views`` at
-eight threads, 24,905 cells and 2,438 hold buffers, as in Base 6), read by
-the crossing report with the constraints that carry the budget. That build
-has no sign-off run, so the figures are on the flow's extraction. The same
-report on the final layout will replace them.
+Kit update 8's figures, the hand-off state, are the ones that bind. They come
+from ``make eco-cluster-crossings`` on the parasitics of Kit update 8's
+cluster sign-off run (``build/signoff/prs_cluster_eco/parasitics``), with the
+constraints that carry the budget. Base 7's come from ``make
+cluster-crossings`` on the parasitics of Base 7's cluster sign-off run. On Kit
+update 8 every crossing meets the budget in both modes at every corner, and
+the pins take ``aclk`` up to 56.0 ps late and 59.8 ps early. On Base 7 every
+crossing meets the budget in both modes at every corner, and the pins take
+``aclk`` up to 33.6 ps late and 65.6 ps early.
 
-.. list-table:: Crossing margins at the 20 ps pin skew budget (ps), Base 6 with the earlier constraints, flow's extraction
+.. list-table:: Crossing margins at the 20 ps pin skew budget (ps), Kit update 8, make eco-cluster-crossings on the sign-off run's parasitics
    :header-rows: 1
    :widths: 22 12 12 18 18 18
 
@@ -513,76 +506,155 @@ report on the final layout will replace them.
    * - ``clk`` to ``aclk``
      - setup
      - ``func``
-     - +301.1
-     - +473.2
-     - +564.8
+     - +110.9
+     - +330.3
+     - +444.2
    * - ``clk`` to ``aclk``
      - setup
      - ``shift``
-     - +9,358.1
-     - +9,530.2
-     - +9,621.8
+     - +9,167.9
+     - +9,387.3
+     - +9,501.2
    * - ``clk`` to ``aclk``
      - hold
      - ``func``
-     - +31.1
-     - +21.0
-     - +16.9
+     - +71.1
+     - +45.3
+     - +36.0
    * - ``clk`` to ``aclk``
      - hold
      - ``shift``
-     - +31.1
-     - +21.0
-     - +16.9
+     - +71.1
+     - +45.3
+     - +36.0
    * - ``aclk`` to ``clk``
      - setup
      - ``func``
-     - +273.2
-     - +461.4
-     - +570.0
+     - +165.7
+     - +395.9
+     - +529.9
    * - ``aclk`` to ``clk``
      - setup
      - ``shift``
-     - +9,330.2
-     - +9,518.4
-     - +9,627.0
+     - +9,222.7
+     - +9,452.9
+     - +9,586.9
    * - ``aclk`` to ``clk``
      - hold
      - ``func``
-     - +82.7
-     - +35.2
-     - +6.0
+     - +141.7
+     - +77.5
+     - +39.8
    * - ``aclk`` to ``clk``
      - hold
      - ``shift``
-     - +82.7
-     - +35.2
-     - +6.0
+     - +141.7
+     - +77.5
+     - +39.8
    * - ``aclk`` late, tolerated
      - skew
      - both
-     - 51.1
-     - 41.0
-     - 36.9
+     - 91.1
+     - 65.3
+     - 56.0
    * - ``aclk`` early, tolerated
      - skew
-     - both
-     - 102.7
-     - 55.2
-     - 26.0
+     - ``func``
+     - 130.9
+     - 97.5
+     - 59.8
+   * - ``aclk`` early, tolerated
+     - skew
+     - ``shift``
+     - 161.7
+     - 97.5
+     - 59.8
 
-Base 6 meets the budget in both modes at every corner. Hold is the same in
-both modes, because both are same-edge checks on the same trees. The least
-margin is the hold of the table copy registers at the fast corner, +6.0 ps
-at ``u_table.data_q[110]`` from write lane 13, so ``aclk`` may come 26.0 ps
-early. Three of the 147 ends hold by less than 10 ps there. The AXI read
-registers hold by +16.9 ps at the fast corner (``u_axi.rdata_q[28]`` from
-counter 1), so ``aclk`` may come 36.9 ps late. With ``pin_skew`` set to 0
-every slack reads 20 ps higher and the tolerated skews are the same. The
-flow's extraction has read the ``aclk`` tree 8 ps earlier than sign-off's
-(Base 4, route 23). A later ``aclk`` at sign-off would take that much from
-the late figure and add it to the early one, which is why the report
-prefers the sign-off run's parasitics.
+Hold is the same in both modes, because both are same-edge checks on the same
+trees.
+
+.. list-table:: Crossing margins at the 20 ps pin skew budget (ps), Base 7, make cluster-crossings on the sign-off run's parasitics
+   :header-rows: 1
+   :widths: 22 12 12 18 18 18
+
+   * - Crossing
+     - Check
+     - Mode
+     - SS
+     - TT
+     - FF
+   * - ``clk`` to ``aclk``
+     - setup
+     - ``func``
+     - +271.5
+     - +441.5
+     - +528.6
+   * - ``clk`` to ``aclk``
+     - setup
+     - ``shift``
+     - +9,328.5
+     - +9,498.5
+     - +9,585.6
+   * - ``clk`` to ``aclk``
+     - hold
+     - ``func``
+     - +29.7
+     - +16.4
+     - +13.6
+   * - ``clk`` to ``aclk``
+     - hold
+     - ``shift``
+     - +29.7
+     - +16.4
+     - +13.6
+   * - ``aclk`` to ``clk``
+     - setup
+     - ``func``
+     - +187.4
+     - +411.2
+     - +542.0
+   * - ``aclk`` to ``clk``
+     - setup
+     - ``shift``
+     - +9,244.4
+     - +9,468.2
+     - +9,599.0
+   * - ``aclk`` to ``clk``
+     - hold
+     - ``func``
+     - +162.9
+     - +91.4
+     - +45.6
+   * - ``aclk`` to ``clk``
+     - hold
+     - ``shift``
+     - +162.9
+     - +91.4
+     - +45.6
+   * - ``aclk`` late, tolerated
+     - skew
+     - both
+     - 49.7
+     - 36.4
+     - 33.6
+   * - ``aclk`` early, tolerated
+     - skew
+     - ``func``
+     - 182.9
+     - 111.4
+     - 65.6
+   * - ``aclk`` early, tolerated
+     - skew
+     - ``shift``
+     - 182.9
+     - 111.4
+     - 65.6
+
+The budget enters as uncertainty alone, so with ``pin_skew`` set to 0 every
+slack reads 20 ps higher and the tolerated skews are the same. Both reports
+read the sign-off runs' parasitics, because the flow's extraction has read
+the ``aclk`` tree 8 ps earlier than sign-off's (Base 4, route 23), which
+would take that much from the late figure and add it to the early one.
 
 Resets
 ------
@@ -641,7 +713,8 @@ pitch in x and y. Each bump feeds every M9 strap of its net under its pad, at
 points 4 um apart along the strap. The table is generated from the
 floorplan's database by the cluster flow's bump script (``make
 cluster-bumps``), and ``make cluster-check-bumps`` fails when the committed
-copy differs. Both ECOs keep the base floorplan and read the same table.
+copy differs (it passes on Base 7 in the clean run). The kit update ECO keeps
+the base floorplan and reads the same table.
 
 =========  ======  ===========
 Rail       Bumps   Feed points
@@ -659,21 +732,23 @@ IR drop
 
 The static drop on each rail is held within 3% of the supply, split between
 the levels. An engine cell sees the cluster grid's drop over the engine plus
-the engine's own.
+the engine's own. The figures are from the sign-off runs of the clean run.
 
-=========  ======  ============  ============  ============
-Level      Share   Base 6        Kit update 7  Metal ECO 2
-=========  ======  ============  ============  ============
-Cluster    2.4%    2.25% (est.)  2.28% (est.)  2.28% (est.)
-Engine     0.6%    0.40% (est.)  0.40% (est.)  0.40% (est.)
-=========  ======  ============  ============  ============
+=========  ======  ============  ============
+Level      Share   Base 7        Kit update 8
+=========  ======  ============  ============
+Cluster    2.4%    2.23% (est.)  2.26% (est.)
+Engine     0.6%    0.57% (est.)  0.57% (est.)
+=========  ======  ============  ============
 
-On Base 6 the worst ``VDD`` drop of the cluster is 15.7 mV, over engine SE,
-and the worst ``VSS`` drop is 15.1 mV (2.16%, est.), at a FIFO register file.
-On Kit update 7 they are 15.9 mV and 15.1 mV at the same places. In the
-engine the worst drops are 2.61 mV (0.37%, est.) on ``VDD`` at a PHV bank
-and 2.78 mV on ``VSS`` at an action table, the same on all three builds.
-On Metal ECO 2 the cluster's worst drops are those of Kit update 7.
+In the engine the worst drops are 3.61 mV (0.52%, est.) on ``VDD`` and 3.99 mV
+(0.57%, est.) on ``VSS``, both at clock buffers of the macros, and on Kit
+update 8 3.74 mV and 3.99 mV at the same kind of buffer. The engine's drop is
+within 0.03 points of its 0.6% share on both builds. On Base 7 the worst
+``VDD`` drop of the cluster is 15.6 mV (2.23%, est.), at ``u_engine_se``, and
+the worst ``VSS`` drop 15.1 mV (2.15%, est.), at
+``u_fifo.g_slice[1].u_regfile.u_macro``. On Kit update 8 they are 15.8 mV at
+``u_engine_se`` and 15.1 mV at ``u_fifo.g_slice[1].u_regfile.u_macro``.
 
 Power at the workload and at idle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -683,62 +758,50 @@ The workload is the seven-state sustained workload of the testbench at
 register file with the 2.0 mW that the specification adds to it. The macro
 figure below is sign-off's total less its standard cells. The idle figures
 are standard cells alone, from the final netlists at the typical corner with
-the slow corner's parasitics, from the own checks of the three builds.
+the slow corner's parasitics, from the own checks of both builds. The engine's
+figures are from its sign-off runs in the clean run.
 
-.. list-table:: Power
+.. list-table:: Power, sign-off runs and own checks of the clean run
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 40 30 30
 
    * - Figure
-     - Base 6
-     - Kit update 7
-     - Metal ECO 2
+     - Base 7
+     - Kit update 8
    * - Cluster at the workload, macros and engines in
-     - 542.89 mW (est.)
-     - 548.33 mW (est.)
-     - 548.34 mW (est.)
+     - 539.32 mW (est.)
+     - 544.67 mW (est.)
    * - Macros, the engines included
-     - 534.76 mW (est.)
-     - 539.88 mW (est.)
-     - 539.89 mW (est.)
+     - 531.11 mW (est.)
+     - 536.06 mW (est.)
    * - Spine's standard cells (clock, sequential, combinational)
-     - 8.13 mW (3.01, 1.63, 3.49)
-     - 8.45 mW (3.05, 1.65, 3.75)
-     - 8.45 mW (3.05, 1.65, 3.75)
+     - 8.21 mW (3.03, 1.60, 3.59)
+     - 8.61 mW (3.07, 1.61, 3.93)
    * - Leakage in that figure
-     - 3.19 mW
-     - 3.19 mW
-     - 3.19 mW
+     - 3.23 mW
+     - 3.25 mW
    * - One engine at the workload
-     - 86.24 mW (est.)
-     - 87.49 mW (est.)
-     - 87.49 mW (est.)
+     - 85.48 mW (est.)
+     - 86.70 mW (est.)
    * - One engine's standard cells (clock, sequential, combinational)
-     - 6.17 mW (1.36, 3.04, 1.77)
-     - 7.32 mW (1.38, 3.14, 2.79)
-     - 7.32 mW (1.38, 3.14, 2.79)
+     - 6.07 mW (1.31, 2.99, 1.77)
+     - 7.19 mW (1.34, 3.09, 2.76)
    * - Standard cells at the workload, four engines and spine (own check)
-     - 41.490 and 13.660 mW
-     - 51.420 and 14.330 mW
-     - 51.430 and 14.330 mW
+     - 55.37 mW
+     - 66.05 mW
    * - Standard cells at idle, four engines and spine (own check)
-     - 0.296 and 3.153 mW
-     - 0.323 and 3.195 mW
-     - 0.323 and 3.195 mW
+     - 3.49 mW
+     - 3.56 mW
    * - Idle share, whole design (limit 15%)
      - 6.3%
      - 5.4%
-     - 5.3%
    * - Idle share, the engines
      - 0.7%
      - 0.6%
-     - 0.6%
    * - Idle share, spine alone
-     - 23.1%
-     - 22.3%
-     - 22.3%
+     - 23.0%
+     - 21.9%
    * - Macros at idle
-     - not measured
      - not measured
      - not measured
 
@@ -746,9 +809,9 @@ Sign-off's standard cells at the workload come from its own power check. The
 own check's figures come from the final netlists at the typical corner with
 the slow corner's parasitics, so the two differ. The spares' inputs are tied
 low and never switch, so they cost leakage alone. The spine's standard cells
-take more than release 1.1's 7.75 mW at base and 8.09 mW after the kit
-update (Base 4, Kit update 5). The rise comes with the hold and slew buffers added
-since Base 5, not with the spares (Base 6), and it is open.
+take 8.21 mW on Base 7, against 7.75 mW at base on release 1.1 (Base 4) and
+8.13 mW on Base 6 (Base 6). On Base 6 the rise was traced to the hold and slew
+buffers added since Base 5, not to the spares, and it is open.
 
 The idle check reports the engines and the whole design. The spine's figures
 are the difference, and the macros are not measured at idle because the check
@@ -763,7 +826,7 @@ Scan
 Scan is full and synchronous, with chains by clock domain and none crossing
 between ``clk`` and ``aclk``. The kit's scan flop has only QN, so a chain of
 odd length shows its bit inverted at ``scan_out``. The lengths below are
-read from Base 6's chain files. Neither ECO touches a register or a scan
+read from Base 7's chain files. The kit update touches no register or scan
 connection.
 
 .. list-table:: Scan chains
@@ -807,10 +870,11 @@ connection.
      - 187, inverting
 
 Each engine holds 6,042 scan flops and the spine's eight chains 5,004. The
-shift check passes through the engine's 8 chains and the cluster's 40
-(29,172 flops) on all three builds. The longest chain is 756 flops, so a
-load takes 756 shift cycles, 7.56 us at 10 ns. The flow writes each
-chain's length, order and parity into its chain file for the tester.
+shift test of the own checks runs through the engine's 8 chains and the
+cluster's 40 (29,172 flops), and passes on both builds with no wrong bit. The
+longest chain is 756 flops, so a load takes 756 shift cycles, 7.56 us at
+10 ns. The flow writes each chain's length, order and parity into its chain
+file for the tester.
 
 Once the clock tree is built, both levels order each chain again against it.
 A chain keeps its flops and takes them clock gate by clock gate, the gate
@@ -819,13 +883,13 @@ first at the fast corner, with the flops of a leaf in their serpentine order.
 A shift path then almost never ends on a flop clocked later than its launch.
 In the stitch order the output stage's chain ran across the two entries' own
 clock gates, and hold repair padded its shift paths with 973 buffers on
-route 15 (Base 3). On Base 6 the cluster's shift paths take 41 hold buffers
-in all, 3 of them in the output stage (the hold buffer report). The shift
-wires are about twice as long as in the stitch order (28.0 mm against
-16.0 mm in the cluster and 26.9 mm against 13.0 mm in the engine), and the
-worst setup on a scan input in the flow stays above +200 ps at the
-functional period (Base 4, not measured again). The chain files record the
-new order for the tester.
+route 15 (Base 3). The hold buffers on Base 7's shift paths are not measured,
+because the hold buffer report was not run on it. The shift wires are about
+twice as long as in the stitch order (30.3 mm against 15.4 mm in the cluster
+and 25.6 mm against 12.1 mm in the engine, Base 7, the clock tree stage's
+log), and the worst setup on a scan input in the flow stays above +200 ps at
+the functional period (Base 4, not measured again). The chain files record
+the new order for the tester.
 
 In the ``shift`` mode ``scan_en`` is 1, both clocks run in phase at 10 ns,
 and every clock gate is held open through its test enable. In ``func``
@@ -840,17 +904,15 @@ The engine's abstract and timing model
 --------------------------------------
 
 The cluster sees each engine through views written from the engine's final
-database, by ``make views`` at base, ``make eco-views`` after the kit update
-and ``make metal-views`` after the metal ECO. Each Liberty view is written in
-a session that holds one corner alone (slow, typical or fast) with that
-corner's SPEF and the engine's constraints without the driving cell, with the
-clock propagated and no source latency. With several corners in one session
-every view would take the slow corner's clock-to-output and hide hold at the
-top, and a driving cell would be counted into every arc. The abstract LEF is
-written in the slow session with every occupied layer blocked whole. Both
-ECOs keep the outline, pins and blockages, and before the cluster's metal ECO
-starts, the flow checks that the metal-ECO'd engine's abstract holds the same
-pins and blockages as the kit update's (Metal ECO 2).
+database, by ``make views`` at base and ``make eco-views`` after the kit
+update. Each Liberty view is written in a session that holds one corner alone
+(slow, typical or fast) with that corner's SPEF and the engine's constraints
+without the driving cell, with the clock propagated and no source latency.
+With several corners in one session every view would take the slow corner's
+clock-to-output and hide hold at the top, and a driving cell would be counted
+into every arc. The abstract LEF is written in the slow session with every
+occupied layer blocked whole. The kit update keeps the outline, pins and
+blockages.
 
 =============================  =================================================================
 View holds                     Contents
@@ -873,16 +935,15 @@ rests on the macros' typical-only view, but every slack inside the engine on a
 macro path does. Sign-off does not compare the views with the layout, and
 flat timing across both levels is the final judge of the boundary.
 
-The metal ECO changes paths inside the engine only. Its patch ends at the
-decision register with +6.6 ps of setup at SS, and the cluster's sign-off
-reads the engines' minimum period from these views, with +25.7 ps to spare
-at SS against +46.7 ps on Kit update 7 (Metal ECO 2, try 2).
+The cluster's sign-off reads the engines' minimum period from these views,
+with +103.6 ps to spare at SS on Base 7 and +31.1 ps on Kit update 8 (sign-off
+runs of the cluster).
 
 ``phv_valid`` leaves 335, 243 and 192 ps after ``clk`` at the slow, typical
 and fast corners in the base views of Engine final 1, and 352 ps and 201 ps
 at the slow and fast corners in the ECO'd views of the first kit update
 (Kit update ECO of the parse engine, Hand-off views). These figures were not
-read again from the views of release 1.2.
+read again from the views of Kit update 8.
 
 The kit update
 --------------
@@ -897,60 +958,61 @@ trees, spares, and the registers, clock gates and port buffers in their
 sites. The RTL does not change, and the base's synthesized netlist stays the
 reference for equivalence.
 
-On Kit update 7 the engine held 11,182 xp cells. 9,466 were swapped in place
-for a twin of x1 drive or more and 1,716 rebuilt into 3,814 cells by a remap
+On Kit update 8 the engine held 10,941 xp cells. 9,171 were swapped in place
+for a twin of x1 drive or more and 1,770 rebuilt into 4,007 cells by a remap
 table proven against the kit's functions. The swapped cells were legalized
 with every unchanged cell locked, slew, load, setup and hold were repaired on
 the global routes of the changed nets, the rows were refilled with no
 one-site gap, and the changed nets were routed again. A second round repaired
 on the extracted wires. The engine's repairs take the missed-only hold
-option, as its base flow does. The flow read +62.8 ps of setup at the start
-with the updated rules and +46.7 ps at the end, with +10.1 ps of hold. At
-sign-off the ECO cost 24.4 ps of setup, from +79.8 to +55.4 ps, and the cell
-area rose from 3,640.7 to 4,126.8 um2. Every spare kept its kind and place
-(Kit update 7).
+option, as its base flow does. The flow read +63.3 ps of setup at the start
+with the updated rules and +31.1 ps at the end, with +10.1 ps of hold (Kit
+update 8, the ECO's figures report). At sign-off the ECO cost 19.2 ps of
+setup, from +65.3 to +46.1 ps, and the cell area rose from 3,652.4 to
+4,142.6 um2.
 
-The cluster's ECO is taken on Base 6 with the ECO'd engine in place. On
+The cluster's ECO is taken on Base 7 with the ECO'd engine in place. On
 route 9 it did not route in five tries, because route 9 left most xp cells no
 free site to grow into, so the legalization moved cells up to 35.9 um out of
 a crowded channel of the spine and the router stalled there (Cluster ECO 2).
 Since route 11 the layout therefore keeps one free site on each side of every
 cell from the clock tree stage on.
 
-Read with the updated rules, Base 6's cluster starts at +31.4 ps of setup and
-+4.9 ps of hold in the flow's timing. The ECO replaced all 3,950 xp cells,
-3,527 swapped in place and 423 rebuilt into 896 cells. Global route read
-+29.1 ps of setup and +6.1 ps of hold, and the first route of the changed
-nets +31.4 ps and +3.5 ps. Repair rounds on the extracted wires follow, each
-on the nets over 304 ps of slew (5% under the 320 ps limit). The first
-rerouted 149 nets and the second 4, and the ECO ends at +31.6 ps of setup
-and +5.5 ps of hold (Kit update 7). After its rounds the ECO routes again
-alone every net that a round took over five times its pins' span, because
-on route 15 a slew buffer's net went 242 um round the register file columns
-for 44 um between its pins and left setup at -3.5 ps (Kit update 4). It also
-routes again alone every clock net that the rounds left over 1.2 times its
-start length (Kit update 6). On Kit update 7 that step routed two gated
-clock nets of the output stage again (Kit update 7). The engine's ECO takes
-neither step.
+Read with the updated rules, Base 7's cluster starts at -15.4 ps of setup and
++8.8 ps of hold in the flow's timing. The ECO replaced all 4,227 xp cells,
+3,839 swapped in place and 388 rebuilt into 795 cells. Global route read
+-7.6 ps of setup and +5.5 ps of hold, and the first route of the changed nets
+-22.0 ps and +2.7 ps. Repair rounds on the extracted wires follow, each on
+the nets over 304 ps of slew (5% under the 320 ps limit). The three rounds
+rerouted 152, 9 and 0 nets, and the ECO ends at -13.6 ps of setup and
++5.4 ps of hold (Kit update 8, the ECO's figures report). After its rounds the
+ECO routes again alone every net that a round took over five times its pins'
+span, because on route 15 a slew buffer's net went 242 um round the register
+file columns for 44 um between its pins and left setup at -3.5 ps (Kit update
+4). It also routes again alone every clock net that the rounds left over 1.2
+times its start length (Kit update 6). On Kit update 8 that step routed one
+net again alone (Kit update 8, the ECO's log). The engine's ECO takes neither
+step.
 
-At sign-off the ECO costs the cluster 42.1 ps of setup, from +75.2 to
-+33.1 ps, against 28.6 ps on release 1.1 (Kit update 5). The cost was not
-traced path by path for release 1.2. The cluster's worst setup path after
-the ECO runs from ``hdr_valid`` to the FIFO's count register (Kit update 7).
+At sign-off the ECO costs the cluster 25.8 ps of setup, from +31.2 to +5.3 ps,
+against 28.6 ps on release 1.1 (Kit update 5). The cluster's worst setup path
+after the ECO runs from ``u_engine_nw/phv_valid`` to
+``u_reorder.ready_q[3]$_DFF_P_/D`` (Kit update 8, the cluster's sign-off run).
 
 The metal ECO
 -------------
 
-A metal-only change rewires spare cells and leaves every base cell where it
-is, so only metal and via masks change. We simulate the frozen and the
-revised netlists side by side to find the register pins whose values differ.
-Each such pin's new value is rebuilt from nets that the routed level already
-carries, synthesized onto the spare cells alone and routed below the held
-layers. A net with wires on a held layer keeps them, and the router joins the
-new pins to its wires below (a tap). Every tapped net is checked to be one
-piece in the open tools' extraction. The method is that of Metal ECO 1,
-whose first attempt on Base 5 missed setup at SS by 143 ps in the engine
-(Metal ECO 1).
+Both levels carry spare gates, so that a change found after release can cost
+metal and via masks only. A metal-only change rewires spare cells and leaves
+every base cell where it is. We simulate the routed and the revised netlists
+side by side to find the register pins whose values differ. Each such pin's
+new value is rebuilt from nets that the routed level already carries,
+synthesized onto the spare cells alone and routed below the held layers. A net
+with wires on a held layer keeps them, and the router joins the new pins to
+its wires below (a tap). The method took the specification's revision onto
+Base 6's spares (Metal ECO 2). That metal-only ECO of Base 6 is kept in
+``eco/metal``, outside the build, and runs at commit 09df325. Kit update 8
+carries the revision in its RTL.
 
 Spares are placed at base, after global placement, as a cover of the logic
 cells at 25 um in the engine and 45 um in the cluster. Each group holds 20
@@ -958,196 +1020,129 @@ LVT gates of x1 drive or more (INV, BUF, NAND2, NOR2, AOI21, OAI21 and AO22)
 and two ties that hold their inputs low.
 
 =======  ======  ======  =====  =====  ================================================
-Level    Radius  Groups  Cells  Share  Spares in use after Metal ECO 2
+Level    Radius  Groups  Cells  Share  Spares in use
 =======  ======  ======  =====  =====  ================================================
-Engine   25 um   23      506    2.1%   40 in groups 21, 22 (beside the decision register) and 0
-Cluster  45 um   19      418    1.7%   10 in group 10
+Engine   25 um   20      440    1.8%   0
+Cluster  45 um   17      374    1.5%   0
 =======  ======  ======  =====  =====  ================================================
 
-The engine's cover needs 21 groups, and the two groups at the decision
-register come on top (Base 6). They were placed knowing the revision, which
-shows that the method closes with spares beside the state loop's end, not
-that a plain cover would have.
+The counts are Base 7's, from the spare report of its layout and ``make
+cell-breakdown``, and the share is of the placed cells without taps. The
+engine's cover needs 18 groups, and the two groups at the decision register
+come on top. Kit update 8 keeps every spare in kind and place (sign-off's
+frozen check of both levels).
 
-In the engine the change is on the error code bits 0 to 2 of
-``u_context.decision``. The patch reads 28 base nets and takes 40 spares
-(Metal ECO 2). In the cluster the change is on the D pin of
-``u_axi.write_error_q``, whose new value is the old one or a write to an RO
-register. Its patch reads 11 base nets and takes 10 spares of group 10, with
-one tap on a net routed up to M7 (Metal ECO 2).
+Tables of the two builds
+------------------------
 
-.. list-table:: Metal ECO 2
-   :header-rows: 1
-   :widths: 30 35 35
-
-   * - Figure
-     - Engine
-     - Cluster
-   * - Sign-off
-     - SIGNOFF PASS, 29 checks (try 2)
-     - try 1: 29 checks pass and ``drc`` fails at the engine's patch; try 2: the record's checks pass, whole run in the clean run
-   * - Cells added, removed, resized, moved
-     - 0, 0, 0, 0
-     - 0, 0, 0, 0
-   * - Nets routed again (sign-off's count)
-     - 74, one tap
-     - 23, one tap
-   * - Held layers, unchanged
-     - M6 and V5
-     - M6, M7, V5 and V6
-   * - Layers that the patch routes on
-     - M2 to M5, V1 to V4 (try 2; M1 to M5 on try 1)
-     - M2 to M5
-   * - Setup SS, hold FF
-     - +6.6 ps, +3.4 ps (try 2)
-     - +33.1 ps, +7.9 ps
-
-On try 1 the cluster's sign-off failed the deck on two markers of V0.M1.AUX.3 (a V0
-not exactly as wide as its M1), at (109.77, 451.57) and (109.34, 451.57).
-Engine NW is placed at (1.152, 376.650) without rotation, so both markers lie
-at about (108.6, 74.9) in the engine, among the spares of group 21 beside the
-decision register. That is the rule that failed the engine's patch on Base 5
-(Metal ECO 1). The engine's own sign-off ran the deck on 66 of its 330
-windows and found no marker, and the cluster's ran it on 354 of its 1,770.
-All four engines hold the same layout, so the same shapes stood in each of
-them. Try 2 routes the engine's patch from M2, as the cluster's and the
-base's routes are, and adds no M1 wire; its engine signs off with 29 checks.
-
-The engine's masks that change on try 2 are M2 to M5 and V1 to V4 (the V1
-vias land on the cells' M1 pins), from a one-off comparison of the two DEFs
-(Metal ECO 2). The engine's patch also reads nets of the state loop's adders that
-run on M5, and these are routed again whole, so M5 is not held as was aimed.
-No such comparison was made for the cluster.
-
-Tables of the three builds
---------------------------
+The figures are from the sign-off runs and own checks of the clean run, and
+the cluster's xp cells from the ECO's figures report.
 
 .. list-table:: Engine
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 34 33 33
 
    * - Figure
-     - Base 6
-     - Kit update 7
-     - Metal ECO 2
+     - Base 7
+     - Kit update 8
    * - Sign-off
      - SIGNOFF PASS, 28 checks
      - SIGNOFF PASS, 29 checks
-     - SIGNOFF PASS, 29 checks
    * - Placed cells with spares
-     - 24,020
-     - 25,878
-     - 25,878
+     - 24,043
+     - 26,154
    * - Cell area
-     - 3,640.7 um2
-     - 4,126.8 um2
-     - 4,126.8 um2
+     - 3,652.4 um2
+     - 4,142.6 um2
    * - Setup WNS and TNS, SS
-     - +79.8 ps, 0
-     - +55.4 ps, 0
-     - +6.6 ps, 0
+     - +65.3 ps, 0
+     - +46.1 ps, 0
    * - Hold WNS and TNS, FF
-     - +3.6 ps, 0
-     - +3.4 ps, 0
-     - +3.4 ps, 0
+     - +6.8 ps, 0
+     - +8.7 ps, 0
+   * - Hold WNS and TNS, SS
+     - +3.0 ps, 0
+     - +19.6 ps, 0
    * - Power at the workload
-     - 86.24 mW (est.)
-     - 87.49 mW (est.)
-     - 87.49 mW (est.)
+     - 85.48 mW (est.)
+     - 86.70 mW (est.)
    * - IR drop
-     - 0.40% (est.)
-     - 0.40% (est.)
-     - 0.40% (est.)
+     - 0.57% (est.)
+     - 0.57% (est.)
    * - SLVT share of cells (limit 35%)
-     - 0.4%
-     - 0.8%
-     - 0.8%
+     - 0.7%
+     - 0.9%
    * - xp cells
-     - 11,182
-     - 0
+     - 10,941
      - 0
 
 .. list-table:: Cluster
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 34 33 33
 
    * - Figure
-     - Base 6
-     - Kit update 7
-     - Metal ECO 2
+     - Base 7
+     - Kit update 8
    * - Sign-off
      - SIGNOFF PASS, 29 checks
-     - every check passed but ``clocks``, which failed on a stale pending row and passed alone without it
-     - try 1: ``drc`` fails at the engine's patch; try 2: whole run in the clean run
+     - SIGNOFF PASS, 30 checks
    * - Placed cells with spares
-     - 24,905
-     - 25,435
-     - 25,435
+     - 24,548
+     - 25,543
    * - Cell area
-     - 4,446.9 um2
-     - 4,669.1 um2
-     - 4,669.1 um2
+     - 4,505.8 um2
+     - 4,767.4 um2
    * - Setup WNS and TNS, SS
-     - +75.2 ps, 0
-     - +33.1 ps, 0
-     - +33.1 ps, 0
+     - +31.2 ps, 0
+     - +5.3 ps, 0
    * - Hold WNS and TNS, FF
-     - +6.1 ps, 0
-     - +6.1 ps, 0
+     - +5.4 ps, 0
      - +7.9 ps, 0
+   * - Hold WNS and TNS, SS
+     - +4.5 ps, 0
+     - +17.0 ps, 0
    * - Power at the workload
-     - 542.89 mW (est.)
-     - 548.33 mW (est.)
-     - 548.34 mW (est.)
+     - 539.32 mW (est.)
+     - 544.67 mW (est.)
    * - IR drop
-     - 2.25% (est.)
-     - 2.28% (est.)
-     - 2.28% (est.)
+     - 2.23% (est.)
+     - 2.26% (est.)
    * - SLVT share of cells (limit 35%)
-     - 5.8%
-     - 5.4%
-     - 5.4%
+     - 11.8%
+     - 13.0%
    * - Pins over the 320 ps slew limit, SS
      - 0
      - 0
-     - 0
    * - xp cells
-     - 3,950
-     - 0
+     - 4,227
      - 0
    * - Flat timing, ``clk`` setup SS and hold FF
-     - +89.8 ps, +3.6 ps
-     - +50.9 ps, +3.8 ps
-     - +15.3 ps, +3.8 ps
+     - +34.0 ps, +6.7 ps
+     - +14.0 ps, +7.3 ps
 
-Both ECOs keep their frozen items in sign-off. The frozen check finds no
+The flat timing and SLVT rows are the own checks of the same run.
+
+The kit update keeps its frozen items in sign-off. The frozen check finds no
 change to the ports, pins, pin order, outline or clock tree of either level
-after either ECO (Kit update 7, Metal ECO 2). The kit update's placement
-check passes with exceptions that name only the cell kinds that the ECO
-changes, and the metal ECO adds, removes, resizes and moves no cell.
-Sign-off's frozen figures count the kit update's changes.
+(Kit update 8). The placement check passes with exceptions that name only the
+cell kinds that the ECO changes, among them in the engine the load buffers
+that its slew repair takes out. Sign-off's frozen figures count the kit
+update's changes.
 
 ==================================  =======================  =======================
-Kit update 7, sign-off's count      Engine                   Cluster
+Kit update 8, sign-off's count      Engine                   Cluster
 ==================================  =======================  =======================
-Cells added, removed                2,921, 1,063             530, 0
-Cells resized, moved                10,447, 6,446            4,179, 3,408
-Nets routed again                   17,809                   13,103
+Cells added, removed                3,197, 1,086             995, 0
+Cells resized, moved                10,197, 6,299            4,539, 3,695
+Nets routed again                   17,806                   13,717
 ==================================  =======================  =======================
 
 Not run and not checked
 -----------------------
 
-* ``make signoff`` from a fresh clone has not run on release 1.2, nor
-  ``make handoff`` on the metal-ECO'd databases. Every figure of Base 6, Kit
-  update 7 and Metal ECO 2 comes from a run in the working tree.
-* The clocks check of Kit update 7's cluster failed in the full run on a
-  pending row left from Kit update 6. The row was removed and the check
-  passed when run alone on the same database, so that build has no single
-  run in which every check passed (Kit update 7).
-* The engine's metal ECO meets setup at SS by 4.4 ps, on the decision
-  register's code bits, and flat timing reads +15.3 ps for the ``clk``
-  group at SS (Metal ECO 2).
+* ``make handoff`` has not run on Kit update 8. ``make signoff`` does not
+  write the cluster's Kit update 8 views (``make eco-cluster-views``), so
+  they have not been written or read back.
 * The spares' cover is judged at global placement only, not again on the
   final layout (Base 5).
 * The scan test simulates shift only, not capture. The ``scan_en`` path from
@@ -1165,19 +1160,17 @@ Not run and not checked
 * DRC uses the layout flow's deck, since the kit has no sign-off deck, and
   counts only the rules that stock blocks do not break. It runs on a fifth of
   the die's windows, drawn at random, so a marker in a window that was not
-  drawn goes unseen. On Metal ECO 2 the engine's run found no marker, while
-  the cluster's found two inside engine NW. The kit has no antenna rules, so
-  antennas are not checked.
+  drawn goes unseen. The kit has no antenna rules, so antennas are not
+  checked.
 * Flat timing counts the port budgets from the mean over the cluster's own
   registers, as the cluster's sign-off does, and fails a port group below 0.
-  The inputs' hold reads +7.9 ps at the fast corner on Base 6, +11.7 ps on
-  Kit update 7 and +12.0 ps on Metal ECO 2.
-* The crossing margins are measured on Base 6 with the earlier constraints
-  and on the flow's extraction only, not on a layout closed with the pin
-  skew budget nor on a sign-off run's parasitics (see Crossing margins). The
-  layout flow pads hold from ``clk`` into ``aclk`` against 43 ps of
-  uncertainty in place of 28, because its extraction read the ``aclk`` tree
-  8 ps earlier than sign-off did (Base 4, route 23).
+  The inputs' hold there is +4.5 ps at SS on Base 7 and +13.8 ps at FF on Kit
+  update 8, and their setup on Kit update 8 +9.7 ps at SS.
+* The crossing report gives the worst path of each direction, check, mode and
+  corner, not the spread of the other ends. The layout flow pads hold from
+  ``clk`` into ``aclk`` against 43 ps of uncertainty in place of 28, because
+  its extraction read the ``aclk`` tree 8 ps earlier than sign-off did (Base
+  4, route 23).
 * An engine's ``phv_ready`` is the reorder buffer's write grant, which holds
   an engine for three cycles at most. A hold of an engine's ``phv_ready``
   until every context of the engine has finished therefore cannot be made
@@ -1195,45 +1188,43 @@ The first item stands in the sign-off pending list.
    * - Item
      - State
    * - ``size_estimate``
-     - 120,985 placed cells in all at base (4 x 24,020 + 24,905, Base 6,
-       with 2,442 spares) against the specification's about 108,000. The
-       engines are 2.0% under their estimate of 24,000 without their spares,
-       and the cluster's logic and registers (13,347 cells) are near its
-       12,000. The rest is the cluster's slew and timing buffers (6,195),
-       mostly on the buses between the engines, the register files and the
-       PHV ports, and hold padding (2,438). The plan now estimates 24,000
-       cells an engine and 24,000 for the cluster. After the kit update ECO
-       the design holds 128,947 cells (4 x 25,878 + 25,435, Kit update 7),
-       and the metal ECO adds none.
+     - 120,720 placed cells in all at base (4 x 24,043 + 24,548, Base 7,
+       with 2,134 spares, ``make cell-breakdown``) against the
+       specification's about 108,000. The engines are 1.7% under their
+       estimate of 24,000 without their spares, and the cluster's logic and
+       registers (13,417 cells) are near its 12,000. The rest is the cluster's
+       slew and timing buffers (5,528), mostly on the buses between the
+       engines, the register files and the PHV ports, and hold padding
+       (2,703). The plan now estimates 24,000 cells an engine and 24,000 for
+       the cluster. After the kit update ECO the design holds 130,159 cells
+       (4 x 26,154 + 25,543, Kit update 8, sign-off runs).
    * - Spine's standard-cell power
-     - 8.13 mW at base and 8.45 mW after the kit update (Base 6, Kit
-       update 7), above release 1.1's 7.75 and 8.09 mW (Base 4, Kit update 5).
-   * - Deck on the metal ECO
-     - On try 1 the cluster's sign-off found two V0.M1.AUX.3 markers in
-       engine NW at the engine's patch, where the engine's own run found
-       none; try 2 routes the patch from M2, and the cluster's deck on it is
-       part of the clean run (Metal ECO 2, see The metal ECO).
+     - 8.21 mW at base (Base 7, the cluster's sign-off run), above release
+       1.1's 7.75 mW (Base 4), and 8.61 mW after the kit update (Kit
+       update 8), above release 1.1's 8.09 mW (Kit update 5).
+   * - Cluster sign-off
+     - Signs off on both builds (see Tables of the two builds).
 
 Hand-off views
 --------------
 
-``make handoff`` builds both levels, their kit update ECOs and their metal
-ECOs from a clean checkout and gathers the views of the metal-ECO'd databases
-in ``build/handoff/prs_cluster`` and ``build/handoff/prs_engine``, with
-``make handoff-views`` doing the copying. Each view is written by the target
-named below, into the level's metal ECO build folder. The engine's LEF and
-Liberty are the ones that the cluster's metal ECO reads. Every Liberty view
-is written in a session of its own with one corner loaded, from a copy of the
-SDC without ``set_driving_cell``. ``make handoff-read`` then reads the
+``make handoff`` builds both levels and their kit update ECOs from a clean
+checkout and gathers the views of the kit-updated databases in
+``build/handoff/prs_cluster`` and ``build/handoff/prs_engine``, with ``make
+handoff-views`` doing the copying. Each view is written by the target named
+below, into the level's kit update ECO build folder. The engine's LEF and
+Liberty are the ones that the cluster's kit update ECO reads. Every Liberty
+view is written in a session of its own with one corner loaded, from a copy
+of the SDC without ``set_driving_cell``. ``make handoff-read`` then reads the
 cluster's LEF and Liberty back with the timer and the placer, and fails on a
 failed read, an error, or a pin or arc missing between the views.
 
-``make handoff`` has not yet run on release 1.2. The last read-back is
+``make handoff`` has not yet run on Kit update 8. The last read-back is
 release 1.1's, in the fresh clone of a3a40b5, where the cluster's LEF and
 Liberty read back at all three corners with 1,759 pins, 2 clocks, 638 setup
 checks and 1,117 clock-to-output arcs, and the placer placed one instance in
-a die (Release 4). The metal ECO keeps every port and pin, so the same counts
-are expected.
+a die (Release 4). Base 7's abstract holds the same 1,759 signal pins, and
+Kit update 8 keeps every port and pin, so the same counts are expected.
 
 .. list-table::
    :header-rows: 1
@@ -1243,44 +1234,47 @@ are expected.
      - What it holds
      - Written by
    * - ``prs_cluster.gds``
-     - Layout of the metal-ECO'd cluster of Metal ECO 2, with the metal-ECO'd engine's GDS merged in
-     - ``make metal-cluster-views``
+     - Layout of the kit-updated cluster of Kit update 8, with the kit-updated engine's GDS merged in
+     - ``make eco-cluster-views``
    * - ``prs_cluster.v``
-     - Routed netlist of the metal-ECO'd cluster, the four engines as ``prs_engine`` instances
-     - ``make metal-cluster-views``
+     - Routed netlist of the kit-updated cluster, the four engines as ``prs_engine`` instances
+     - ``make eco-cluster-views``
    * - ``prs_cluster.lef``
      - Abstract: outline, pins and obstructions
-     - ``make metal-cluster-views``
+     - ``make eco-cluster-views``
    * - ``prs_cluster_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - Timing model at SS, TT and FF
-     - ``make metal-cluster-views``
+     - ``make eco-cluster-views``
    * - ``prs_cluster_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - Parasitics extracted with the kit update's rules, one file a corner
-     - ``make metal-cluster-views``
+     - ``make eco-cluster-views``
    * - ``prs_cluster_func.sdc``, ``_shift.sdc``
      - Constraints of the functional and shift modes, port budgets at the tree's mean arrival
-     - ``make metal-cluster-views``
+     - ``make eco-cluster-views``
    * - ``prs_engine.gds``
-     - Layout of the metal-ECO'd engine of Metal ECO 2
-     - ``make metal-views``
+     - Layout of the kit-updated engine of Kit update 8
+     - ``make eco-views``
    * - ``prs_engine.v``
-     - Routed netlist of the metal-ECO'd engine
-     - ``make metal-views``
+     - Routed netlist of the kit-updated engine
+     - ``make eco-views``
    * - ``prs_engine.lef``
      - Abstract: outline, pins and obstructions
-     - ``make metal-views``
+     - ``make eco-views``
    * - ``prs_engine_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - Timing model at SS, TT and FF
-     - ``make metal-views``
+     - ``make eco-views``
    * - ``prs_engine_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - Parasitics extracted with the kit update's rules, one file a corner
-     - ``make metal-views``
+     - ``make eco-views``
    * - ``prs_engine_func.sdc``, ``_shift.sdc``
      - Constraints of the functional and shift modes
-     - ``make metal-views``
+     - ``make eco-views``
 
 The views carry the revised behaviour. A parse whose state both breaks the
 reach rule and reaches past byte 255 ends with PAST_HEADER, and a write to
 an RO register answers SLVERR. Release 1.1 answered OKAY and ended such a
-parse with OUTSIDE_WINDOW. The interface specification states both rules
-(sections Reach rule and errors, and Registers).
+parse with OUTSIDE_WINDOW. An engine takes a table fill with its last row, so
+TBL_BUSY clears only once every row is written in every engine, and a core
+reset after TBL_BUSY reads 0 leaves the fill complete. The interface
+specification states these rules (sections Reach rule and errors, Registers
+and Table commands).

@@ -1271,7 +1271,7 @@ Engine   20      440    25 um   context (decode and windows), PHV banks, input, 
 Cluster  17      374    45 um   reorder buffer, output stage, FIFO, dispatch, AXI and tables
 =======  ======  =====  ======  =========================================================================================
 
-The counts are Base 7's, from the clean run at 9800dc4 (``build/*/reports/spares/groups.txt``).
+The counts are Base 7's, from the run at a06bbc5 (``build/*/reports/spares/groups.txt``).
 
 Spares are counted apart in ``make cell-breakdown``, and in use once their
 output drives a net. Their inputs never switch, so they cost leakage alone.

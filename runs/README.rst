@@ -118,4 +118,19 @@ engine metal ECO 2, 1   sign-off         +4.4       0.0       +3.4       --     
 cluster metal ECO 2, 1  sign-off         +33.1      0.0       +7.9       --        --     4669           metal-eco-2.rst
 engine metal ECO 2, 2   sign-off         +6.6       0.0       +3.4       --        0      4127           metal-eco-2.rst
 cluster metal ECO 2, 2  part sign-off    +33.1      0.0       +7.9       --        --     4669           metal-eco-2.rst
+engine, Base 7 run 1    sign-off         +69.1      0.0       +3.0       --        0      3708           base-7.rst
+cluster, Base 7 run 1   sign-off         +61.6      0.0       +5.8       --        0      4490           base-7.rst
+engine ECO 8, run 1     sign-off         +45.8      0.0       +3.7       --        0      4205           base-7.rst
+engine, gates on root   routed           not kept   --        not kept   --        0      --             base-7.rst
+engine, gates on leaf   routed           not kept   --        not kept   --        0      --             base-7.rst
+engine, clean run 1     sign-off         +65.3      0.0       +3.0       --        0      3652           base-7.rst
+cluster, clean run 1    sign-off         +29.0      0.0       -0.2       --        0      4501           base-7.rst
+engine ECO 8, clean 1   sign-off         +46.1      0.0       +8.7       --        0      4143           base-7.rst
+cluster ECO 8, clean 1  sign-off         -7.0       -7.0      +6.8       --        0      4755           base-7.rst
+cluster, FIFO aim 45    part sign-off    +34.6      --        +5.8       --        --     --             base-7.rst
+cluster ECO 8, aim 45   part sign-off    -6.0       -6.0      --         --        --     --             base-7.rst
+cluster, Base 7         sign-off         +31.2      0.0       +1.6       --        0      4506           base-7.rst
+engine, Base 7          sign-off         +65.3      0.0       +3.0       --        0      3652           base-7.rst
+engine ECO 8            sign-off         +46.1      0.0       +8.7       --        0      4143           eco-8.rst
+cluster ECO 8           sign-off         +5.3       0.0       +7.9       --        0      4767           eco-8.rst
 ======================  ===============  =========  ========  =========  ========  =====  =============  =====================
