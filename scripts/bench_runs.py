@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Runs of the cluster testbench on the RTL, or on a copy with some sources replaced."""
+"""Runs of the cluster testbench on the RTL, or on a copy with some sources replaced, or
+with a config of the bench as its top."""
 
 import argparse
 import os
@@ -14,6 +15,8 @@ def main():
     parser.add_argument("--replace", nargs="*", default=[], help="RTL=COPY pairs")
     parser.add_argument("--extra", nargs="*", default=[], help="sources added after the bench")
     parser.add_argument("--tops", nargs="*", default=[], help="top modules of those sources")
+    parser.add_argument("--root", default="prs_cluster_tb", help="the bench's top, or a config of it")
+    parser.add_argument("--defines", nargs="*", default=[], help="NAME=VALUE macros of the sources")
     parser.add_argument("--plusargs", nargs="*", default=[], help="added to every run")
     parser.add_argument("--work", required=True)
     parser.add_argument("--simulate", required=True)
@@ -23,8 +26,8 @@ def main():
     os.makedirs(args.work, exist_ok=True)
     replace = dict(pair.split("=", 1) for pair in args.replace)
     file_list = os.path.join(args.work, "files.f")
-    missing = bench_sim.write_file_list(file_list, extra=args.extra, replace=replace)
-    name = " ".join(["bench_runs"] + args.plusargs)
+    missing = bench_sim.write_file_list(file_list, extra=args.extra, replace=replace, defines=args.defines)
+    name = " ".join(["bench_runs"] + [f"+define+{define}" for define in args.defines] + args.plusargs)
     if missing:
         print(f"FAIL {name}: missing inputs: {' '.join(missing)}")
         sys.exit(1)
@@ -32,7 +35,7 @@ def main():
     failed = []
     for test in args.tests.split():
         log = os.path.join(args.work, f"{test}.log")
-        code, text = bench_sim.run(args.simulate, log, file_list, ["prs_cluster_tb"] + args.tops,
+        code, text = bench_sim.run(args.simulate, log, file_list, [args.root] + args.tops,
                                    [f"+test={test}"] + args.plusargs, args.timeout)
         lines = text.splitlines()
         verdict = [line for line in lines if line.startswith("BENCH ")]

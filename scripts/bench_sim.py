@@ -14,7 +14,8 @@ def design(name):
         return json.load(text)
 
 
-def write_file_list(path, cell_models=None, engine_netlist=None, cluster_netlist=None, extra=(), replace=None):
+def write_file_list(path, cell_models=None, engine_netlist=None, cluster_netlist=None, extra=(), replace=None,
+                    defines=()):
     """The bench on the cluster, with either level as RTL or as its netlist."""
     cluster = design("prs_cluster")
     engine_files = design("prs_engine")["files"]
@@ -37,6 +38,8 @@ def write_file_list(path, cell_models=None, engine_netlist=None, cluster_netlist
 
     missing = [source for source in files if not os.path.isfile(os.path.join(ROOT, source))]
     with open(path, "w") as out:
+        for define in defines:
+            out.write(f"+define+{define}\n")
         for folder in cluster["bench"]["inc"]:
             out.write(f"+incdir+{os.path.join(ROOT, folder)}\n")
         for source in files:

@@ -19,12 +19,15 @@
 #   make check-fill-reset               fills cut by a core reset, in the fill_reset and resets runs
 #   make check-bad-fill-reset           the same on a table unit that takes a fill at its start
 #                                       and on a dispatch that starts at nw
+#   make check-key-offset               the key_offset run at WINDOW_BYTES 48 and 64, and the
+#                                       random runs at 64
+#   make check-bad-key-offset           the same on engines whose next key drops KEY_OFFSET bit 5
 
 .PHONY: own-checks check-scan-engine check-scan-cluster check-known check-known-engine check-known-cluster \
   check-vt-engine check-vt-cluster check-idle-power check-idle-power-cluster check-flat-timing \
   check-outline-engine check-outline-cluster check-bad-inputs own-checks-eco check-bad-phv-port \
   check-reorder-read check-bad-reorder-read check-phv-hold check-bad-phv-hold check-macro-models \
-  check-bad-macro-models check-fill-reset check-bad-fill-reset
+  check-bad-macro-models check-fill-reset check-bad-fill-reset check-key-offset check-bad-key-offset
 
 OWN_CHECKS ?= build/own_checks
 ENGINE_BUILD ?= build/prs_engine
@@ -440,3 +443,53 @@ check-bad-fill-reset:
 	$(call expect_fail,the first header after a core reset dispatched to engine nw,^  fill_reset: BENCH FAIL cycle [0-9]+: fill_reset probe spacing 0: engine nw took row 0 \(sequence number 0\)$(comma) which the dispatch order gives to engine sw, \
 	  $(MAKE) --no-print-directory -s check-fill-reset FILL_RESET_TESTS=fill_reset \
 	  FILL_DISPATCH_RTL=$(BAD)/rtl/prs_cluster_dispatch.sv OWN_CHECKS=$(BAD))
+
+# The next key's KEY_OFFSET over all its six bits. The key_offset run, and the errors
+# run of the sign-off bench that holds its cases, at the engines' own WINDOW_BYTES of
+# 48, where KEY_OFFSET 32 and up breaks the reach rule, and the key_offset run with
+# scripts/window_64.sv at 64, where KEY_OFFSET 32 to 45 is within the reach of 49, with
+# the sign-off bench's two random runs at 64 too. The other runs of that bench are not
+# run at 64: the errors run counts its edge cases' codes by hand for a reach of 33.
+# DECODE_RTL and MODEL_TB can name copies of the engine's decode and of the model.
+DECODE_RTL ?= rtl/prs_engine_decode.sv
+MODEL_TB ?= tb/prs_ref_model.sv
+KEY_OFFSET_WINDOWS ?= 48 64
+key_offset_runs = python3 scripts/bench_runs.py --tests "$(1)" $(2) \
+  --replace rtl/prs_engine_decode.sv=$(DECODE_RTL) tb/prs_ref_model.sv=$(MODEL_TB) \
+  --work $(OWN_CHECKS)/key_offset/$(3) --simulate $(SIMULATE)
+WINDOW_64 = --root prs_cluster_tb_window_64 --extra scripts/window_64.sv --defines PRS_WINDOW_BYTES=64
+check-key-offset:
+	@for window in $(KEY_OFFSET_WINDOWS); do \
+	  case $$window in \
+	    48) $(call key_offset_runs,key_offset errors,,48) && \
+	        for test in key_offset errors; do \
+	          grep -E "^key_offset: reach 33, KEY_OFFSET 32 or more in 0 states within the reach and [1-9][0-9]* outside" \
+	            $(OWN_CHECKS)/key_offset/48/$$test.log || \
+	            { echo "FAIL key_offset: no reach line in $(OWN_CHECKS)/key_offset/48/$$test.log"; exit 1; }; \
+	        done ;; \
+	    64) $(call key_offset_runs,key_offset,$(WINDOW_64),64) && \
+	        grep -E "^key_offset: reach 49, KEY_OFFSET 32 or more in [1-9][0-9]* states within the reach" \
+	          $(OWN_CHECKS)/key_offset/64/key_offset.log && \
+	        $(call key_offset_runs,random,$(WINDOW_64) --plusargs +seed=2,64_seed_2) && \
+	        $(call key_offset_runs,random,$(WINDOW_64) --plusargs +seed=5,64_seed_5) ;; \
+	    *) echo "FAIL key_offset: no run at WINDOW_BYTES $$window"; false ;; \
+	  esac || { echo "FAIL key_offset at WINDOW_BYTES $$window"; exit 1; }; \
+	done && \
+	echo "PASS key_offset: WINDOW_BYTES $(KEY_OFFSET_WINDOWS) with $(DECODE_RTL) and $(MODEL_TB)"
+
+check-bad-key-offset:
+	@mkdir -p $(BAD)/rtl $(BAD)/tb
+	cp rtl/prs_engine_decode.sv $(BAD)/rtl/ && patch -s -p1 -d $(BAD) < tests/cases/key_offset/decode_bit5.patch
+	cp tb/prs_ref_model.sv $(BAD)/tb/ && patch -s -p1 -d $(BAD) < tests/cases/key_offset/model_bit5.patch
+	$(call expect_fail,KEY_OFFSET bit 5 dropped at WINDOW_BYTES 48,^  key_offset: BENCH FAIL cycle [0-9]+: PHV of header [0-9]+ .*status 161 \(NO_MATCH\)$(comma) expected 400 \(OUTSIDE_WINDOW\), \
+	  $(MAKE) --no-print-directory -s check-key-offset KEY_OFFSET_WINDOWS=48 \
+	  DECODE_RTL=$(BAD)/rtl/prs_engine_decode.sv OWN_CHECKS=$(BAD))
+	$(call expect_fail,KEY_OFFSET bit 5 dropped in the errors run,^  errors: BENCH FAIL cycle [0-9]+: PHV of header [0-9]+ .*status 161 \(NO_MATCH\)$(comma) expected 400 \(OUTSIDE_WINDOW\), \
+	  $(MAKE) --no-print-directory -s check-key-offset KEY_OFFSET_WINDOWS=48 \
+	  DECODE_RTL=$(BAD)/rtl/prs_engine_decode.sv OWN_CHECKS=$(BAD))
+	$(call expect_fail,KEY_OFFSET bit 5 dropped at WINDOW_BYTES 64,^  key_offset: BENCH FAIL cycle [0-9]+: PHV of header [0-9]+ .*status 161 \(NO_MATCH\)$(comma) expected 061 \(NONE\), \
+	  $(MAKE) --no-print-directory -s check-key-offset KEY_OFFSET_WINDOWS=64 \
+	  DECODE_RTL=$(BAD)/rtl/prs_engine_decode.sv OWN_CHECKS=$(BAD))
+	$(call expect_fail,KEY_OFFSET bit 5 dropped in the engines and in the model at WINDOW_BYTES 64,^  key_offset: BENCH FAIL cycle [0-9]+: key_offset: [0-9]+ PHVs ended with NONE and [0-9]+ with OUTSIDE_WINDOW$(comma) expected [0-9]+ and [0-9]+, \
+	  $(MAKE) --no-print-directory -s check-key-offset KEY_OFFSET_WINDOWS=64 \
+	  DECODE_RTL=$(BAD)/rtl/prs_engine_decode.sv MODEL_TB=$(BAD)/tb/prs_ref_model.sv OWN_CHECKS=$(BAD))

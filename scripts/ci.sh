@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # The landing checks: lock, design, bench, coverage and mutants at the top,
-# the engine's bench where it stands, the PHV hold runs and macro model benches
-# with their bad inputs, the engine flow through placement with its checks and
-# equivalence proof, and the early sign-off of every level.
+# the engine's bench where it stands, the PHV hold runs, macro model benches,
+# table fill runs and KEY_OFFSET runs with their bad inputs, the engine flow
+# through placement with its checks and equivalence proof, and the early
+# sign-off of every level.
 # Prints one line a step and a total.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -51,6 +52,8 @@ step macro-models make -s check-macro-models OWN_CHECKS="$out/own_checks"
 step bad-macro-models make -s check-bad-macro-models OWN_CHECKS="$out/own_checks"
 step fill-reset make -s check-fill-reset OWN_CHECKS="$out/own_checks"
 step bad-fill-reset make -s check-bad-fill-reset OWN_CHECKS="$out/own_checks"
+step key-offset make -s check-key-offset OWN_CHECKS="$out/own_checks"
+step bad-key-offset make -s check-bad-key-offset OWN_CHECKS="$out/own_checks"
 step engine-flow make -s ci-engine
 step engine-early verdict "$out/engine-early.txt" run signoff/prs_engine.toml \
   --early build/prs_engine/results/3_place.def -j "$jobs" --out "$out/signoff-engine-early"
