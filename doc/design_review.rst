@@ -528,3 +528,36 @@ requirements and the constraints.
      - The engine's macro derate is applied in the flat session, and a macro
        left at the global derate fails the check.
      - ``make check-flat-timing``, ``check-bad-inputs``
+
+Probes of Base 7
+----------------
+
+The row below comes from a one-line fault put into the RTL of Base 7 and
+watched at the engine's ports with WINDOW_BYTES 64; the RTL was not changed
+for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P5
+     - The decode took the next key's KEY_OFFSET from action bits 18:14,
+       dropping bit 5, and every run of CI still passed: no run built the
+       engines with a window above 48 bytes, where KEY_OFFSET 32 to 45 is
+       within the reach; and at 48, where a KEY_OFFSET of 32 or more
+       always breaks the reach rule and ends the parse with
+       OUTSIDE_WINDOW, no run's states told the two decodes apart.
+     - moderate (test)
+     - A test, no RTL change: states with every KEY_OFFSET from 0 to 63,
+       and with KEY_OFFSET 26 to 45 at the reach's edge for 64, each next
+       key matched only at its own position, and the codes counted by the
+       reach rule apart from the model. The cases run in ``errors`` at
+       WINDOW_BYTES 48, and in ``key_offset`` at 48 and, with every engine
+       built at 64, at 64, where the ``random`` runs also go.
+     - ``errors``, ``key_offset``; ``make check-key-offset``,
+       ``check-bad-key-offset``
