@@ -133,4 +133,8 @@ cluster, Base 7         sign-off         +31.2      0.0       +1.6       --     
 engine, Base 7          sign-off         +65.3      0.0       +3.0       --        0      3652           base-7.rst
 engine ECO 8            sign-off         +46.1      0.0       +8.7       --        0      4143           eco-8.rst
 cluster ECO 8           sign-off         +5.3       0.0       +7.9       --        0      4767           eco-8.rst
+engine, Base 7, rerun   sign-off         +65.3      0.0       +3.0       --        0      3652           excerpts/signoff-eec7d3d.txt
+cluster, Base 7, rerun  sign-off         +31.2      0.0       +1.6       --        0      4506           excerpts/signoff-eec7d3d.txt
+engine ECO 8, rerun     sign-off         +46.1      0.0       +8.7       --        0      4143           excerpts/signoff-eec7d3d.txt
+cluster ECO 8, rerun    sign-off         +5.3       0.0       +7.9       --        0      4767           excerpts/signoff-eec7d3d.txt
 ======================  ===============  =========  ========  =========  ========  =====  =============  =====================
